@@ -1,0 +1,21 @@
+# =============================================================================
+# backend.mk : clock tree, routing and finishing of a partition
+# =============================================================================
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+# The stock repair after the tree reads the budgets of an ideal clock; the
+# hook reads the constraints again with the tree built, then repairs.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL           = $(LIBRARY_DIR)/pre_cts.tcl
+export POST_CTS_TCL          = $(LIBRARY_DIR)/post_cts.tcl
+export GRD_FLOW_SDC          = $(PARTITION_DIR)/flow.sdc
+
+# -----------------------------------------------------------------------------
+# Repair margins (ps)
+# -----------------------------------------------------------------------------
+# Hold inside a block reads a few ps worse in flat timing than alone.
+export HOLD_SLACK_MARGIN     = 15
+export SETUP_SLACK_MARGIN    = 0
+export TNS_END_PERCENT       = 100
