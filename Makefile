@@ -107,7 +107,8 @@ $(call stamps,$(1))/global_place.done: $(call stamps,$(1))/global_place.key
 	@touch $$@
 
 $(call stamps,$(1))/place.key: $(call stamps,$(1))/global_place.done FORCE
-	$$(call write_key,$$@,$(call stamps,$(1))/global_place.key)
+	$$(call write_key,$$@,$(call stamps,$(1))/global_place.key \
+	  $$(addprefix $(ROOT)/flow/lib/,stitch_hook.tcl stitch.tcl scan.tcl))
 
 $(call stamps,$(1))/place.done: $(call stamps,$(1))/place.key
 	$$(call timed,$(1),detail_place) $$(call orfs,$(1)) \
@@ -119,8 +120,41 @@ $(call stamps,$(1))/place.done: $(call stamps,$(1))/place.key
 	  RUN_LOG_NAME_STEM=3_picture PICTURE_STAGE=3_place PICTURE_FILE=$(call work,$(1))/$(1)_place.png
 	@touch $$@
 
-$(call stamps,$(1))/abstract.key: $(call stamps,$(1))/place.done FORCE
-	$$(call write_key,$$@,$(call stamps,$(1))/place.key views:WC_BC_TC:)
+$(call stamps,$(1))/cts.key: $(call stamps,$(1))/place.done FORCE
+	$$(call write_key,$$@,$(call stamps,$(1))/place.key \
+	  $$(addprefix $(ROOT)/flow/lib/,backend.mk post_cts.tcl))
+
+$(call stamps,$(1))/cts.done: $(call stamps,$(1))/cts.key
+	$$(call timed,$(1),cts) $$(call orfs,$(1)) do-cts
+	@touch $$@
+
+$(call stamps,$(1))/grt.key: $(call stamps,$(1))/cts.done FORCE
+	$$(call write_key,$$@,$(call stamps,$(1))/cts.key)
+
+$(call stamps,$(1))/grt.done: $(call stamps,$(1))/grt.key
+	$$(call timed,$(1),global_route) $$(call orfs,$(1)) do-5_1_grt
+	@touch $$@
+
+$(call stamps,$(1))/route.key: $(call stamps,$(1))/grt.done FORCE
+	$$(call write_key,$$@,$(call stamps,$(1))/grt.key)
+
+$(call stamps,$(1))/route.done: $(call stamps,$(1))/route.key
+	$$(call timed,$(1),detail_route) $$(call orfs,$(1)) \
+	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	@touch $$@
+
+$(call stamps,$(1))/final.key: $(call stamps,$(1))/route.done FORCE
+	$$(call write_key,$$@,$(call stamps,$(1))/route.key $(ROOT)/flow/lib/picture.tcl)
+
+$(call stamps,$(1))/final.done: $(call stamps,$(1))/final.key
+	$$(call timed,$(1),finish) $$(call orfs,$(1)) do-finish
+	$$(call timed,$(1),gds) $$(call orfs,$(1)) do-gds
+	$$(call orfs,$(1)) run RUN_SCRIPT=$(ROOT)/flow/lib/report_cells.tcl RUN_LOG_NAME_STEM=6_cells \
+	  CELLS_STAGE=6_final
+	@touch $$@
+
+$(call stamps,$(1))/abstract.key: $(call stamps,$(1))/final.done FORCE
+	$$(call write_key,$$@,$(call stamps,$(1))/final.key views:WC_BC_TC:6_final:)
 
 # One session a corner: with both loaded, the fast view takes the slow
 # clock-to-output. The views leave out set_driving_cell, which the timing
@@ -130,20 +164,45 @@ $(call stamps,$(1))/abstract.done: $(call stamps,$(1))/abstract.key
 	for corner in WC BC TC; do \
 	  views=$(call work,$(1))/results/asap7/$(1)/$(VARIANT)_views_$$$$corner; \
 	  mkdir -p $$$$views; \
-	  cp $(call results,$(1))/3_place.odb $$$$views/3_place.odb; \
-	  grep -v '^set_driving_cell' $(call results,$(1))/3_place.sdc > $$$$views/3_place.sdc; \
+	  cp $(call results,$(1))/6_final.odb $(call results,$(1))/6_final.spef $$$$views/; \
+	  grep -v '^set_driving_cell' $(call results,$(1))/6_final.sdc > $$$$views/6_final.sdc; \
 	  $$(call timed,$(1),abstract_$$$$corner) $$(call orfs,$(1)) FLOW_VARIANT=$(VARIANT)_views_$$$$corner \
+	    CORNERS=$$$$corner ABSTRACT_SOURCE=6_final do-generate_abstract || exit 1; \
+	  cp $$$$views/$(1)_$$$$corner.lib $(call work,$(1))/views/$(1)_$$$$corner.lib; \
+	  cp $$$$views/$(1).lef $(call work,$(1))/views/$(1).lef; \
+	done
+	@touch $$@
+
+# Views of the placement, for the checks of every landing, which stop short
+# of routing. They take the place of the final views in build/LEVEL/views.
+$(call stamps,$(1))/place_views.key: $(call stamps,$(1))/place.done FORCE
+	$$(call write_key,$$@,$(call stamps,$(1))/place.key views:WC_BC_TC:3_place:)
+
+# The same recipe as the final views.
+$(call stamps,$(1))/place_views.done: $(call stamps,$(1))/place_views.key
+	@mkdir -p $(call work,$(1))/views
+	for corner in WC BC TC; do \
+	  views=$(call work,$(1))/results/asap7/$(1)/$(VARIANT)_place_views_$$$$corner; \
+	  mkdir -p $$$$views; \
+	  cp $(call results,$(1))/3_place.odb $$$$views/; \
+	  grep -v '^set_driving_cell' $(call results,$(1))/3_place.sdc > $$$$views/3_place.sdc; \
+	  $$(call timed,$(1),place_views_$$$$corner) $$(call orfs,$(1)) FLOW_VARIANT=$(VARIANT)_place_views_$$$$corner \
 	    CORNERS=$$$$corner ABSTRACT_SOURCE=3_place do-generate_abstract || exit 1; \
 	  cp $$$$views/$(1)_$$$$corner.lib $(call work,$(1))/views/$(1)_$$$$corner.lib; \
 	  cp $$$$views/$(1).lef $(call work,$(1))/views/$(1).lef; \
 	done
 	@touch $$@
 
-.PHONY: synth-$(1) floorplan-$(1) global_place-$(1) place-$(1) abstract-$(1)
+.PHONY: synth-$(1) floorplan-$(1) global_place-$(1) place-$(1) cts-$(1) grt-$(1) route-$(1) final-$(1) abstract-$(1) place_views-$(1)
 synth-$(1):        $(call stamps,$(1))/synth.done
 floorplan-$(1):    $(call stamps,$(1))/floorplan.done
 global_place-$(1): $(call stamps,$(1))/global_place.done
 place-$(1):        $(call stamps,$(1))/place.done
+cts-$(1):          $(call stamps,$(1))/cts.done
+grt-$(1):          $(call stamps,$(1))/grt.done
+route-$(1):        $(call stamps,$(1))/route.done
+final-$(1):        $(call stamps,$(1))/final.done
+place_views-$(1):  $(call stamps,$(1))/place_views.done
 abstract-$(1):     $(call stamps,$(1))/abstract.done
 
 endef
@@ -177,6 +236,14 @@ pictures: place-grd_lane place-grd_kernel place-gyantse_grd
 	  cp build/pictures/$$level.png doc/images/$${level}_place.png; \
 	done
 	cp build/gyantse_grd/reports/asap7/gyantse_grd/$(VARIANT)/grd_place.png doc/images/gyantse_grd_place.png
+
+# Every level from the committed files to GDS, then the whole sign-off runs
+# and the project's own checks. The top reads the partitions' final views,
+# so it is made after them.
+.PHONY: signoff
+signoff: abstract-grd_lane abstract-grd_kernel
+	$(MAKE) --no-print-directory final-gyantse_grd
+	scripts/signoff.sh
 
 # Checks of every landing: function at each level, the lane through global
 # placement, floorplan targets and early sign-off.

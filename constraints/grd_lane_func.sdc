@@ -43,10 +43,21 @@ set_output_delay {*}$outside -min 0             $budget_outputs
 # ----------------------------------------------------------------------------
 # Scan ports
 # ----------------------------------------------------------------------------
-# Scan inputs and outputs carry no data in functional mode.
-set_false_path -from [get_ports {scan_in[*]}]
-# Same reason as above, for the chain outputs.
-set_false_path -to [get_ports {scan_out[*]}]
+# Scan inputs and outputs carry no data in functional mode. The flow times
+# them with the port budget instead, so that the chain ends get hold repair.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set_false_path -from [get_ports {scan_in[*]}]
+  # Same reason as above, for the chain outputs.
+  set_false_path -to [get_ports {scan_out[*]}]
+} else {
+  # Scan enable settles long before a shift clock, and the shift mode times
+  # it at the shift period; here it would only load the clock gates' setup.
+  set_false_path -setup -from [get_ports scan_en]
+  set_input_delay  {*}$outside -max $port_outside [get_ports {scan_in[*]}]
+  set_input_delay  {*}$outside -min 0             [get_ports {scan_in[*]}]
+  set_output_delay {*}$outside -max $port_outside [get_ports {scan_out[*]}]
+  set_output_delay {*}$outside -min 0             [get_ports {scan_out[*]}]
+}
 
 # ----------------------------------------------------------------------------
 # Derates

@@ -78,10 +78,19 @@ set_false_path -hold -from [get_ports {rst_n presetn}]
 set scan_outside 500
 set_input_delay {*}$core_outside -max $scan_outside [get_ports {scan_in[*]}]
 set_input_delay {*}$core_outside -min 0             [get_ports {scan_in[*]}]
-# No data in functional mode, as above.
-set_false_path -from [get_ports {scan_in[*]}]
-# Same reason as above, for the chain outputs.
-set_false_path -to [get_ports {scan_out[*]}]
+# No data in functional mode, as above. The flow times the ports with these
+# budgets instead, so that the chain ends get hold repair.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set_false_path -from [get_ports {scan_in[*]}]
+  # Same reason as above, for the chain outputs.
+  set_false_path -to [get_ports {scan_out[*]}]
+} else {
+  # Scan enable settles long before a shift clock, and the shift mode times
+  # it at the shift period; here it would only load the clock gates' setup.
+  set_false_path -setup -from [get_ports scan_en]
+  set_output_delay {*}$core_outside -max $scan_outside [get_ports {scan_out[*]}]
+  set_output_delay {*}$core_outside -min 0             [get_ports {scan_out[*]}]
+}
 
 # ----------------------------------------------------------------------------
 # Crossings between clk and pclk

@@ -36,9 +36,9 @@ for level in gyantse_grd grd_lane grd_kernel; do
 done
 
 { make ci-place NUM_CORES=4 > "$out/place_grd_lane.log" 2>&1; echo $? > "$out/place_grd_lane.status"
-  make abstract-grd_lane NUM_CORES=4 > "$out/views_grd_lane.log" 2>&1; } &
+  make place_views-grd_lane NUM_CORES=4 > "$out/views_grd_lane.log" 2>&1; } &
 lane_job=$!
-make abstract-grd_kernel NUM_CORES=4 > "$out/views_grd_kernel.log" 2>&1 &
+make place_views-grd_kernel NUM_CORES=4 > "$out/views_grd_kernel.log" 2>&1 &
 kernel_job=$!
 
 # ----------------------------------------------------------------------------

@@ -14,7 +14,7 @@ gds   = "build/grd_kernel/results/asap7/grd_kernel/base/6_final.gds"
 # ----------------------------------------------------------------------------
 [[mode]]
 name = "func"
-sdc  = ["constraints/grd_kernel_func.sdc"]
+sdc  = ["constraints/grd_kernel_func.sdc", "constraints/grd_kernel_func_scan.sdc"]
 
 [[mode]]
 name = "shift"

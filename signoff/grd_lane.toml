@@ -14,7 +14,7 @@ gds   = "build/grd_lane/results/asap7/grd_lane/base/6_final.gds"
 # ----------------------------------------------------------------------------
 [[mode]]
 name = "func"
-sdc  = ["constraints/grd_lane_func.sdc"]
+sdc  = ["constraints/grd_lane_func.sdc", "constraints/grd_lane_func_scan.sdc"]
 
 [[mode]]
 name = "shift"

@@ -15,7 +15,7 @@ gds   = "build/gyantse_grd/results/asap7/gyantse_grd/base/6_final.gds"
 # ----------------------------------------------------------------------------
 [[mode]]
 name = "func"
-sdc  = ["constraints/gyantse_grd_func.sdc"]
+sdc  = ["constraints/gyantse_grd_func.sdc", "constraints/gyantse_grd_func_scan.sdc"]
 
 [[mode]]
 name = "shift"

@@ -53,6 +53,10 @@ export ADDITIONAL_LIBS    = $(GRD_FIFO_LIB) \
                             $(GRD_KERNEL_VIEWS)/grd_kernel_WC.lib
 
 # The FIFO macro ships a typical view only; both corners read it.
+# The partitions' layouts join the top's GDS; the SRAMs have none.
+export ADDITIONAL_GDS     = $(GRD_PARTITION_GDS)
+export GDS_ALLOW_EMPTY    = fake.*
+
 export CORNERS            = slow fast
 export SLOW_LIB_FILES     = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES     = $(BC_NLDM_LIB_FILES) $(GRD_FIFO_LIB) \
@@ -84,8 +88,18 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT    = 100
 
 # ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+# The top's own chains; the partitions stitch theirs. Synchronizer first
+# stages keep their tied scan input.
+export SCAN_DOMAINS       = clk {20 21 22} pclk {23}
+export SCAN_EXCLUDED      = *_sync.stage1*
+export PRE_RESIZE_TCL     = $(GRD_ROOT)/flow/lib/stitch_hook.tcl
+
+# ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL       = $(GRD_FLOW_DIR)/clock.tcl
+export POST_CTS_TCL       = $(GRD_ROOT)/flow/lib/post_cts.tcl
 export HOLD_SLACK_MARGIN  = 10
+export SETUP_SLACK_MARGIN = 0

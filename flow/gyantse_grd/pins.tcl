@@ -7,13 +7,14 @@ source [file join [file dirname [info script]] geometry.tcl]
 # ----------------------------------------------------------------------------
 # Port groups
 # ----------------------------------------------------------------------------
-# group {edge layers patterns}; layers alternate pin by pin. APB pins sit
-# above the kernel, which reaches the die edge, so they take M7.
+# group {edge layers patterns}; layers alternate pin by pin. APB pins sit at
+# the north mouth of the channel west of the kernel: over the kernel the top
+# has no horizontal layer left to reach the channels.
 set ::grd_pin_groups {
   visibility {west  {M4 M6} {vis_*}}
   tile       {east  {M4 M6} {tile_*}}
   core       {south {M5}    {scan_in* scan_en clk rst_n scan_out*}}
-  apb        {north {M7}    {pclk presetn psel penable pwrite paddr* pwdata* prdata* pready pslverr}}
+  apb        {north {M5 M7} {pclk presetn psel penable pwrite paddr* pwdata* prdata* pready pslverr}}
 }
 
 set ::grd_pin_spacing_tracks 2
@@ -134,7 +135,8 @@ set windows [dict create \
   tile       [list [expr {max($margin, $tile_mid - $tile_half)}] \
                    [expr {min([dict get $geometry tile_limit_y], $tile_mid + $tile_half)}]] \
   core       [list [expr {[lindex $top_region 0] + $margin}] [expr {[lindex $top_region 2] - $margin}]] \
-  apb        [list [expr {[lindex $top_region 0] + $margin}] [expr {[lindex $top_region 2] - $margin}]]]
+  apb        [list [expr {[dict get $geometry centre_x] - [dict get $geometry channel_x] + $margin}] \
+                   [expr {[dict get $geometry centre_x] - $margin}]]]
 
 # ----------------------------------------------------------------------------
 # Placement

@@ -10,6 +10,8 @@ GRD_TOP_CORES        ?= 4
 GRD_TOP_LANE_VIEWS   ?= $(GRD_TOP_ROOT)/build/grd_lane/views
 GRD_TOP_KERNEL_VIEWS ?= $(GRD_TOP_ROOT)/build/grd_kernel/views
 GRD_TOP_SDC          ?= $(GRD_TOP_ROOT)/constraints/gyantse_grd_func.sdc
+GRD_TOP_PARTITION_GDS ?= $(GRD_TOP_ROOT)/build/grd_lane/results/asap7/grd_lane/base/6_final.gds \
+                        $(GRD_TOP_ROOT)/build/grd_kernel/results/asap7/grd_kernel/base/6_final.gds
 
 GRD_TOP_STAGES       := $(GRD_TOP_WORK)/stages/$(GRD_TOP_VARIANT)
 GRD_TOP_RESULTS      := $(GRD_TOP_WORK)/results/asap7/gyantse_grd/$(GRD_TOP_VARIANT)
@@ -35,6 +37,7 @@ GRD_TOP_ORFS = env -i PATH="$$PATH" HOME="$$HOME" FLOW_HOME="$(FLOW_HOME)" \
   GRD_LANE_VIEWS=$(GRD_TOP_LANE_VIEWS) \
   GRD_KERNEL_VIEWS=$(GRD_TOP_KERNEL_VIEWS) \
   GRD_FLOW_SDC=$(GRD_TOP_FLOW_SDC) \
+  'GRD_PARTITION_GDS=$(GRD_TOP_PARTITION_GDS)' \
   'DONT_USE_CELLS=$(GRD_TOP_DONT_USE)'
 
 # ----------------------------------------------------------------------------
@@ -60,7 +63,13 @@ GRD_TOP_SYNTH_INPUTS = $(GRD_TOP_SETUP) $(GRD_TOP_RTL) $(GRD_TOP_SDC) \
 GRD_TOP_FLOOR_INPUTS = $(GRD_TOP_STAGES)/synth.hash \
                        $(addprefix $(GRD_TOP_FLOW)/,geometry.tcl die.tcl pins.tcl floorplan.tcl pdn.tcl blockages.tcl fastroute.tcl) \
                        $(GRD_TOP_ROOT)/flow/lib/scan.tcl
-GRD_TOP_PLACE_INPUTS = $(GRD_TOP_STAGES)/floorplan.hash
+GRD_TOP_PLACE_INPUTS = $(GRD_TOP_STAGES)/floorplan.hash \
+                       $(addprefix $(GRD_TOP_ROOT)/flow/lib/,stitch_hook.tcl stitch.tcl scan.tcl)
+GRD_TOP_CTS_INPUTS   = $(GRD_TOP_STAGES)/place.hash \
+                       $(GRD_TOP_ROOT)/flow/lib/post_cts.tcl
+GRD_TOP_GRT_INPUTS   = $(GRD_TOP_STAGES)/cts.hash
+GRD_TOP_ROUTE_INPUTS = $(GRD_TOP_STAGES)/grt.hash
+GRD_TOP_FINAL_INPUTS = $(GRD_TOP_STAGES)/route.hash $(GRD_TOP_PARTITION_GDS)
 GRD_TOP_REPORT_INPUTS = $(GRD_TOP_STAGES)/place.hash \
                        $(GRD_TOP_FLOW)/report.tcl $(GRD_TOP_ROOT)/flow/lib/render_png.py
 
@@ -100,6 +109,18 @@ $(GRD_TOP_STAGES)/place.hash: grd-top-force | $(GRD_TOP_STAGES)/floorplan.done
 $(GRD_TOP_STAGES)/report.hash: grd-top-force | $(GRD_TOP_STAGES)/place.done
 	$(call grd_top_hash,report,$(GRD_TOP_REPORT_INPUTS))
 
+$(GRD_TOP_STAGES)/cts.hash: grd-top-force | $(GRD_TOP_STAGES)/place.done
+	$(call grd_top_hash,cts,$(GRD_TOP_CTS_INPUTS))
+
+$(GRD_TOP_STAGES)/grt.hash: grd-top-force | $(GRD_TOP_STAGES)/cts.done
+	$(call grd_top_hash,grt,$(GRD_TOP_GRT_INPUTS))
+
+$(GRD_TOP_STAGES)/route.hash: grd-top-force | $(GRD_TOP_STAGES)/grt.done
+	$(call grd_top_hash,route,$(GRD_TOP_ROUTE_INPUTS))
+
+$(GRD_TOP_STAGES)/final.hash: grd-top-force | $(GRD_TOP_STAGES)/route.done
+	$(call grd_top_hash,final,$(GRD_TOP_FINAL_INPUTS))
+
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
@@ -123,13 +144,35 @@ $(GRD_TOP_STAGES)/report.done: $(GRD_TOP_STAGES)/place.done $(GRD_TOP_STAGES)/re
 	python3 $(GRD_TOP_ROOT)/flow/lib/render_png.py $(GRD_TOP_REPORTS)/grd_layout.txt $(GRD_TOP_REPORTS)/grd_place.png
 	touch $@
 
+$(GRD_TOP_STAGES)/cts.done: $(GRD_TOP_STAGES)/report.done $(GRD_TOP_STAGES)/cts.hash
+	$(GRD_TOP_ORFS) do-cts
+	touch $@
+
+$(GRD_TOP_STAGES)/grt.done: $(GRD_TOP_STAGES)/cts.done $(GRD_TOP_STAGES)/grt.hash
+	$(GRD_TOP_ORFS) do-5_1_grt
+	touch $@
+
+$(GRD_TOP_STAGES)/route.done: $(GRD_TOP_STAGES)/grt.done $(GRD_TOP_STAGES)/route.hash
+	$(GRD_TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+$(GRD_TOP_STAGES)/final.done: $(GRD_TOP_STAGES)/route.done $(GRD_TOP_STAGES)/final.hash
+	$(GRD_TOP_ORFS) do-finish
+	$(GRD_TOP_ORFS) do-gds
+	touch $@
+
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
-.PHONY: synth-gyantse_grd floorplan-gyantse_grd place-gyantse_grd clean-gyantse_grd
+.PHONY: synth-gyantse_grd floorplan-gyantse_grd place-gyantse_grd cts-gyantse_grd grt-gyantse_grd
+.PHONY: route-gyantse_grd final-gyantse_grd clean-gyantse_grd
 synth-gyantse_grd: $(GRD_TOP_STAGES)/synth.done
 floorplan-gyantse_grd: $(GRD_TOP_STAGES)/floorplan.done
 place-gyantse_grd: $(GRD_TOP_STAGES)/report.done
+cts-gyantse_grd: $(GRD_TOP_STAGES)/cts.done
+grt-gyantse_grd: $(GRD_TOP_STAGES)/grt.done
+route-gyantse_grd: $(GRD_TOP_STAGES)/route.done
+final-gyantse_grd: $(GRD_TOP_STAGES)/final.done
 
 clean-gyantse_grd:
 	rm -rf $(GRD_TOP_STAGES) \

@@ -6,9 +6,11 @@
 # Clock tree
 # -----------------------------------------------------------------------------
 # The stock repair after the tree reads the budgets of an ideal clock; the
-# hook reads the constraints again with the tree built, then repairs.
+# hook reads the constraints again with the tree built, then repairs. The
+# macros keep the tree builder's own branch, balanced against the registers:
+# hung on register leaves they came 40 to 200 ps late and quadrupled the
+# hold misses.
 export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL           = $(LIBRARY_DIR)/pre_cts.tcl
 export POST_CTS_TCL          = $(LIBRARY_DIR)/post_cts.tcl
 export GRD_FLOW_SDC          = $(PARTITION_DIR)/flow.sdc
 

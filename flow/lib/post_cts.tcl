@@ -1,8 +1,6 @@
 # =============================================================================
-# post_cts.tcl : macro clocks back, port budgets on the tree, repair
+# post_cts.tcl : port budgets on the built tree, then repair
 # =============================================================================
-
-attach_macro_clocks
 
 # The SDC's at_mean_arrival gives the ports' reference only once the tree
 # exists, so the constraints are read again and the stock repair is skipped.
