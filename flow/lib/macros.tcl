@@ -58,8 +58,55 @@ proc place_macro_on_grid {inst x y orient} {
   $inst setLocation 0 0
   set box [$inst getBBox]
   $inst setLocation [expr {$grid_x - [$box xMin]}] [expr {$grid_y - [$box yMin]}]
+
+  # The 24 nm M4 pins have no access off the track grid (DRT-0255), so the
+  # macro moves down by less than one track to put them on it.
+  set shift [track_offset_of_pins $inst M4]
+  if {$shift != 0} {
+    lassign [$inst getLocation] location_x location_y
+    $inst setLocation $location_x [expr {$location_y - $shift}]
+    set grid_y [expr {$grid_y - $shift}]
+  }
   $inst setPlacementStatus FIRM
   return [list [to_microns $grid_x] [to_microns $grid_y]]
+}
+
+# Distance (DBU) of the macro's signal pins above the nearest track below,
+# on a horizontal layer; an error if the pins disagree
+proc track_offset_of_pins {inst layer_name} {
+  set block [ord::get_db_block]
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set grid  [$block findTrackGrid $layer]
+  if {$grid eq "NULL" || [$grid getNumGridPatternsY] == 0} {
+    utl::error FLW 915 "no $layer_name tracks to put the macro pins on"
+  }
+  lassign [$grid getGridPatternY 0] origin count step
+  set offsets {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set on_layer 0
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[$box getTechLayer] eq $layer} {
+          set on_layer 1
+        }
+      }
+    }
+    if {!$on_layer} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {$found} {
+      lappend offsets [expr {($y - $origin) % $step}]
+    }
+  }
+  set offsets [lsort -unique -integer $offsets]
+  if {[llength $offsets] > 1} {
+    utl::error FLW 916 "[$inst getName]: pins at [llength $offsets] offsets from the $layer_name tracks: $offsets"
+  }
+  return [expr {$offsets eq "" ? 0 : [lindex $offsets 0]}]
 }
 
 # Facing pairs from west to east: an MY macro with its pins on its east edge,
