@@ -518,7 +518,7 @@ Pins                            Edge               Placement
 ``vis_*`` (66 pins)             die west           y 134.7 to 140.2, on M4 and M6
 ``tile_*`` (268 pins)           die east           on the east strip, below y 269.1
 ``clk``, ``rst_n``, ``scan_*``  die south          below the top region, on M5
-``pclk``, ``presetn``, APB      die north          above the kernel, on M7
+``pclk``, ``presetn``, APB      die north          mouth of the channel west of the kernel, on M5 and M7
 lane signals (495 pins)         lane inner edge    east edge of the R0 view, southern part, on M4
 ``kbc_west_*``, ``kbc_east_*``  kernel west, east  toward ``u_lane0`` and ``u_lane1``
 other kernel signals            kernel south       toward the top region, on M5

@@ -470,9 +470,9 @@ module grd_lane
   reg  [POINTS-1:0][63:0]   sum_q;
   reg  [POINTS-1:0][63:0]   sum_d1;
   reg  [POINTS-1:0][63:0]   sum_d2;
-  reg  [POINTS-1:0][SOURCES-1:0] forward_q;
+  reg  [POINTS*SOURCES-1:0] forward_q;
   reg  [POINTS-1:0]         forward_none_q;
-  reg  [POINTS-1:0][SOURCES-1:0] forward_next;
+  reg  [POINTS*SOURCES-1:0] forward_next;
   reg  [POINTS-1:0][63:0]   read_next;
   wire [POINTS-1:0][63:0]   sum_next;
   reg  [POINTS-1:0][63:0]   base_value;
@@ -503,7 +503,7 @@ module grd_lane
       newer = 1'b0;
       for (int d = 0; d < 3; d = d + 1) begin
         for (int k = 0; k < POINTS; k = k + 1) begin
-          forward_next[i][d * POINTS + k] = key_valid[2][i] && match[d * POINTS + k] && !newer;
+          forward_next[i * SOURCES + d * POINTS + k] = key_valid[2][i] && match[d * POINTS + k] && !newer;
         end
         for (int k = 0; k < POINTS; k = k + 1) begin
           newer = newer || match[d * POINTS + k];
@@ -516,7 +516,7 @@ module grd_lane
     read_q         <= read_next;
     forward_q      <= forward_next;
     for (int i = 0; i < POINTS; i = i + 1) begin
-      forward_none_q[i] <= forward_next[i] == {SOURCES{1'b0}};
+      forward_none_q[i] <= forward_next[i * SOURCES +: SOURCES] == {SOURCES{1'b0}};
     end
   end
 
@@ -526,9 +526,9 @@ module grd_lane
     for (int i = 0; i < POINTS; i = i + 1) begin
       base = {64{forward_none_q[i]}} & read_q[i];
       for (int k = 0; k < POINTS; k = k + 1) begin
-        base = base | ({64{forward_q[i][k]}} & sum_q[k])
-                    | ({64{forward_q[i][POINTS + k]}} & sum_d1[k])
-                    | ({64{forward_q[i][2 * POINTS + k]}} & sum_d2[k]);
+        base = base | ({64{forward_q[i * SOURCES + k]}} & sum_q[k])
+                    | ({64{forward_q[i * SOURCES + POINTS + k]}} & sum_d1[k])
+                    | ({64{forward_q[i * SOURCES + 2 * POINTS + k]}} & sum_d2[k]);
       end
       base_value[i] = base;
     end
@@ -563,12 +563,12 @@ module grd_lane
   reg  [7:0][6:0]         bank_raddr_q;
   reg  [7:0]              bank_write_q;
   reg  [7:0][6:0]         bank_waddr_q;
-  reg  [7:0][POINTS-1:0]  bank_wselect_q;
+  reg  [8*POINTS-1:0]     bank_wselect_q;
   reg  [7:0]              bank_read_next;
   reg  [7:0][6:0]         bank_raddr_next;
   reg  [7:0]              bank_write_next;
   reg  [7:0][6:0]         bank_waddr_next;
-  reg  [7:0][POINTS-1:0]  bank_wselect_next;
+  reg  [8*POINTS-1:0]     bank_wselect_next;
   reg  [7:0][63:0]        bank_wdata;
   reg                     beat1_valid;
   reg                     beat1_group;
@@ -594,12 +594,12 @@ module grd_lane
     for (int b = 0; b < 8; b = b + 1) begin
       bank_write_next[b]   = clearing || (beat1_valid && beat1_group == b[2]);
       bank_waddr_next[b]   = clearing ? clear_count : beat1_addr;
-      bank_wselect_next[b] = {POINTS{1'b0}};
+      bank_wselect_next[b * POINTS +: POINTS] = {POINTS{1'b0}};
       for (int i = 0; i < POINTS; i = i + 1) begin
         if (key_valid[3][i] && key_bank[3][i] == 3'(b)) begin
           bank_write_next[b]      = 1'b1;
           bank_waddr_next[b]      = key_addr[3][i];
-          bank_wselect_next[b][i] = 1'b1;
+          bank_wselect_next[b * POINTS + i] = 1'b1;
         end
       end
     end
@@ -625,7 +625,7 @@ module grd_lane
     for (int b = 0; b < 8; b = b + 1) begin
       bank_wdata[b] = 64'b0;
       for (int i = 0; i < POINTS; i = i + 1) begin
-        bank_wdata[b] = bank_wdata[b] | ({64{bank_wselect_q[b][i]}} & sum_q[i]);
+        bank_wdata[b] = bank_wdata[b] | ({64{bank_wselect_q[b * POINTS + i]}} & sum_q[i]);
       end
     end
   end

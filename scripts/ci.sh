@@ -48,6 +48,17 @@ python3 model/test_model.py > "$out/model.log" 2>&1
 record model $?
 
 # ----------------------------------------------------------------------------
+# Four-state reset check, and its failure without reset
+# ----------------------------------------------------------------------------
+scripts/check_four_state.sh > "$out/four_state.log" 2>&1
+record four_state $?
+
+scripts/check_four_state.sh --skip-reset --out build/four_state_skip > "$out/four_state_skip.log" 2>&1
+skipped=$?
+grep -q "four_state: FAIL" "$out/four_state_skip.log" && [ $skipped -ne 0 ]
+record four_state_fails_without_reset $?
+
+# ----------------------------------------------------------------------------
 # Placement, floorplan targets and early sign-off of the lane
 # ----------------------------------------------------------------------------
 until [ -f "$out/place_grd_lane.status" ]; do
