@@ -108,7 +108,7 @@ $(call stamps,$(1))/global_place.done: $(call stamps,$(1))/global_place.key
 
 $(call stamps,$(1))/place.key: $(call stamps,$(1))/global_place.done FORCE
 	$$(call write_key,$$@,$(call stamps,$(1))/global_place.key \
-	  $$(addprefix $(ROOT)/flow/lib/,stitch_hook.tcl stitch.tcl scan.tcl))
+	  $$(addprefix $(ROOT)/flow/lib/,stitch_hook.tcl stitch.tcl scan.tcl backend.mk))
 
 $(call stamps,$(1))/place.done: $(call stamps,$(1))/place.key
 	$$(call timed,$(1),detail_place) $$(call orfs,$(1)) \

@@ -65,6 +65,14 @@ name  = "fakeregfile_64x64"
 model = ["tb/models/fakeregfile_64x64.v"]
 
 # ----------------------------------------------------------------------------
+# Netlist structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["iss_data[46]", "iss_data[47]", "iss_data[48]", "iss_data[49]", "iss_data[50]", "iss_data[51]", "iss_data[52]", "iss_data[53]"]
+reason = "bits 53:46 of the visibility word carry the w bin, which the top resolves into iss_way; the lane never reads them"
+
+# ----------------------------------------------------------------------------
 # Inserted test logic
 # ----------------------------------------------------------------------------
 [[inserted]]

@@ -17,6 +17,11 @@ export GRD_FLOW_SDC          = $(PARTITION_DIR)/flow.sdc
 # -----------------------------------------------------------------------------
 # Repair margins (ps)
 # -----------------------------------------------------------------------------
+# Extracted slews came out up to 4% over the limit that repair had met on
+# estimates, so repair keeps a fifth of margin.
+export SLEW_MARGIN           = 20
+export CAP_MARGIN            = 20
+
 # Hold inside a block reads a few ps worse in flat timing than alone.
 export HOLD_SLACK_MARGIN     = 15
 export SETUP_SLACK_MARGIN    = 0

@@ -176,7 +176,7 @@ proc remove_rows_near_macros {} {
 }
 
 # Back-to-back macros stand less than a site apart, and the row cut leaves a
-# sliver there whose endcap lands inside a macro. Such cells are removed.
+# sliver there whose tap lands inside a macro. Such taps are removed.
 proc remove_cells_under_macros {} {
   set block  [ord::get_db_block]
   set macros {}
@@ -185,7 +185,8 @@ proc remove_cells_under_macros {} {
       lappend macros [$inst getBBox]
     }
   }
-  set removed 0
+  set removed  0
+  set unplaced 0
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getType] eq "BLOCK" || [$inst getPlacementStatus] eq "NONE"} {
       continue
@@ -194,11 +195,18 @@ proc remove_cells_under_macros {} {
     foreach macro $macros {
       if {[$box xMin] < [$macro xMax] && [$macro xMin] < [$box xMax]
           && [$box yMin] < [$macro yMax] && [$macro yMin] < [$box yMax]} {
-        odb::dbInst_destroy $inst
-        incr removed
+        # Taps go; a logic cell, such as a tie cell that the tie repair put
+        # at a macro pin, is left for the placer.
+        if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} {
+          odb::dbInst_destroy $inst
+          incr removed
+        } else {
+          $inst setPlacementStatus NONE
+          incr unplaced
+        }
         break
       }
     }
   }
-  utl::info FLW 913 "$removed cells under macros removed"
+  utl::info FLW 913 "$removed taps under macros removed, $unplaced cells under macros left for the placer"
 }

@@ -78,6 +78,29 @@ proc scan_drop_if_unloaded {net} {
 }
 
 # -----------------------------------------------------------------------------
+# Buffer between a chain end and its port
+# -----------------------------------------------------------------------------
+# A port meets no logic directly. The buffer starts at the flop it serves
+# and moves with the rest of the design repair. Output is a net or the name
+# of a new one; returns the output net.
+proc scan_port_buffer {input name output near} {
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+  if {$master eq "NULL"} {
+    utl::error FLW 956 "scan: BUFx2_ASAP7_75t_R not loaded"
+  }
+  set buffer [odb::dbInst_create $block $master $name]
+  if {[catch {$output getName}]} {
+    set output [odb::dbNet_create $block $output]
+  }
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation {*}[$near getLocation]
+  $buffer setPlacementStatus PLACED
+  return $output
+}
+
+# -----------------------------------------------------------------------------
 # Serpentine order of a set of flops
 # -----------------------------------------------------------------------------
 # Bands of the given height, alternating direction, starting at the south
@@ -159,8 +182,11 @@ proc stitch_scan_chains {domains {excluded {}} {band 4.32}} {
       set chain [lindex $chains $strip]
       set order [scan_serpentine $members $band]
 
-      # Scan input to the first flop, each QN to the next SI
-      set previous [port_net scan_in\[$chain\]]
+      # Scan input to the first flop through a port buffer, each QN to the
+      # next SI
+      set first    [lindex $order 0]
+      set previous [scan_port_buffer [port_net scan_in\[$chain\]] scan_in_buffer_$chain \
+        scan_in_${chain}_buffered $first]
       set position 0
       foreach inst $order {
         set si  [$inst findITerm SI]
@@ -172,7 +198,7 @@ proc stitch_scan_chains {domains {excluded {}} {band 4.32}} {
         incr position
       }
 
-      # Last QN to the scan output, whose tie goes
+      # Last QN to the scan output through a port buffer; the tie goes
       set bterm [$block findBTerm scan_out\[$chain\]]
       if {$bterm eq "NULL"} {
         utl::error FLW 954 "scan: port scan_out\[$chain\] not found"
@@ -180,7 +206,9 @@ proc stitch_scan_chains {domains {excluded {}} {band 4.32}} {
       set old [$bterm getNet]
       $bterm disconnect
       scan_drop_if_unloaded $old
-      $bterm connect $previous
+      set output [odb::dbNet_create $block scan_out_${chain}_buffered]
+      $bterm connect $output
+      scan_port_buffer $previous scan_out_buffer_$chain $output [lindex $order end]
 
       lappend report $chain $clock [llength $order]
     }
