@@ -2,9 +2,11 @@
 # place.mk : placement settings of the kernel partition
 # =============================================================================
 
-# The synthesized kernel fills about three quarters of the free core area,
-# so the placer needs a density above that.
-export PLACE_DENSITY         = 0.85
+# At a density of 0.85 the placer packed the FFT and the chirp tables so
+# tightly that detailed routing still had 1,209 violations after three passes
+# (M2 end-of-line and shorts), although global routing used 30% of M2. The
+# cells take about half of the core.
+export PLACE_DENSITY         = 0.62
 
 # -----------------------------------------------------------------------------
 # Scan chains
