@@ -88,6 +88,10 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
   # Scan enable settles long before a shift clock, and the shift mode times
   # it at the shift period; here it would only load the clock gates' setup.
   set_false_path -setup -from [get_ports scan_en]
+  # The chain ports keep only their hold checks here, for the same reason:
+  # the APB chain's ports, referenced to clk, would read as 540 ps misses.
+  set_false_path -setup -from [get_ports {scan_in[*]}]
+  set_false_path -setup -to   [get_ports {scan_out[*]}]
   set_output_delay {*}$core_outside -max $scan_outside [get_ports {scan_out[*]}]
   set_output_delay {*}$core_outside -min 0             [get_ports {scan_out[*]}]
 }

@@ -100,6 +100,11 @@ export PRE_RESIZE_TCL     = $(GRD_ROOT)/flow/lib/stitch_hook.tcl
 # Clock tree
 # ----------------------------------------------------------------------------
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL       = $(GRD_ROOT)/flow/lib/post_cts.tcl
+export POST_CTS_TCL       = $(GRD_FLOW_DIR)/clock.tcl
+# Leaves of at most 30 um and buffers every 40 um: with the stock clusters a
+# leaf along the east strip took 187 ps at the fast corner, and hold misses
+# after the tree fell from -141 to -112 ps (TNS -47.7 to -35.1 ns).
+export CTS_ARGS           = -sink_clustering_enable -repair_clock_nets \
+                            -distance_between_buffers 40 -sink_clustering_max_diameter 30
 export HOLD_SLACK_MARGIN  = 10
 export SETUP_SLACK_MARGIN = 0

@@ -66,7 +66,7 @@ GRD_TOP_FLOOR_INPUTS = $(GRD_TOP_STAGES)/synth.hash \
 GRD_TOP_PLACE_INPUTS = $(GRD_TOP_STAGES)/floorplan.hash \
                        $(addprefix $(GRD_TOP_ROOT)/flow/lib/,stitch_hook.tcl stitch.tcl scan.tcl)
 GRD_TOP_CTS_INPUTS   = $(GRD_TOP_STAGES)/place.hash \
-                       $(GRD_TOP_ROOT)/flow/lib/post_cts.tcl
+                       $(GRD_TOP_FLOW)/clock.tcl
 GRD_TOP_GRT_INPUTS   = $(GRD_TOP_STAGES)/cts.hash
 GRD_TOP_ROUTE_INPUTS = $(GRD_TOP_STAGES)/grt.hash
 GRD_TOP_FINAL_INPUTS = $(GRD_TOP_STAGES)/route.hash $(GRD_TOP_PARTITION_GDS)

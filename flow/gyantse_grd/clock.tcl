@@ -1,0 +1,30 @@
+# ============================================================================
+# clock.tcl : top repair after the tree
+# ============================================================================
+
+# The SDC's at_mean_arrival gives the ports' reference only once the tree
+# exists, so the constraints are read again and the stock repair is skipped.
+# SDC_FILE is gone by this stage; GRD_FLOW_SDC carries the path.
+set ::clock_tree_built 1
+read_sdc $::env(GRD_FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Tree figures
+report_clock_skew
+report_clock_min_period
+
+# The top's registers sit behind 700 ps of tree, balanced to the kernel's
+# insertion, and about 2,500 endpoints missed hold by up to 112 ps: the HB
+# delay cells, which the platform's dont-use list bars, take the repair
+# with fewer cells, and the buffer limit is raised above the stock 20%.
+unset_dont_use [get_lib_cells */HB*]
+repair_timing_helper -max_buffer_percent 50
+
+set result [catch { detailed_placement } message]
+if {$result != 0} {
+  error "detailed placement after the tree's repair failed: $message"
+}
+check_placement -verbose
+report_worst_slack -max
+report_worst_slack -min
