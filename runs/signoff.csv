@@ -1,0 +1,31 @@
+name,figure,value
+grd_kernel,bench_cycles_per_vis,8
+grd_kernel,bench_cycles_per_vis_random_order,23.28
+grd_kernel,bench_cycles_per_vis_tile_sorted,32.14
+grd_kernel,cell_area_um2,5708
+grd_kernel,core_area_um2,11583.3
+grd_kernel,die_area_um2,11917.8
+grd_kernel,excepted_endpoints,8
+grd_kernel,exceptions,4
+grd_kernel,hold_slack_ns,0.004569
+grd_kernel,period_ns,0.943
+grd_kernel,power_mw,7.87508
+grd_kernel,setup_slack_ns,0.043882
+grd_kernel,synth_cells,34923
+grd_kernel,timed_endpoints,23054
+grd_kernel,wire_length_um,161715
+grd_lane,bench_cycles_per_vis,8
+grd_lane,bench_cycles_per_vis_random_order,23.28
+grd_lane,bench_cycles_per_vis_tile_sorted,32.14
+grd_lane,cell_area_um2,3024.07
+grd_lane,core_area_um2,21345.1
+grd_lane,die_area_um2,21839.7
+grd_lane,excepted_endpoints,8
+grd_lane,exceptions,6
+grd_lane,hold_slack_ns,0.009307
+grd_lane,period_ns,0.943
+grd_lane,power_mw,90.821
+grd_lane,setup_slack_ns,0.058288
+grd_lane,synth_cells,18592
+grd_lane,timed_endpoints,12724
+grd_lane,wire_length_um,211103
