@@ -59,7 +59,7 @@ grep -q "four_state: FAIL" "$out/four_state_skip.log" && [ $skipped -ne 0 ]
 record four_state_fails_without_reset $?
 
 # ----------------------------------------------------------------------------
-# Placement, floorplan targets and early sign-off of the lane
+# Placement and floorplan targets of the lane
 # ----------------------------------------------------------------------------
 until [ -f "$out/place_grd_lane.status" ]; do
   sleep 10
@@ -80,17 +80,21 @@ broken=$?
 grep -q "FAIL .*orientation R90" "$out/floorplan_broken.log" && [ $broken -ne 0 ]
 record floorplan_check_fails_on_bad_input $?
 
-signoff run signoff/grd_lane.toml --early "$lane_placed" --out "$out/early_grd_lane" > "$out/early_grd_lane.log" 2>&1
-record early_grd_lane $?
-
 # ----------------------------------------------------------------------------
-# Early sign-off of the kernel on its placement, and of the top on its netlist
+# Early sign-off of the partitions on their placement, and of the top on its
+# netlist
 # ----------------------------------------------------------------------------
 # The top's synthesis reads the partitions' views.
 wait $kernel_job
 record views_grd_kernel $?
 wait $lane_job
 record views_grd_lane $?
+
+# The chains are stitched ahead of detailed placement, so the early checks
+# read the placed databases, which the views' stage builds.
+signoff run signoff/grd_lane.toml --early build/grd_lane/results/asap7/grd_lane/base/3_place.odb \
+  --out "$out/early_grd_lane" > "$out/early_grd_lane.log" 2>&1
+record early_grd_lane $?
 
 signoff run signoff/grd_kernel.toml --early build/grd_kernel/results/asap7/grd_kernel/base/3_place.odb \
   --out "$out/early_grd_kernel" > "$out/early_grd_kernel.log" 2>&1

@@ -93,8 +93,12 @@ proc check_macro_placement {} {
         || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
       lappend problems "outside the core"
     }
-    if {([$box xMin] - $core_x) % $site_width || ([$box yMin] - $core_y) % $row_height} {
-      lappend problems "off the row grid at ([to_microns [$box xMin]], [to_microns [$box yMin]])"
+    if {([$box xMin] - $core_x) % $site_width} {
+      lappend problems "off the site grid at x [to_microns [$box xMin]]"
+    }
+    set track_offset [track_offset_of_pins $inst M4]
+    if {$track_offset != 0} {
+      lappend problems "pins $track_offset DBU off the M4 tracks"
     }
     foreach other $boxes {
       lassign $other other_name other_box
