@@ -79,6 +79,14 @@ export MIN_ROUTING_LAYER  = M2
 export MAX_ROUTING_LAYER  = M7
 export FASTROUTE_TCL      = $(GRD_FLOW_DIR)/fastroute.tcl
 
+# The first global route of the routed partitions' views kept overflowing at
+# the pin edges beside the east channel (x 240 to 300 um, y 120 to 180 um,
+# gcells with no horizontal capacity over the kernel's and u_lane1's edges)
+# through two rounds of 30 iterations. The route goes on with its overflow,
+# and detailed routing settles those edges.
+export ALLOW_CONGESTION   = 1
+export GLOBAL_ROUTE_ARGS  = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose
+
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
