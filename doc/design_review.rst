@@ -32,12 +32,12 @@ named as in Gyantse-GRD specification, section 9.2.
 |       | drained tile carries the next tile's       |           |                                      |                        |                                |
 |       | index.                                     |           |                                      |                        |                                |
 +-------+--------------------------------------------+-----------+--------------------------------------+------------------------+--------------------------------+
-| R4    | After reset, or a reset during a build,    | high      | The gate enable, the reset register  | ``reset_core``,        | Pass on RTL; gate-level runs   |
-|       | the kernel's gated clock is stopped, so    |           | and the ``bld_`` and ``tbl_``        | ``tables``, signoff    | not yet made                   |
-|       | its synchronous reset never acts and       |           | capture registers run on the free    | gatesim, four-state    |                                |
-|       | ``kbc_valid`` can come up at 1. Table      |           | clock. The gate opens for a build,   | simulation             |                                |
-|       | writes that arrive while the kernel is     |           | during reset and for a pending table |                        |                                |
-|       | idle are lost without an error.            |           | write.                               |                        |                                |
+| R4    | After reset, or a reset during a build,    | high      | The gate enable, the reset register  | ``reset_core``,        | Pass: four-state simulation in |
+|       | the kernel's gated clock is stopped, so    |           | and the ``bld_`` and ``tbl_``        | ``tables``, signoff    | CI; sign-off gatesim on the    |
+|       | its synchronous reset never acts and       |           | capture registers run on the free    | gatesim, four-state    | synthesised and final netlists |
+|       | ``kbc_valid`` can come up at 1. Table      |           | clock. The gate opens for a build,   | simulation             | of lane and kernel from three  |
+|       | writes that arrive while the kernel is     |           | during reset and for a pending table |                        | random starts and all ones     |
+|       | idle are lost without an error.            |           | write.                               |                        | (run 08)                       |
 +-------+--------------------------------------------+-----------+--------------------------------------+------------------------+--------------------------------+
 | R5    | A visibility with ``u0`` = 28 puts half    | high      | Tiles overlap by 8 cells, ``u0`` and | ``footprints``         | Pass: 19 words dropped and     |
 |       | its products 32 cells away, on the far     |           | ``v0`` are at most 24, and a word    |                        | counted                        |
@@ -70,9 +70,9 @@ named as in Gyantse-GRD specification, section 9.2.
 |       | beside the kernel, about 85% of its usable |           |                                      |                        |                                |
 |       | vertical tracks.                           |           |                                      |                        |                                |
 +-------+--------------------------------------------+-----------+--------------------------------------+------------------------+--------------------------------+
-| R10   | About 4,900 macro inputs need 50 ps of     | medium    | Write masks tied high, macro clocks  | cell count after clock | Not yet run                    |
-|       | hold at every corner. At five buffers      |           | on the register tree, a first count  | tree and hold repair   |                                |
-|       | each, 25,000 to 35,000 cells appear after  |           | that allows for the buffers, and     |                        |                                |
+| R10   | About 4,900 macro inputs need 50 ps of     | medium    | Write masks tied high, macro clocks  | clock tree and hold    | Not yet run                    |
+|       | hold at every corner. At five buffers      |           | on the register tree, a first count  | repair of every level  |                                |
+|       | each, 25,000 to 35,000 cells appear after  |           | that allows for the buffers, and     | (runs 07, 08, 09)      |                                |
 |       | the clock tree, beyond what ``POINTS`` can |           | ``POINTS`` checked against the count |                        |                                |
 |       | absorb.                                    |           | after the first clock tree.          |                        |                                |
 +-------+--------------------------------------------+-----------+--------------------------------------+------------------------+--------------------------------+

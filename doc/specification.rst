@@ -715,6 +715,17 @@ SLVT share             At most 28% of cells.
 pin comparison         The west, east and south pins of the narrowed revision have the base coordinates.
 =====================  =================================================================================================
 
-The floorplan target check (``scripts/check_floorplan.tcl``) runs in continuous integration on the lane's
-global placement. The scan shift simulation, the four-state simulation and flat timing need the final netlists
-and have not been run.
+The floorplan target check (``scripts/check_floorplan.tcl``) and the four-state simulation
+(``scripts/check_four_state.sh``) run in continuous integration, each also on a bad input that must fail it. The
+scan shift simulation (``scripts/check_scan_shift.py``), flat timing (``scripts/flat_timing.sh``) and the figures
+the sign-off command does not measure (``scripts/figures.sh``: utilization, channels, clock latency and skew,
+SLVT share, cell counts) read the final netlists, parasitics and databases; ``make signoff`` runs them after the
+sign-off command.
+
+10 RTL freeze
+=============
+
+The RTL is frozen at commit c3a3a5d, after the first full pass of every level to GDS. The last change before
+the freeze replaced two two-dimensional packed arrays in the lane by flat vectors, which Icarus needs for the
+four-state simulation; the function is unchanged. From here on an RTL change needs a reason from a report, a
+review finding or a failing test, written in its commit and in the review table.

@@ -85,7 +85,7 @@ export FASTROUTE_TCL      = $(GRD_FLOW_DIR)/fastroute.tcl
 # through two rounds of 30 iterations. The route goes on with its overflow,
 # and detailed routing settles those edges.
 export ALLOW_CONGESTION   = 1
-export GLOBAL_ROUTE_ARGS  = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose
+export GLOBAL_ROUTE_ARGS  = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
 
 # ----------------------------------------------------------------------------
 # Placement
