@@ -237,6 +237,14 @@ pictures: place-grd_lane place-grd_kernel place-gyantse_grd
 	done
 	cp build/gyantse_grd/reports/asap7/gyantse_grd/$(VARIANT)/grd_place.png doc/images/gyantse_grd_place.png
 
+# Layout pictures of the routed levels, as the flow's final report draws them
+.PHONY: final_pictures
+final_pictures: final-grd_lane final-grd_kernel final-gyantse_grd
+	mkdir -p doc/images
+	for level in grd_lane grd_kernel gyantse_grd; do \
+	  cp build/$$level/reports/asap7/$$level/$(VARIANT)/final_all.webp.png doc/images/$${level}_final.png || exit 1; \
+	done
+
 # Every level from the committed files to GDS, then the whole sign-off runs
 # and the project's own checks. The top reads the partitions' final views,
 # so it is made after them.

@@ -86,6 +86,10 @@ export FASTROUTE_TCL      = $(GRD_FLOW_DIR)/fastroute.tcl
 # and detailed routing settles those edges.
 export ALLOW_CONGESTION   = 1
 export GLOBAL_ROUTE_ARGS  = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
+# With that overflow the incremental route after the stock repair ran over
+# 14 minutes without an end, so the repair at global route is skipped; the
+# repair after the tree stands.
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # ----------------------------------------------------------------------------
 # Placement
