@@ -25,7 +25,7 @@ detailed route          6,322 -> 558 -> 400 -> 6 -> 0,   8,453 -> 893 -> 512 -> 
 final cells             21,316 (3,615 buffers, 512       39,188 (6,325 buffers)
                         tie cells)
 SLVT share              24.2%                            13.0%
-utilization             51.5% (sign-off)                 55.3% (flow)
+utilization             51.5% (sign-off)                 55.9% (sign-off)
 ======================  ===============================  ===============================
 
 The sign-off command's lines

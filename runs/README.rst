@@ -2,10 +2,11 @@
 Runs
 ====
 
-The table lists the runs that decided something. Each has a record beside this file. Setup figures are at the
-slow corner with 5% derate and 28 ps uncertainty, with placement parasitics and ideal clocks. Hold, overflow and
-DRC are blank where the run did not reach routing. Area is the cell area for the first runs and the die
-area once the outline was derived.
+The table lists the runs that decided something. Each has a record beside this file. Setup figures are at the slow
+corner with 5% derate and 28 ps uncertainty: with placement parasitics and ideal clocks up to run 06, and from run
+07 on as the sign-off command reads them (extracted parasitics, built tree, worst of both modes; hold at the worst
+corner, in ps). Hold, overflow and DRC are blank where the run did not reach routing. Area is the cell area for
+the first runs and the die area once the outline was derived.
 
 ===  =============================  =============  =========  ========  ====  =========  ===  ===========
 Run  Level and change               Stage reached  WNS        TNS       Hold  Overflow   DRC  Area (um2)
@@ -21,4 +22,7 @@ Run  Level and change               Stage reached  WNS        TNS       Hold  Ov
 05   top, clock-gated slice         placement      +31.6 ps   0               4,614 GRT       die 126,719
 05   top, on the final views        placement      -30.1 ps   -58.5 ps        4,323 GRT       die 126,719
 06   every level, mutant survivors  RTL testbench
+07   lane, first full pass          GDS, sign-off  +49.2 ps   0         +2.6  0 GRT      0    die 21,840
+08   lane                           GDS, sign-off  +58.3 ps   0         +9.3  0 GRT      0    die 21,840
+08   kernel, density 0.62           GDS, sign-off  +43.9 ps   0         +4.6  0 GRT      0    die 11,918
 ===  =============================  =============  =========  ========  ====  =========  ===  ===========
