@@ -90,6 +90,7 @@ export GLOBAL_ROUTE_ARGS  = -congestion_iterations 10 -congestion_report_iter_st
 # 14 minutes without an end, so the repair at global route is skipped; the
 # repair after the tree stands.
 export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_GLOBAL_ROUTE_TCL = $(GRD_FLOW_DIR)/global_route.tcl
 
 # ----------------------------------------------------------------------------
 # Placement
