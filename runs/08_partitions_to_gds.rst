@@ -36,10 +36,12 @@ record``. Setup slack +58.3 ps and hold slack +9.3 ps over both modes and the sl
 clock latency 243 ps at SS with 51 ps skew and 8.7 ps port skew; IR drop 1.66% (11.6 mV); power 90.8 mW, of which
 80.7 mW is the SRAMs' Liberty figure; 0 router and 0 DRC violations; LVS passed.
 
-Kernel: ``clocks`` failed on one item, ``port_skew/func/SS/clk: 0.056007 ns (at most 0.04715), bin_q[6]$_DFFE_PP_/CLK
+Kernel (with ``--record``): ``clocks`` failed on one item, ``port_skew/func/SS/clk: 0.056007 ns (at most 0.04715), bin_q[6]$_DFFE_PP_/CLK
 at 0.4496, mean 0.3936; 55 of 472 port registers over``. Setup slack +43.9 ps and hold slack +4.6 ps; everything
 else passed. The miss stands in ``signoff/pending``: the tree builder balances the registers on the free clock,
-which capture ``bld_`` and ``tbl_``, only coarsely against the 5,451 registers behind the main gate.
+which capture ``bld_`` and ``tbl_``, only coarsely against the 5,451 registers behind the main gate. With the row
+in place the whole run ends ``SIGNOFF OPEN grd_kernel (not signed off): 27 passed; open: clocks``. IR drop 0.28%
+(1.9 mV), power 7.9 mW, clock latency 394 ps with 96 ps skew.
 
 Not run at this level: antenna (the kit has none), ``frozen``, ``goals`` and ``faults`` (nothing listed).
 
