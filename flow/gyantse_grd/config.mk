@@ -91,6 +91,10 @@ export GLOBAL_ROUTE_ARGS  = -congestion_iterations 10 -congestion_report_iter_st
 # repair after the tree stands.
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(GRD_FLOW_DIR)/global_route.tcl
+# The kit has no antenna rules, and the antenna step's reroute after the
+# overflowing route left no routes for the parasitics (EST-0005).
+export SKIP_ANTENNA_REPAIR = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # ----------------------------------------------------------------------------
 # Placement
