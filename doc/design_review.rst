@@ -64,17 +64,23 @@ named as in Gyantse-GRD specification, section 9.2.
 |       | lost, and the banks behind them are        |           |                                      |                        |                                |
 |       | already zeroed.                            |           |                                      |                        |                                |
 +-------+--------------------------------------------+-----------+--------------------------------------+------------------------+--------------------------------+
-| R9    | The broadcast leaves the kernel southward  | medium    | The kernel drives ``kbc_`` copies on | top global route with  | Pass: 411 and 539 nets, at     |
-|       | and climbs back to lane 0, so 463 to 480   |           | its west and east edges for lanes 0  | the congestion map     | most 73% of M3 tracks (run 05) |
-|       | nets cross the 12 um vertical channel      |           | and 1.                               |                        |                                |
-|       | beside the kernel, about 85% of its usable |           |                                      |                        |                                |
-|       | vertical tracks.                           |           |                                      |                        |                                |
+| R9    | The broadcast leaves the kernel southward  | medium    | The kernel drives ``kbc_`` copies on | top global route with  | Placement: 411 and 539 nets,   |
+|       | and climbs back to lane 0, so 463 to 480   |           | its west and east edges for lanes 0  | the congestion map     | at most 73% of M3 tracks (run  |
+|       | nets cross the 12 um vertical channel      |           | and 1.                               |                        | 05). First full pass: overflow |
+|       | beside the kernel, about 85% of its usable |           |                                      |                        | on 559 gcell edges at the      |
+|       | vertical tracks.                           |           |                                      |                        | kernel's and u_lane1's pin     |
+|       |                                            |           |                                      |                        | edges beside the east channel  |
+|       |                                            |           |                                      |                        | (run 09); open                 |
 +-------+--------------------------------------------+-----------+--------------------------------------+------------------------+--------------------------------+
-| R10   | About 4,900 macro inputs need 50 ps of     | medium    | Write masks tied high, macro clocks  | clock tree and hold    | Not yet run                    |
-|       | hold at every corner. At five buffers      |           | on the register tree, a first count  | repair of every level  |                                |
-|       | each, 25,000 to 35,000 cells appear after  |           | that allows for the buffers, and     | (runs 07, 08, 09)      |                                |
-|       | the clock tree, beyond what ``POINTS`` can |           | ``POINTS`` checked against the count |                        |                                |
-|       | absorb.                                    |           | after the first clock tree.          |                        |                                |
+| R10   | About 4,900 macro inputs need 50 ps of     | medium    | Write masks tied high, macro clocks  | clock tree and hold    | Measured, over the count: hold |
+|       | hold at every corner. At five buffers      |           | on the register tree, a first count  | repair of every level  | buffers 1,854 per lane, 4,140  |
+|       | each, 25,000 to 35,000 cells appear after  |           | that allows for the buffers, and     | (runs 07, 08, 09)      | in the kernel, 3,347 in the    |
+|       | the clock tree, beyond what ``POINTS`` can |           | ``POINTS`` checked against the count |                        | top; 144,745 cells in all      |
+|       | absorb.                                    |           | after the first clock tree.          |                        | against about 114,000. Macro   |
+|       |                                            |           |                                      |                        | clocks kept the tree builder's |
+|       |                                            |           |                                      |                        | balanced branch: on register   |
+|       |                                            |           |                                      |                        | leaves they came 40 to 200 ps  |
+|       |                                            |           |                                      |                        | late (runs 07 to 09)           |
 +-------+--------------------------------------------+-----------+--------------------------------------+------------------------+--------------------------------+
 | S1    | ``ENABLE`` is cleared with 20 visibilities | high      | Table writes are accepted only while | ``tables``             | Pass                           |
 |       | still in the FIFO, and the tables are      |           | ``ENABLE`` = 0 and ``IDLE`` = 1. An  |                        |                                |
@@ -109,5 +115,5 @@ named as in Gyantse-GRD specification, section 9.2.
 The review found the visibility word, the cache address map, the bank interleave for ``POINTS`` 1 to 3, the
 drain and clear sizes, the build time, the credit count against the west round trip, the outline and
 narrowing arithmetic, the port budgets, the IR-drop split and the scan chains sound. Testbench results come
-from ``tb/run_bench.sh`` and the sign-off bench check on the RTL. Gate-level runs, routing and the clock tree
-have not been run.
+from ``tb/run_bench.sh`` and the sign-off bench check on the RTL. Gate-level runs, the clock trees and routing
+come from the first full pass (runs 07 to 09 in ``runs/``).
