@@ -31,3 +31,26 @@ vectors in commit c3a3a5d, the last RTL change before the freeze; all twelve tes
 The tile payload outputs (``tile_tdata``, ``tile_tuser``, ``tile_tlast``) have no reset and are unknown while
 ``tile_tvalid`` is 0. The four-state bench judges them only on valid beats, and its idle run has none, so it
 prints their unknown count for information only.
+
+Top level and the assembled design
+==================================
+
+=============================================================  ======================================================
+Command                                                        Result
+=============================================================  ======================================================
+``python3 scripts/check_scan_shift.py --level gyantse_grd``    PASS: all 24 chains through the top's and the five
+                                                               partitions' final netlists, 19,209 scan flops on
+                                                               chains, 3 synchronizer first stages off them with SI
+                                                               tied, 1,426 shift cycles a chain
+``scripts/figures.sh``                                         the tables in the README: 144,745 cells in all, SLVT
+                                                               17.8%, clock insertion and skew per level, channels
+``scripts/flat_timing.sh``                                     func at WC: setup -305.7 ps (390 endpoints), hold
+                                                               -60.2 ps (65); ``iss_hold`` setup +120.4 to +185.6 ps
+                                                               and hold +306.1 to +368.8 ps over the four lanes; kernel
+                                                               to lanes +467.9 ps setup and +110.0 ps hold. The other
+                                                               modes and corners had not ended when recorded.
+=============================================================  ======================================================
+
+The flat timing and figures scripts were shown to fail on bad inputs while they were written, on the placed
+databases: a missing lane SPEF, a lane cell renamed to one with no Liberty view and the kernel's SPEF read onto a
+lane all stop flat timing (exit 1); a top database with ``u_lane3`` deleted stops the figures (exit 1).
