@@ -61,7 +61,13 @@ macros and gatesim (24 of 24, synthesised and final netlists). These failed, wit
   handshake's data (``u_apb.request_data`` into ``u_regs``, ``u_regs.response_*`` into ``u_apb``), the core reset
   and the scan ports; and ``clk to pclk: no bound on the paths to u_apb.request_data[12]$_DFFE_PP_/SI``, the APB
   chain's link from a core register.
-* Constrained: one item (not read in detail before recording).
+* Constrained: ``crossings/func: clk to pclk: no bound on the paths to u_apb.request_data[12]$_DFFE_PP_/SI``, the
+  same scan link.
+* Routing: ``top_layer: 176 nets above M7``, on M8 beside the east channel (x near 276 um, y 133 to 157 um). The
+  global route's fastroute setting keeps M8 in range with no capacity, and the allowed overflow put those nets
+  there; detailed routing followed their guides.
+* IR drop: ``drop/VDD: 2.2524 % (at most 1), 15.8 mV at u_lane2`` and ``drop/VSS: 2.5997 %``, against the top's
+  share of 1%.
 
-Not finished when recorded: routing, antenna, IR, DRC, LVS, mutants, levels, goals, faults and record. The
-partitions' own whole runs are in run 08.
+Also passed by then: rtl and mutants. Not finished when recorded: DRC, LVS, levels and record (``antenna``,
+``rebuilt`` and ``frozen`` are not applicable). The partitions' own whole runs are in run 08.

@@ -20,15 +20,16 @@ recorded figures.
 ## Status
 
 Every level has been through a first full pass: scan chains, clock trees, hold repair, global and detailed
-routing, fill and GDS. The lane and the kernel are routed clean and signed off whole; the top is routed on the
-partitions' final views (run 09); its whole sign-off run was started but had not ended when this was recorded.
+routing, fill and GDS. The lane and the kernel are routed clean and have run the sign-off command whole; the top
+is routed on the partitions' final views (run 09), and its whole sign-off run was started but had not ended when
+this was recorded.
 
 The design is **not signed off**. The lane passes the sign-off command whole (`SIGNOFF PASS grd_lane`, run 08);
-the kernel misses one item, its port-register clock skew (run 08, `signoff/pending`); the top: routed with known
-setup, hold and congestion misses (run 09); its whole run `signoff run signoff/gyantse_grd.toml` had not ended when this was recorded. The RTL
-is frozen at commit c3a3a5d (specification, section 10).
+the kernel's whole run is open on one item, its port-register clock skew (`SIGNOFF OPEN`, run 08,
+`signoff/pending`); the top is routed with known setup, hold, slew, crossing and congestion misses (run 09). The
+RTL is frozen at commit c3a3a5d (specification, section 10).
 
-Partition figures come from commit 7997643 (runs 07 and 08), the top's from commit 1e33cb1 (run 09), the
+Partition figures come from commit 7997643 (runs 07 and 08), the top's from commit 1e33cb1 (runs 09 and 10), the
 testbench, coverage and mutant figures from `make ci` on commit 522a851.
 
 The table compares the targets with what has been measured.
@@ -43,7 +44,7 @@ The table compares the targets with what has been measured.
 | outline | about 1.6 : 1 | 451.3 x 280.8 um (1.61 : 1): lanes 163.08 x 133.92 um, kernel 88.99 x 133.92 um | runs 05, 08 |
 | channels | at most 12 um | 12.07 and 12.01 um (vertical), 12.12 um (centre): each 0.01 to 0.12 um over, from rounding to the site and row | run 10 |
 | SLVT share | at most 28% of cells | lane 24.2%, kernel 13.0%, top 0%; 17.8% in all | run 10 |
-| IR drop | at most 5% | lane 1.66%, kernel 0.28% (sign-off); top 2.12% in the flow's own analysis, sign-off not finished | runs 08, 09 |
+| IR drop | at most 5% in all | lane 1.66%, kernel 0.28%; top 2.25% (VDD) and 2.60% (VSS) against its 1% share | runs 08, 09 |
 | DRC, LVS | clean | lane and kernel: 0 router and 0 DRC violations, LVS passed; top: 0 detailed-route violations, sign-off not finished | runs 08, 09 |
 | testbench, coverage, mutants | 90% lines and branches; 85% and 70% of mutants caught | pass at every level: lines 99.8 / 100 / 99.5%, mutants 100 and 90% (top), 100 and 90% (lane), 96.7 and 80% (kernel) | `make ci` |
 
@@ -100,8 +101,13 @@ Open:
 - The top's whole sign-off run (started on the routed top, not finished in this pass) and its pending rows. Known
   from the flow and from the checks that had finished: sign-off setup -305.7 ps on the drain's FIFO read path (353
   endpoints) and -85.2 ps at `tile_tdata`, hold -25.0 ps at the `vis_data` pin registers at SS (161 endpoints at
-  FF), 169 slew misses up to 559 ps, clock slew and port skew on the output slice, unlisted clock-domain crossings
-  (the APB handshake and its data, the scan ports), and the east channel's global-route overflow (R9).
+  FF), 169 slew misses up to 559 ps, clock slew and port skew on the output slice, 176 nets routed on M8 above the
+  top layer, IR drop 2.25% (VDD) and 2.60% (VSS) against the top's 1%, unlisted clock-domain crossings (the APB
+  handshake and its data, the scan ports), and the east channel's global-route overflow (R9).
+- Flat timing has finished only for `func` at the slow corner (run 10); `make signoff` runs it for both modes and
+  corners.
+- R10's check of `POINTS` against the count after the first tree is not made: at 144,745 cells every level is
+  over its first count, and `POINTS` stays at 2.
 - The narrowed revision and the hand-off views.
 - The kernel is 39,200 cells against the planned 26,000; with hold buffers every level is above its first count
   (R10 in the review table).
