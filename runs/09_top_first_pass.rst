@@ -69,5 +69,8 @@ macros and gatesim (24 of 24, synthesised and final netlists). These failed, wit
 * IR drop: ``drop/VDD: 2.2524 % (at most 1), 15.8 mV at u_lane2`` and ``drop/VSS: 2.5997 %``, against the top's
   share of 1%.
 
-Also passed by then: rtl and mutants. Not finished when recorded: DRC, LVS, levels and record (``antenna``,
+* LVS: ``wells: 3056 n-wells reach no tap (fill every row): 219.648,218.982 um, ...``, inside the kernel's outline
+  in the merged GDS, although the kernel's own LVS passed; not yet read further.
+
+Also passed by then: rtl and mutants. Not finished when recorded: DRC, levels and record (``antenna``,
 ``rebuilt`` and ``frozen`` are not applicable). The partitions' own whole runs are in run 08.

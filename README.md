@@ -102,12 +102,13 @@ Open:
   from the flow and from the checks that had finished: sign-off setup -305.7 ps on the drain's FIFO read path (353
   endpoints) and -85.2 ps at `tile_tdata`, hold -25.0 ps at the `vis_data` pin registers at SS (161 endpoints at
   FF), 169 slew misses up to 559 ps, clock slew and port skew on the output slice, 176 nets routed on M8 above the
-  top layer, IR drop 2.25% (VDD) and 2.60% (VSS) against the top's 1%, unlisted clock-domain crossings (the APB
-  handshake and its data, the scan ports), and the east channel's global-route overflow (R9).
+  top layer, IR drop 2.25% (VDD) and 2.60% (VSS) against the top's 1%, 3,056 n-wells without a tap inside the
+  kernel's outline in the merged GDS (LVS), unlisted clock-domain crossings (the APB handshake and its data, the
+  scan ports), and the east channel's global-route overflow (R9).
 - Flat timing has finished only for `func` at the slow corner (run 10); `make signoff` runs it for both modes and
   corners.
-- R10's check of `POINTS` against the count after the first tree is not made: at 144,745 cells every level is
-  over its first count, and `POINTS` stays at 2.
+- R10's check of `POINTS` against the count after the first tree is not made: at 144,745 cells every level is over
+  its first count, and `POINTS` stays at 2.
 - The narrowed revision and the hand-off views.
 - The kernel is 39,200 cells against the planned 26,000; with hold buffers every level is above its first count
   (R10 in the review table).
