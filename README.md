@@ -30,7 +30,7 @@ the kernel's whole run is open on one item, its port-register clock skew (`SIGNO
 RTL is frozen at commit c3a3a5d (specification, section 10).
 
 Partition figures come from commit 7997643 (runs 07 and 08), the top's from commit 1e33cb1 (runs 09 and 10), the
-testbench, coverage and mutant figures from `make ci` on commit 522a851.
+testbench, coverage and mutant figures from `make ci` on commit 02c8a9c (15 checks passed on a clean clone).
 
 The table compares the targets with what has been measured.
 
