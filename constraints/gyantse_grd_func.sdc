@@ -76,20 +76,31 @@ set_false_path -hold -from [get_ports {rst_n presetn}]
 # Scan inputs and outputs carry no data in functional mode. The inputs still
 # get a nominal delay, so that the partitions' scan pins behind them are clocked.
 set scan_outside 500
-set_input_delay {*}$core_outside -max $scan_outside [get_ports {scan_in[*]}]
-set_input_delay {*}$core_outside -min 0             [get_ports {scan_in[*]}]
-# No data in functional mode, as above. The flow times the ports with these
-# budgets instead, so that the chain ends get hold repair.
 if {[info exists ::env(SIGNOFF_MODE)]} {
+  # Chains 0 to 22 shift on clk and chain 23 on pclk, which references its
+  # ports; referenced to clk, the false paths below would remove the bound of
+  # a clk-to-pclk crossing.
+  set core_scan_inputs {}
+  for {set chain 0} {$chain < 23} {incr chain} {
+    lappend core_scan_inputs [format {scan_in[%d]} $chain]
+  }
+  set_input_delay {*}$core_outside -max $scan_outside [get_ports $core_scan_inputs]
+  set_input_delay {*}$core_outside -min 0             [get_ports $core_scan_inputs]
+  set_input_delay {*}$apb_outside_ref -max $scan_outside [get_ports {scan_in[23]}]
+  set_input_delay {*}$apb_outside_ref -min 0             [get_ports {scan_in[23]}]
+  # No data in functional mode, as above.
   set_false_path -from [get_ports {scan_in[*]}]
   # Same reason as above, for the chain outputs.
   set_false_path -to [get_ports {scan_out[*]}]
 } else {
+  set_input_delay {*}$core_outside -max $scan_outside [get_ports {scan_in[*]}]
+  set_input_delay {*}$core_outside -min 0             [get_ports {scan_in[*]}]
   # Scan enable settles long before a shift clock, and the shift mode times
   # it at the shift period; here it would only load the clock gates' setup.
   set_false_path -setup -from [get_ports scan_en]
-  # The chain ports keep only their hold checks here, for the same reason:
-  # the APB chain's ports, referenced to clk, would read as 540 ps misses.
+  # The chain ports keep only their hold checks here, so that the chain ends
+  # get hold repair: the APB chain's ports, referenced to clk, would read as
+  # 540 ps setup misses.
   set_false_path -setup -from [get_ports {scan_in[*]}]
   set_false_path -setup -to   [get_ports {scan_out[*]}]
   set_output_delay {*}$core_outside -max $scan_outside [get_ports {scan_out[*]}]

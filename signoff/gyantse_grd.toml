@@ -80,3 +80,25 @@ scheme = "reset"
 from   = ["rst_n", "presetn"]
 modes  = ["func"]
 reason = "both resets assert asynchronously and are released through two-flop reset synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb.request", "u_regs.acknowledge", "u_core_reset.reset_out_n"]
+reason = "the APB request toggle, the core's acknowledge toggle and the core reset status each cross through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.request_address", "u_apb.request_write", "u_apb.request_data"]
+reason = "the request is held from its toggle until the acknowledge returns, and the core captures it only behind the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.response_data", "u_regs.response_error"]
+reason = "the response is held from the acknowledge toggle until the next request, and the APB side captures it only behind the synchronized acknowledge"
+
+[[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+to     = ["u_kernel.scan_in", "u_lane*.scan_in"]
+modes  = ["func"]
+reason = "the partitions' chain inputs carry no data in functional mode, where scan_en holds every chain in capture"
