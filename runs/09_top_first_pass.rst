@@ -43,34 +43,53 @@ Causes as far as read
 The sign-off command's lines
 ============================
 
-``signoff run signoff/gyantse_grd.toml -j 10 --record`` was started on the routed top at 05:03 and had not ended
-when this pass was recorded, so the top has no verdict yet. Of the checks that had finished, these passed: lock,
-placement, size, structure, design, grid, equiv, parasitics, corners, bench, exceptions, sdc, coverage, power,
-macros and gatesim (24 of 24, synthesised and final netlists). These failed, with their lines:
+``signoff run signoff/gyantse_grd.toml -j 10 --record`` ran whole on this database, without ``--only``: 1,839 s,
+most of it in DRC (267 of the die's 1,334 windows). Its verdict::
+
+    SIGNOFF FAIL gyantse_grd (not signed off): 19 passed; failed: crossings, routing, ir, drc, lvs, slack, clocks,
+    electrical, constrained; open: levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+Passed: lock, placement, size, structure, design, grid, equiv, parasitics, corners, bench, exceptions, sdc, coverage
+(lines 99.8%, branches 99.5%), power (383.3 mW), macros, gatesim (24 of 24, synthesised and final netlists), rtl,
+mutants and goals. The misses by class, with the tool's lines and their causes as far as read:
 
 * Setup: ``setup/func/SS: -0.30567 ns (at least 0), u_drain.read_pointer[2]$_SDFFE_PN0P_/QN to
-  u_drain.skid_data[136]$_DFFE_PP_/D; 353 of 8893 endpoints miss, by 29.23 ns in all`` and ``output_setup/func/SS:
-  -0.085219 ns ... u_drain.tile_tdata[33]$_DFF_P_/QN to tile_tdata[33]; 10 of 302 endpoints miss``. With the
-  repair at global route skipped, the drain's FIFO read path and the slice stayed as the tree left them.
+  u_drain.skid_data[136]$_DFFE_PP_/D; 353 of 8893 endpoints miss, by 29.23 ns in all``. The worst path carries a hold
+  buffer (``hold10752``, HB4xp67, 318 ps) that the repair after the tree put on a branch which then had setup slack
+  on placement parasitics; with the repair at global route skipped nothing took it out again. Without it the path
+  meets by about 13 ps. ``output_setup/func/SS: -0.085219 ns ... u_drain.tile_tdata[33]$_DFF_P_/QN to
+  tile_tdata[33]; 10 of 302 endpoints miss``.
 * Hold: ``hold/func/SS: -0.025007 ns (at least 0), vis_data[8] to u_input.pin_data[8]$_DFF_P_/D; 36 of 8890
-  endpoints miss`` (49 at TT; shift alike, 161 at FF): the pin registers sit at the late end of a 600 ps tree.
-* Slew and clocks: ``slew/func/SS: 169 pins over; worst u_drain.tile_tdata[12]$_DFF_P_/D 0.5594 ns (at most
-  0.32)``; clock slew 96.2 ps against 60 at TT (29 of 3,977 pins, the output slice); port skew 49.7 to 55.9 ps
-  against 47.15 (the ``vis_data`` pin registers and the output slice).
-* Crossings: ``1053 crossings with no [[crossing]] entry``, the APB request and acknowledge synchronizers, the
-  handshake's data (``u_apb.request_data`` into ``u_regs``, ``u_regs.response_*`` into ``u_apb``), the core reset
-  and the scan ports; and ``clk to pclk: no bound on the paths to u_apb.request_data[12]$_DFFE_PP_/SI``, the APB
-  chain's link from a core register.
-* Constrained: ``crossings/func: clk to pclk: no bound on the paths to u_apb.request_data[12]$_DFFE_PP_/SI``, the
-  same scan link.
-* Routing: ``top_layer: 176 nets above M7``, on M8 beside the east channel (x near 276 um, y 133 to 157 um). The
-  global route's fastroute setting keeps M8 in range with no capacity, and the allowed overflow put those nets
-  there; detailed routing followed their guides.
-* IR drop: ``drop/VDD: 2.2524 % (at most 1), 15.8 mV at u_lane2`` and ``drop/VSS: 2.5997 %``, against the top's
-  share of 1%.
+  endpoints miss``; -33.2 ps at TT, -44.7 ps at FF (161 endpoints), shift alike. The ``vis_data`` pin registers
+  stand at the late end of a 600 ps tree, and the repair inserts no cell on a path that starts at a port.
+* Slew and capacitance: ``slew/func/SS: 169 pins over; worst u_drain.tile_tdata[12]$_DFF_P_/D 0.5594 ns (at most
+  0.32)`` (74 at TT, 59 at FF); capacitance passed.
+* Clocks: ``slew/func/TT: 96.199 ps (at most 60), u_drain.tile_tdata[226]$_DFF_P_/CLK; 29 of 3977 pins over``: the
+  leaf ``clknet_leaf_2_u_drain.out_clk`` drives 30 output registers spread over 116 um of the centre channel.
+  ``port_skew/func/SS/clk: 0.049724 ns (at most 0.04715)``, 49.7 to 55.9 ps over the corners, at the ``vis_data``
+  pin registers and the output slice.
+* Crossings: ``unlisted/func: 1053 crossings with no [[crossing]] entry``: the APB request and acknowledge
+  synchronizers, the core reset status synchronizer, the handshake's data (``u_apb.request_*`` into ``u_regs``,
+  ``u_regs.response_*`` into ``u_apb``) and the partitions' scan inputs; and ``u_apb.pslverr (pclk) to
+  scan_out[23] (clk)``. Constrained: ``crossings/func: clk to pclk: no bound on the paths to
+  u_apb.request_data[12]$_DFFE_PP_/SI``: the APB chain's ports were referenced to clk, so the functional false paths
+  on the scan ports removed a crossing's bound.
+* Routing: ``top_layer: 176 nets above M7: _01073_ on M8 at 276.560 135.716 um, ...``. The global route put no
+  demand on M8 (its capacity there is zero); the detailed router takes its top layer from the global router's
+  signal range, which ``fastroute.tcl`` sets to M2-M8, and used M8 beside the east channel and for APB port nets at
+  the north edge. DRC: ``rule/M8.S.5: 8 of 'Min. spacing between two M8' ...``, on those wires.
+* IR drop: ``drop/VDD: 2.2524 % (at most 1), 15.8 mV at u_lane2 (81.54, 67.455)`` and ``drop/VSS: 2.5997 %``.
+  Read from the command's own files: the solver puts each partition's whole current (130 mA a lane) into one node
+  on each supply pin shape, at the partition's centre x, so the west lanes, whose centre lies 1.6 to 2.6 um from
+  the nearest M7 strap, read 18.2 mV and the east lanes 6.2 mV. With the current spread along the pin shapes
+  (``scripts/check_macro_ir.py``, run 11) the lanes and the kernel read at most 0.28%; the FIFO macro reads 2.66% in
+  either model, a real fault of the grid, which reached its M4 stripes through one M5 pair.
+* LVS: ``wells: 3056 n-wells reach no tap (fill every row): 219.648,218.982 um, ...``. The points are the centres
+  of row-long wells inside the partitions. The merged GDS holds the same 2,287 tap cells in the kernel and 3,708 in
+  each lane as the partitions' own GDS, whose whole runs pass this item; ``scripts/check_partition_wells.py`` finds
+  no untapped n-well in either partition or in the top on this GDS. The check does not see the taps inside a
+  hardened block.
+* Levels: ``grd_kernel: build/signoff/grd_kernel/report.json says OPEN``, the kernel's port-skew row.
 
-* LVS: ``wells: 3056 n-wells reach no tap (fill every row): 219.648,218.982 um, ...``, inside the kernel's outline
-  in the merged GDS, although the kernel's own LVS passed; not yet read further.
-
-Also passed by then: rtl and mutants. Not finished when recorded: DRC, levels and record (``antenna``,
-``rebuilt`` and ``frozen`` are not applicable). The partitions' own whole runs are in run 08.
+``record`` wrote 16 figures to ``runs/signoff.csv``. What was not run: the DRC deck on the other 1,067 windows (the
+command draws a sample), and no antenna rules exist for the kit.
