@@ -15,7 +15,7 @@ import tomllib
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
-DEFAULT_ODB       = "build/gyantse_grd/results/asap7/gyantse_grd/base_eco/6_final.odb"
+DEFAULT_ODB       = "build/gyantse_grd/results/asap7/gyantse_grd/base/6_final.odb"
 DEFAULT_LIMITS    = "signoff/gyantse_grd.limits.toml"
 DEFAULT_INSTANCES = "build/signoff/gyantse_grd/power/instances.tsv"
 DEFAULT_SCRATCH   = "build/macro_ir"

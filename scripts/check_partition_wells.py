@@ -21,7 +21,7 @@ except ImportError:
 
 WELL_LAYER = (1, 0)
 TAP_PREFIX = "TAPCELL_"
-DEFAULT_GDS = "build/gyantse_grd/results/asap7/gyantse_grd/base_eco/6_final.gds"
+DEFAULT_GDS = "build/gyantse_grd/results/asap7/gyantse_grd/base/6_final.gds"
 DEFAULT_CELLS = "grd_lane,grd_kernel"
 
 

@@ -48,6 +48,14 @@ scripts/check_four_state.sh > "$out/four_state.log" 2>&1
 [ $? -eq 0 ] || broken=1
 note "four_state" "$(tail -n 1 "$out/four_state.log")"
 
+python3 scripts/check_macro_ir.py > "$out/macro_ir.log" 2>&1
+[ $? -eq 0 ] || broken=1
+note "macro_ir" "$(tail -n 1 "$out/macro_ir.log")"
+
+"${PYTHON_EXE:-python3}" scripts/check_partition_wells.py > "$out/partition_wells.log" 2>&1
+[ $? -eq 0 ] || broken=1
+note "partition_wells" "$(tail -n 1 "$out/partition_wells.log")"
+
 scripts/flat_timing.sh > "$out/flat_timing.log" 2>&1
 [ $? -eq 0 ] || broken=1
 note "flat_timing" "$(tail -n 1 "$out/flat_timing.log")"
