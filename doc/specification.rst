@@ -470,7 +470,9 @@ east strip             x 439.2 to 451.3  output register slice, ``tile_`` pins
 =====================  ================  =========================================================
 
 Only M7 runs over the partitions at the top level, and it is vertical, so every horizontal top-level route
-uses a channel. The top's logic therefore sits where all four lanes meet. Lanes 0 and 1 take the broadcast
+uses a channel. The top's logic therefore sits where all four lanes meet. The east junction, where lane 1's buses,
+the kernel's east broadcast and the centre channel cross (x 250 to 278 um, y 124 to 164 um), is kept clear of
+the global placer, so that its tracks serve those buses. Lanes 0 and 1 take the broadcast
 straight from the kernel's side edges, across the vertical channels, so the broadcast adds no vertical demand
 there.
 
@@ -531,6 +533,8 @@ Partitions route on M1 to M6 and publish their M6 supply straps as pins. The top
 straps run vertically over the whole die, join the partitions' M6 pins and the top's own grid, and take the
 supply from the chip. The static IR-drop limit of 3% per rail is shared because drops at the two levels add.
 The top's grid may drop 1.0% and each partition 2.0%. The analysis adds the macro powers listed in the table.
+Over the FIFO macro the top's grid has M5 pairs every 1.62 um, clear of the macro's pin edge, which take its M4
+supply stripes to the M6 straps: the top's 5.4 um pitch left one pair across its 8.4 um width.
 
 ======================  ===============  ============  ================
 Macro                   Power each (mW)  Per level     Block total (mW)
@@ -592,7 +596,7 @@ cache read and way select (4 x 128 bits)  registered at the cache outputs, selec
 FFT butterfly and twiddle multiply        a register after every butterfly and every multiplier
 chirp phase multiply and sine table       two stages
 ``vis_`` input (330 ps inside)            registers at the pins
-``tile_tready`` (518 ps inside)           register slice at the pins
+``tile_tready`` (518 ps inside)           only the enable of the output slice's clock gate, one gate per 25 um stretch
 ``iss_hold``                              one top register to the gated enables, lane pins near the top region
 SRAM input hold (50 ps)                   macro clocks on the register tree, hold buffers at the macro pins
 ========================================  =============================================================================

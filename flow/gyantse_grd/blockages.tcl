@@ -27,6 +27,20 @@ dict for {slot inst} [grd_partitions] {
   odb::dbBlockage_create $block {*}[grd_rect_dbu $rect]
 }
 
+# A soft blockage keeps the global placer out of the east junction, where
+# lane 1's drain and issue buses, the kernel's east broadcast and the centre
+# channel meet. With 343 registers and 352 hold buffers placed in its 12 x 32
+# um, detailed routing held at 680 violations there once it was kept off M8.
+# Repair and legalisation may still place cells in it.
+set junction [list \
+  [expr {[lindex [dict get $geometry top_region] 2] - 14.0}] \
+  [expr {[dict get $geometry channel_y0] - 10.0}] \
+  [expr {[dict get $geometry east_x] + 2.0}] \
+  [expr {[dict get $geometry north_y] + 18.0}]]
+set soft [odb::dbBlockage_create $block {*}[grd_rect_dbu $junction]]
+$soft setSoft
+puts [format "GRD: soft placement blockage %.2f %.2f %.2f %.2f um" {*}$junction]
+
 # ----------------------------------------------------------------------------
 # Routing obstructions
 # ----------------------------------------------------------------------------

@@ -21,6 +21,9 @@ report_clock_min_period
 unset_dont_use [get_lib_cells */HB*]
 repair_timing_helper -max_buffer_percent 50
 
+source [file join [file dirname [info script]] port_hold.tcl]
+puts "GRD: [grd_port_hold_fix $::env(HOLD_SLACK_MARGIN) 8 HB1xp67_ASAP7_75t_R 60] delay cells at input-pin registers"
+
 set result [catch { detailed_placement } message]
 if {$result != 0} {
   error "detailed placement after the tree's repair failed: $message"

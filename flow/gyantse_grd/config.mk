@@ -91,6 +91,7 @@ export GLOBAL_ROUTE_ARGS  = -congestion_iterations 10 -congestion_report_iter_st
 # repair after the tree stands.
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(GRD_FLOW_DIR)/global_route.tcl
+export PRE_DETAIL_ROUTE_TCL = $(GRD_FLOW_DIR)/detail_route.tcl
 # The kit has no antenna rules, and the antenna step's reroute after the
 # overflowing route left no routes for the parasitics (EST-0005).
 export SKIP_ANTENNA_REPAIR = 1
@@ -117,6 +118,7 @@ export PRE_RESIZE_TCL     = $(GRD_ROOT)/flow/lib/stitch_hook.tcl
 # Clock tree
 # ----------------------------------------------------------------------------
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL        = $(GRD_FLOW_DIR)/gate_clones.tcl
 export POST_CTS_TCL       = $(GRD_FLOW_DIR)/clock.tcl
 # Leaves of at most 30 um and buffers every 40 um: with the stock clusters a
 # leaf along the east strip took 187 ps at the fast corner, and hold misses

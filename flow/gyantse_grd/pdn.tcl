@@ -62,7 +62,30 @@ add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch $v6_cut_pitch
 # ----------------------------------------------------------------------------
 # FIFO macro
 # ----------------------------------------------------------------------------
+# Only one top M5 pair crosses the macro's 8.4 um, so its M4 supply stripes
+# reached the grid through one via each, and the far ends read 2.7% of drop.
+# Pairs every 1.62 um over the macro, clear of its pin edge, take the
+# stripes to the M6 straps.
+set fifo_pitch     1.62
+set fifo_clearance 0.6
+set fifo_inst      [lindex [grd_instances_of [grd_plan fifo_master]] 0]
+set fifo_dbu       [[ord::get_db_block] getDbUnitsPerMicron]
+set fifo_width     [expr {([[$fifo_inst getBBox] xMax] - [[$fifo_inst getBBox] xMin]) / double($fifo_dbu)}]
+set fifo_halo      $::env(MACRO_ROWS_HALO_X)
+set fifo_pair      [expr {2 * $m5_width + $m5_spacing}]
+set fifo_straps    [expr {int(floor(($fifo_width - 2 * $fifo_clearance - $fifo_pair) / $fifo_pitch)) + 1}]
+# The pins sit on the macro's west edge in R0 and MX, on its east edge else.
+# A macro grid's offsets count from the macro's edge, not from its halo.
+if {[$fifo_inst getOrient] in {R0 MX}} {
+  set fifo_offset [expr {$fifo_width - $fifo_clearance - $fifo_pair - ($fifo_straps - 1) * $fifo_pitch + $m5_width / 2.0}]
+} else {
+  set fifo_offset [expr {$fifo_clearance + $m5_width / 2.0}]
+}
+
 define_pdn_grid -name fifo -voltage_domains CORE -macro \
   -cells [list [grd_plan fifo_master]] \
-  -halo [lrepeat 4 $::env(MACRO_ROWS_HALO_X)]
+  -halo [lrepeat 4 $fifo_halo]
+add_pdn_stripe -grid fifo -layer M5 -width $m5_width -spacing $m5_spacing -pitch $fifo_pitch \
+  -offset $fifo_offset -number_of_straps $fifo_straps
 add_pdn_connect -grid fifo -layers {M4 M5}
+add_pdn_connect -grid fifo -layers {M5 M6}

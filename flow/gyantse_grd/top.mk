@@ -66,9 +66,11 @@ GRD_TOP_FLOOR_INPUTS = $(GRD_TOP_STAGES)/synth.hash \
 GRD_TOP_PLACE_INPUTS = $(GRD_TOP_STAGES)/floorplan.hash \
                        $(addprefix $(GRD_TOP_ROOT)/flow/lib/,stitch_hook.tcl stitch.tcl scan.tcl)
 GRD_TOP_CTS_INPUTS   = $(GRD_TOP_STAGES)/place.hash \
-                       $(GRD_TOP_FLOW)/clock.tcl
-GRD_TOP_GRT_INPUTS   = $(GRD_TOP_STAGES)/cts.hash
-GRD_TOP_ROUTE_INPUTS = $(GRD_TOP_STAGES)/grt.hash
+                       $(addprefix $(GRD_TOP_FLOW)/,gate_clones.tcl clock.tcl port_hold.tcl)
+GRD_TOP_GRT_INPUTS   = $(GRD_TOP_STAGES)/cts.hash \
+                       $(addprefix $(GRD_TOP_FLOW)/,global_route.tcl)
+GRD_TOP_ROUTE_INPUTS = $(GRD_TOP_STAGES)/grt.hash \
+                       $(GRD_TOP_FLOW)/detail_route.tcl
 GRD_TOP_FINAL_INPUTS = $(GRD_TOP_STAGES)/route.hash $(GRD_TOP_PARTITION_GDS)
 GRD_TOP_REPORT_INPUTS = $(GRD_TOP_STAGES)/place.hash \
                        $(GRD_TOP_FLOW)/report.tcl $(GRD_TOP_ROOT)/flow/lib/render_png.py

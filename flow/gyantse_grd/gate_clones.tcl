@@ -1,0 +1,104 @@
+# ============================================================================
+# gate_clones.tcl : output-slice clock gate cloned per register stretch
+# ============================================================================
+
+# The output slice's 266 registers spread over about 120 um of the centre
+# channel. With one gate, the tree below it took about 320 ps, so the gate's
+# clock came that much before its registers' and the enable from tile_tready
+# missed setup by 130 to 190 ps at the slow corner. One gate per stretch of
+# registers keeps each gate's own tree short, and the tree builder then
+# balances the gates like other sinks.
+set gate_name     {u_drain.u_out_gate.u_icg}
+set stretch_goal  25.0
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set gate  [$block findInst $gate_name]
+if {$gate eq "NULL"} {
+  error "GRD: clock gate $gate_name not found"
+}
+
+# Pins of the gate by direction
+set gated_net ""
+set inputs    {}
+foreach term [$gate getITerms] {
+  set type [[$term getMTerm] getSigType]
+  if {$type eq "POWER" || $type eq "GROUND"} continue
+  if {[$term isOutputSignal]} {
+    set gated_net [$term getNet]
+  } else {
+    lappend inputs [list [[$term getMTerm] getName] [$term getNet]]
+  }
+}
+if {$gated_net eq "" || $gated_net eq "NULL"} {
+  error "GRD: $gate_name drives no net"
+}
+
+# Registers along the longer side of their spread
+set sinks {}
+foreach term [$gated_net getITerms] {
+  if {[$term isOutputSignal]} continue
+  set box [[$term getInst] getBBox]
+  lappend sinks [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $term]
+}
+set xs [lmap sink $sinks {lindex $sink 0}]
+set ys [lmap sink $sinks {lindex $sink 1}]
+set span_x [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / double($dbu)}]
+set span_y [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+set axis   [expr {$span_x >= $span_y ? 0 : 1}]
+set sinks  [lsort -integer -index $axis $sinks]
+set parts  [expr {max(1, int(ceil(max($span_x, $span_y) / $stretch_goal)))}]
+set size   [expr {int(ceil([llength $sinks] / double($parts)))}]
+puts [format "GRD: %s drives %d registers over %.1f x %.1f um, cloned into %d" \
+  $gate_name [llength $sinks] $span_x $span_y $parts]
+
+# One gate per stretch; the first stretch keeps the original gate
+proc grd_stretch_center {group} {
+  set sum_x 0
+  set sum_y 0
+  foreach sink $group {
+    set sum_x [expr {$sum_x + [lindex $sink 0]}]
+    set sum_y [expr {$sum_y + [lindex $sink 1]}]
+  }
+  return [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+}
+
+for {set part 0} {$part < $parts} {incr part} {
+  set group [lrange $sinks [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
+  if {[llength $group] == 0} continue
+  lassign [grd_stretch_center $group] center_x center_y
+  if {$part == 0} {
+    $gate setLocation $center_x $center_y
+    continue
+  }
+  set clone   [odb::dbInst_create $block [$gate getMaster] "${gate_name}_clone$part"]
+  set new_net [odb::dbNet_create $block "[$gated_net getName]_clone$part"]
+  $new_net setSigType CLOCK
+  foreach term [$clone getITerms] {
+    set mterm [$term getMTerm]
+    set type  [$mterm getSigType]
+    if {$type eq "POWER" || $type eq "GROUND"} continue
+    if {[$term isOutputSignal]} {
+      $term connect $new_net
+      continue
+    }
+    foreach input $inputs {
+      if {[lindex $input 0] eq [$mterm getName]} {
+        $term connect [lindex $input 1]
+      }
+    }
+  }
+  foreach sink $group {
+    set term [lindex $sink 2]
+    $term disconnect
+    $term connect $new_net
+  }
+  $clone setLocation $center_x $center_y
+  $clone setPlacementStatus PLACED
+}
+global_connect
+
+set result [catch { detailed_placement } message]
+if {$result != 0} {
+  error "GRD: legalising the gate clones failed: $message"
+}
