@@ -25,6 +25,7 @@ Run  Level and change               Stage reached  WNS        TNS       Hold  Ov
 07   lane, first full pass          GDS, sign-off  +49.2 ps   0         +2.6  0 GRT      0    die 21,840
 08   lane                           GDS, sign-off  +58.3 ps   0         +9.3  0 GRT      0    die 21,840
 08   kernel, density 0.62           GDS, sign-off  +43.9 ps   0         +4.6  0 GRT      0    die 11,918
-09   top, first full pass           GDS            -305.7 ps  -29.2 ns  -25   559 GRT    0    die 126,719
+09   top, first full pass           GDS, sign-off  -305.7 ps  -29.2 ns  -45   559 GRT    0    die 126,719
 10   own checks, every level        final data
+11   top, junction and FIFO grid    GDS, sign-off  -155.7 ps  -21.9 ns  -53   3 GRT      1    die 126,719
 ===  =============================  =============  =========  ========  ====  =========  ===  ===========
