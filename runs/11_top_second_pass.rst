@@ -93,7 +93,13 @@ final                  GDS with the partitions' layouts merged
 The sign-off command's lines
 ============================
 
-``signoff run signoff/gyantse_grd.toml -j 10 --record`` on this database, whole. Against run 09:
+``signoff run signoff/gyantse_grd.toml -j 10 --record`` on this database, whole, with the rows of
+``signoff/pending``::
+
+    SIGNOFF OPEN gyantse_grd (not signed off): 22 passed; open: routing, ir, lvs, slack, clocks, electrical,
+    levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+DRC passes on the command's 267 sampled windows (run 09: 8 M8.S.5 markers). Against run 09:
 
 * Setup: ``setup/func/SS: -0.15573 ns ... u_drain.grant[1]$_SDFFE_PN0P_/QN to
   u_drain.g_entry[6].entry[257]$_DFF_P_/D; 423 of 8902 endpoints miss, by 21.86 ns in all`` (run 09: -305.7 ps,

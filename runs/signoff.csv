@@ -32,16 +32,16 @@ grd_lane,wire_length_um,211103
 gyantse_grd,bench_cycles_per_vis,8
 gyantse_grd,bench_cycles_per_vis_random_order,23.28
 gyantse_grd,bench_cycles_per_vis_tile_sorted,32.14
-gyantse_grd,cell_area_um2,3080.81
+gyantse_grd,cell_area_um2,3071.22
 gyantse_grd,core_area_um2,126475
 gyantse_grd,die_area_um2,126719
 gyantse_grd,excepted_endpoints,508
 gyantse_grd,exceptions,18
-gyantse_grd,hold_slack_ns,-0.04468
+gyantse_grd,hold_slack_ns,-0.052664
 gyantse_grd,max_delays_ns,10.943
 gyantse_grd,period_ns,0.943
-gyantse_grd,power_mw,383.348
-gyantse_grd,setup_slack_ns,-0.305674
+gyantse_grd,power_mw,383.704
+gyantse_grd,setup_slack_ns,-0.15573
 gyantse_grd,synth_cells,15279
-gyantse_grd,timed_endpoints,18442
-gyantse_grd,wire_length_um,338440
+gyantse_grd,timed_endpoints,18460
+gyantse_grd,wire_length_um,334402
