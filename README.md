@@ -29,8 +29,9 @@ setup, hold, slew, clock slew, one routing short and two items where the command
 its drop at partition pins and its well taps inside partitions, for which own checks stand in (`SIGNOFF OPEN`,
 22 checks passed, DRC among them, run 11). The RTL is frozen at commit c3a3a5d (specification, section 10).
 
-Partition figures come from commit 7997643 (runs 07 and 08); the top's from the flow of the commit that records
-run 11 (its database, sign-off run and own checks); the testbench, coverage and mutant figures from `make ci`.
+Partition figures come from commit 7997643 (runs 07 and 08); the top's from the flow of commit dbd107a (run 11:
+its database, whole sign-off run and own checks); the testbench, coverage and mutant figures from `make ci` on
+commit 4762324 (15 checks passed on a clean clone).
 
 The table compares the targets with what has been measured.
 
