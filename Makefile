@@ -42,7 +42,8 @@ orfs_args = FLOW_HOME=$(FLOW_HOME) \
             NUM_CORES=$(NUM_CORES) \
             VERILOG_FILES="$(addprefix $(ROOT)/,$(SOURCES_$(1)))" \
             PARTITION_SDC=$(ROOT)/$(SDC_$(1)) \
-            DONT_USE_CELLS="$(DONT_USE)"
+            DONT_USE_CELLS="$(DONT_USE)" \
+            $(if $(wildcard $(ROOT)/flow/$(1)/clock.tcl),POST_CTS_TCL=$(ROOT)/flow/$(1)/clock.tcl)
 
 orfs     = $(MAKE) --no-print-directory -C $(ROOT) -f $(FLOW_HOME)/Makefile $(call orfs_args,$(1))
 
@@ -122,7 +123,7 @@ $(call stamps,$(1))/place.done: $(call stamps,$(1))/place.key
 
 $(call stamps,$(1))/cts.key: $(call stamps,$(1))/place.done FORCE
 	$$(call write_key,$$@,$(call stamps,$(1))/place.key \
-	  $$(addprefix $(ROOT)/flow/lib/,backend.mk post_cts.tcl))
+	  $$(addprefix $(ROOT)/flow/lib/,backend.mk post_cts.tcl) $(wildcard $(ROOT)/flow/$(1)/clock.tcl))
 
 $(call stamps,$(1))/cts.done: $(call stamps,$(1))/cts.key
 	$$(call timed,$(1),cts) $$(call orfs,$(1)) do-cts
