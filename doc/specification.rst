@@ -609,6 +609,25 @@ at the FIFO. The macro clock pins hang on the register tree and the write masks 
 buffers few. The cell count of the first synthesis allows for the buffers that placement, the clock tree and
 hold repair add, and ``POINTS`` is checked again against the count after the first clock tree.
 
+7.6 Clock trees and planned skew
+--------------------------------
+
+Each level's tree is built by the flow's tree builder, which takes a partition's clock pin, a macro's clock pin
+and a clock gate's clock pin as leaves at the arrival of the registers beside them; what lies below them (a
+partition's own tree, a gate's subtree) comes on top. Two steps after the tree correct that:
+
+* Kernel: two delay buffers come out of the chain that feeds its ungated registers (its ``bld_`` and ``tbl_``
+  capture registers), which the builder had put 56 ps after the mean arrival (``flow/grd_kernel/clock.tcl``).
+* Top: every partition clock pin, the FIFO macro's clock pins and every clock gate may be given a planned delay,
+  built from buffers beside the pin, that evens out the worst slacks into and out of what it clocks, hold
+  counted with 30 ps of credit, at most 360 ps. A gate whose registers take or drive the top's data ports is held
+  to what keeps them within 25 ps after the mean arrival that the port budgets count from
+  (``flow/gyantse_grd/skew.tcl``). The delays are chosen anew in every run from that run's timing.
+
+Hold misses launched by a partition output get a delay cell right after the output pin, which delays only what
+that pin launches, while the pin keeps 60 ps of setup; after global routing with 40 ps of margin
+(``flow/gyantse_grd/port_hold.tcl``, ``grt_hold.tcl``).
+
 8 Cell count
 ============
 

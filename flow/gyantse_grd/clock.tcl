@@ -14,6 +14,23 @@ estimate_parasitics -placement
 report_clock_skew
 report_clock_min_period
 
+# Planned skew at the partitions', the FIFO macro's and the clock gates'
+# clock pins (skew.tcl), legalised before the repair sees it.
+source [file join [file dirname [info script]] skew.tcl]
+grd_skew::run
+set result [catch { detailed_placement } message]
+if {$result != 0} {
+  error "detailed placement after the planned skew failed: $message"
+}
+estimate_parasitics -placement
+report_clock_skew
+
+# The cloned output-slice gates joined the scan enable's net after the
+# placement's repair, and nets of the drain reached 512 ps of slew after
+# routing: the design repair runs again here, with the margins of config.mk.
+repair_design_helper
+estimate_parasitics -placement
+
 # The top's registers sit behind 700 ps of tree, balanced to the kernel's
 # insertion, and about 2,500 endpoints missed hold by up to 112 ps: the HB
 # delay cells, which the platform's dont-use list bars, take the repair
@@ -23,6 +40,7 @@ repair_timing_helper -max_buffer_percent 50
 
 source [file join [file dirname [info script]] port_hold.tcl]
 puts "GRD: [grd_port_hold_fix $::env(HOLD_SLACK_MARGIN) 8 HB1xp67_ASAP7_75t_R 60] delay cells at input-pin registers"
+puts "GRD: [grd_block_hold_fix $::env(HOLD_SLACK_MARGIN) 6 HB1xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R 40 60] delay cells at partition outputs"
 
 set result [catch { detailed_placement } message]
 if {$result != 0} {

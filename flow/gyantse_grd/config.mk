@@ -86,10 +86,13 @@ export FASTROUTE_TCL      = $(GRD_FLOW_DIR)/fastroute.tcl
 # and detailed routing settles those edges.
 export ALLOW_CONGESTION   = 1
 export GLOBAL_ROUTE_ARGS  = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
-# With that overflow the incremental route after the stock repair ran over
-# 14 minutes without an end, so the repair at global route is skipped; the
-# repair after the tree stands.
-export SKIP_INCREMENTAL_REPAIR = 1
+# The repair at global route runs: with the overflow down to a few edges its
+# incremental routes end, given -allow_congestion (global_route.tcl); the
+# second pass had skipped it, and left 245 slew misses on drain nets whose
+# routes came out longer than the placement's estimate. The own hold cells
+# follow it (grt_hold.tcl).
+export SKIP_INCREMENTAL_REPAIR = 0
+export POST_GLOBAL_ROUTE_TCL = $(GRD_FLOW_DIR)/grt_hold.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(GRD_FLOW_DIR)/global_route.tcl
 export PRE_DETAIL_ROUTE_TCL = $(GRD_FLOW_DIR)/detail_route.tcl
 # The kit has no antenna rules, and the antenna step's reroute after the
@@ -126,4 +129,13 @@ export POST_CTS_TCL       = $(GRD_FLOW_DIR)/clock.tcl
 export CTS_ARGS           = -sink_clustering_enable -repair_clock_nets \
                             -distance_between_buffers 40 -sink_clustering_max_diameter 30
 export HOLD_SLACK_MARGIN  = 10
+
+# ----------------------------------------------------------------------------
+# Design repair
+# ----------------------------------------------------------------------------
+# The second pass ended with 245 pins over the 320 ps slew limit, on drain
+# nets of up to 250 um whose routes came out longer than the placement's
+# estimate. The repair keeps 20% of the slew and capacitance limits free.
+export SLEW_MARGIN        = 20
+export CAP_MARGIN         = 20
 export SETUP_SLACK_MARGIN = 0

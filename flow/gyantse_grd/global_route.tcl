@@ -3,10 +3,10 @@
 # ============================================================================
 
 # The stock step's incremental routes take no arguments from the
-# configuration and stop on the overflow (GRT-0116) that the first route was
-# allowed to keep; given -allow_congestion they left no routes behind
-# (EST-0005). With the repair at global route skipped and power recovery off,
-# the one incremental pair left wraps no change, so it is not run.
+# configuration and stop on the overflow (GRT-0232) that the first route was
+# allowed to keep. The repair at global route then needs -allow_congestion on
+# the route that ends each incremental pair; without the repair the pair
+# wraps no change and is not run.
 if {[info commands ::grd_stock_global_route] eq ""} {
   rename ::global_route ::grd_stock_global_route
   proc ::global_route {args} {
@@ -14,6 +14,9 @@ if {[info commands ::grd_stock_global_route] eq ""} {
     if {$incremental && $::env(SKIP_INCREMENTAL_REPAIR) && !$::env(RECOVER_POWER)} {
       puts "global_route $args: skipped, nothing changed since the route"
       return
+    }
+    if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
+      lappend args -allow_congestion
     }
     uplevel 1 [list ::grd_stock_global_route {*}$args]
   }

@@ -56,3 +56,86 @@ proc grd_port_hold_fix {margin rounds cell_name setup_floor} {
   }
   return $added
 }
+
+# Hold misses launched by a partition (its outputs carry the partition's own
+# clock-to-output, from its clock pin). In the second pass the stock repair
+# put its delay cells after the FIFO entries' input multiplexers, on the
+# arbiter's setup paths, and in the third it gave up (RSZ-0064): the
+# partitions' outputs into the entries missed hold by up to 101 ps after
+# routing. Here a delay cell goes right after the partition's output pin and
+# drives all its loads, so it delays only what that pin launches, while the
+# pin keeps setup_floor ps of setup slack. A deficit over big_deficit ps
+# takes big_cell, others cell_name; one cell per pin and round.
+proc grd_block_hold_fix {margin rounds cell_name big_cell big_deficit setup_floor} {
+  set block [ord::get_db_block]
+  foreach name [list $cell_name $big_cell] {
+    if {[[ord::get_db] findMaster $name] eq "NULL"} {
+      error "GRD: no master $name"
+    }
+  }
+  set added 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    # Block output pins on failing paths, with their worst hold slack
+    set pins [dict create]
+    foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 5000 -endpoint_path_count 1] {
+      set slack [get_property $path slack]
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[sta::Pin_is_top_level_port $pin]} break
+        set term [sta::sta_to_db_pin $pin]
+        if {$term eq "NULL" || $term eq ""} continue
+        if {![[[$term getInst] getMaster] isBlock]} continue
+        if {![$term isOutputSignal]} continue
+        set key [get_full_name $pin]
+        if {![dict exists $pins $key] || [lindex [dict get $pins $key] 0] > $slack} {
+          dict set pins $key [list $slack $pin]
+        }
+        break
+      }
+    }
+    set chosen {}
+    dict for {key value} $pins {
+      lassign $value slack pin
+      if {[get_property $pin slack_max] < $setup_floor} continue
+      lappend chosen [list $pin $slack]
+    }
+    if {[llength $chosen] == 0} {
+      break
+    }
+    foreach item $chosen {
+      lassign $item pin slack
+      set term    [sta::sta_to_db_pin $pin]
+      set old_net [$term getNet]
+      set loads   {}
+      foreach load [$old_net getITerms] {
+        if {$load ne $term && [$load isInputSignal]} {
+          lappend loads $load
+        }
+      }
+      if {[llength $loads] == 0 || [llength [$old_net getBTerms]] > 0} continue
+      set deficit [expr {$margin - $slack}]
+      set master  [[ord::get_db] findMaster [expr {$deficit > $big_deficit ? $big_cell : $cell_name}]]
+      set name    "block_hold_${round}_[incr added]"
+      set delay   [odb::dbInst_create $block $master $name]
+      set new_net [odb::dbNet_create $block "net_$name"]
+      foreach pin [$delay getITerms] {
+        set type [[$pin getMTerm] getSigType]
+        if {$type eq "POWER" || $type eq "GROUND"} continue
+        if {[$pin isOutputSignal]} {
+          $pin connect $new_net
+        } else {
+          $pin connect $old_net
+        }
+      }
+      foreach load $loads {
+        $load disconnect
+        $load connect $new_net
+      }
+      lassign [$term getAvgXY] found x y
+      $delay setLocation $x $y
+      $delay setPlacementStatus PLACED
+    }
+    puts "GRD: block hold round $round, [llength $chosen] delay cells"
+  }
+  return $added
+}

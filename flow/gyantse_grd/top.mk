@@ -6,7 +6,7 @@ GRD_TOP_ROOT         := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 GRD_TOP_FLOW         := $(GRD_TOP_ROOT)/flow/gyantse_grd
 GRD_TOP_WORK         ?= $(GRD_TOP_ROOT)/build/gyantse_grd
 GRD_TOP_VARIANT      ?= base
-GRD_TOP_CORES        ?= 4
+GRD_TOP_CORES        ?= 8
 GRD_TOP_LANE_VIEWS   ?= $(GRD_TOP_ROOT)/build/grd_lane/views
 GRD_TOP_KERNEL_VIEWS ?= $(GRD_TOP_ROOT)/build/grd_kernel/views
 GRD_TOP_SDC          ?= $(GRD_TOP_ROOT)/constraints/gyantse_grd_func.sdc
@@ -66,9 +66,9 @@ GRD_TOP_FLOOR_INPUTS = $(GRD_TOP_STAGES)/synth.hash \
 GRD_TOP_PLACE_INPUTS = $(GRD_TOP_STAGES)/floorplan.hash \
                        $(addprefix $(GRD_TOP_ROOT)/flow/lib/,stitch_hook.tcl stitch.tcl scan.tcl)
 GRD_TOP_CTS_INPUTS   = $(GRD_TOP_STAGES)/place.hash \
-                       $(addprefix $(GRD_TOP_FLOW)/,gate_clones.tcl clock.tcl port_hold.tcl)
+                       $(addprefix $(GRD_TOP_FLOW)/,gate_clones.tcl clock.tcl skew.tcl port_hold.tcl)
 GRD_TOP_GRT_INPUTS   = $(GRD_TOP_STAGES)/cts.hash \
-                       $(addprefix $(GRD_TOP_FLOW)/,global_route.tcl)
+                       $(addprefix $(GRD_TOP_FLOW)/,global_route.tcl grt_hold.tcl port_hold.tcl)
 GRD_TOP_ROUTE_INPUTS = $(GRD_TOP_STAGES)/grt.hash \
                        $(GRD_TOP_FLOW)/detail_route.tcl
 GRD_TOP_FINAL_INPUTS = $(GRD_TOP_STAGES)/route.hash $(GRD_TOP_PARTITION_GDS)

@@ -1,0 +1,31 @@
+# ============================================================================
+# grt_hold.tcl : hold cells at input pins and partition outputs, on the
+#                global route's parasitics
+# ============================================================================
+
+# The third pass fixed hold after the tree on the placement's estimate; after
+# routing, the partitions' outputs into the FIFO entries still missed hold by
+# up to 101 ps, since the entries' clock leaves came out up to 85 ps slower
+# than estimated. After the stock repair at global route, the same own fixes
+# as after the tree (port_hold.tcl) run again on the global route's
+# parasitics, the partitions' outputs with block_margin ps of margin, inside
+# an incremental route.
+source [file join [file dirname [info script]] port_hold.tcl]
+
+set block_margin 40
+
+# The edits run on the global route's parasitics inside an incremental pair,
+# so that the new cells' nets are routed at its end; no estimate is made
+# inside the pair (EST-0005), so new nets count without wire until it ends.
+estimate_parasitics -global_routing
+global_route -start_incremental
+puts "GRD: [grd_port_hold_fix $::env(HOLD_SLACK_MARGIN) 8 HB1xp67_ASAP7_75t_R 60] delay cells at input-pin registers (global route)"
+puts "GRD: [grd_block_hold_fix $block_margin 6 HB1xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R 40 60] delay cells at partition outputs (global route)"
+set result [catch { detailed_placement } message]
+if {$result != 0} {
+  error "detailed placement after the hold cells failed: $message"
+}
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_grd_hold.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
