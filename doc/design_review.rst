@@ -67,20 +67,28 @@ named as in Gyantse-GRD specification, section 9.2.
 | R9    | The broadcast leaves the kernel southward  | medium    | The kernel drives ``kbc_`` copies on | top global route with  | Placement: 411 and 539 nets,   |
 |       | and climbs back to lane 0, so 463 to 480   |           | its west and east edges for lanes 0  | the congestion map     | at most 73% of M3 tracks (run  |
 |       | nets cross the 12 um vertical channel      |           | and 1.                               |                        | 05). First full pass: overflow |
-|       | beside the kernel, about 85% of its usable |           |                                      |                        | on 559 gcell edges at the      |
-|       | vertical tracks.                           |           |                                      |                        | east junction, routed with     |
-|       |                                            |           |                                      |                        | 176 nets on M8 (run 09). With  |
-|       |                                            |           |                                      |                        | the junction kept free of the  |
+|       | beside the kernel, about 85% of its usable |           |                                      |                        | on 559 gcell edges at the east |
+|       | vertical tracks.                           |           |                                      |                        | junction, routed with 176 nets |
+|       |                                            |           |                                      |                        | on M8 (run 09). With the       |
+|       |                                            |           |                                      |                        | junction kept free of the      |
 |       |                                            |           |                                      |                        | global placer: 3 edges, routed |
-|       |                                            |           |                                      |                        | on M2 to M7 with one short     |
-|       |                                            |           |                                      |                        | left (run 11); open            |
+|       |                                            |           |                                      |                        | on M2 to M7, one short left    |
+|       |                                            |           |                                      |                        | (run 11); the third pass of    |
+|       |                                            |           |                                      |                        | run 12 routed clean, the       |
+|       |                                            |           |                                      |                        | fourth left two shorts to VSS  |
+|       |                                            |           |                                      |                        | at the partitions' edges (run  |
+|       |                                            |           |                                      |                        | 12); open                      |
 +-------+--------------------------------------------+-----------+--------------------------------------+------------------------+--------------------------------+
 | R10   | About 4,900 macro inputs need 50 ps of     | medium    | Write masks tied high, macro clocks  | clock tree and hold    | Measured, over the count: hold |
-|       | hold at every corner. At five buffers      |           | on the register tree, a first count  | repair of every level  | buffers 1,854 per lane, 4,140  |
-|       | each, 25,000 to 35,000 cells appear after  |           | that allows for the buffers, and     | (runs 07 to 09, 11)    | in the kernel, 3,093 in the    |
-|       | the clock tree, beyond what ``POINTS`` can |           | ``POINTS`` checked against the count |                        | top; 144,448 cells in all      |
-|       | absorb.                                    |           | after the first clock tree.          |                        | against about 114,000. Macro   |
-|       |                                            |           |                                      |                        | clocks kept the tree builder's |
+|       | hold at every corner. At five buffers      |           | on the register tree, a first count  | repair of every level  | buffers 1,854 per lane and     |
+|       | each, 25,000 to 35,000 cells appear after  |           | that allows for the buffers, and     | (runs 07 to 09, 11)    | 4,140 in the kernel (run 08);  |
+|       | the clock tree, beyond what ``POINTS`` can |           | ``POINTS`` checked against the count |                        | at the top 3,093 (run 11),     |
+|       | absorb.                                    |           | after the first clock tree.          |                        | then 2,693 after the tree and  |
+|       |                                            |           |                                      |                        | 884 at partition outputs with  |
+|       |                                            |           |                                      |                        | the planned skew (run 12);     |
+|       |                                            |           |                                      |                        | 146,512 cells in all against   |
+|       |                                            |           |                                      |                        | about 114,000. Macro clocks    |
+|       |                                            |           |                                      |                        | kept the tree builder's        |
 |       |                                            |           |                                      |                        | balanced branch: on register   |
 |       |                                            |           |                                      |                        | leaves they came 40 to 200 ps  |
 |       |                                            |           |                                      |                        | late (runs 07 to 09)           |

@@ -28,4 +28,7 @@ Run  Level and change               Stage reached  WNS        TNS       Hold  Ov
 09   top, first full pass           GDS, sign-off  -305.7 ps  -29.2 ns  -45   559 GRT    0    die 126,719
 10   own checks, every level        final data
 11   top, junction and FIFO grid    GDS, sign-off  -155.7 ps  -21.9 ns  -53   3 GRT      1    die 126,719
+12   kernel, free branch trimmed    GDS, sign-off  +37.7 ps   0         -0.7  0 GRT      0    die 11,918
+12   top, planned skew (3rd pass)   GDS, sign-off  -73.2 ps   -3.8 ns   -101  3 GRT      0    die 126,719
+12   top, repair at global route    GDS, sign-off  -63.6 ps   -0.35 ns  -70   3 GRT      6    die 126,719
 ===  =============================  =============  =========  ========  ====  =========  ===  ===========

@@ -2,18 +2,18 @@ name,figure,value
 grd_kernel,bench_cycles_per_vis,8
 grd_kernel,bench_cycles_per_vis_random_order,23.28
 grd_kernel,bench_cycles_per_vis_tile_sorted,32.14
-grd_kernel,cell_area_um2,5708
+grd_kernel,cell_area_um2,5697.35
 grd_kernel,core_area_um2,11583.3
 grd_kernel,die_area_um2,11917.8
 grd_kernel,excepted_endpoints,8
 grd_kernel,exceptions,4
-grd_kernel,hold_slack_ns,0.004569
+grd_kernel,hold_slack_ns,-0.00074
 grd_kernel,period_ns,0.943
-grd_kernel,power_mw,7.87508
-grd_kernel,setup_slack_ns,0.043882
+grd_kernel,power_mw,7.84758
+grd_kernel,setup_slack_ns,0.037669
 grd_kernel,synth_cells,34923
 grd_kernel,timed_endpoints,23054
-grd_kernel,wire_length_um,161715
+grd_kernel,wire_length_um,160651
 grd_lane,bench_cycles_per_vis,8
 grd_lane,bench_cycles_per_vis_random_order,23.28
 grd_lane,bench_cycles_per_vis_tile_sorted,32.14
@@ -32,16 +32,16 @@ grd_lane,wire_length_um,211103
 gyantse_grd,bench_cycles_per_vis,8
 gyantse_grd,bench_cycles_per_vis_random_order,23.28
 gyantse_grd,bench_cycles_per_vis_tile_sorted,32.14
-gyantse_grd,cell_area_um2,3071.22
+gyantse_grd,cell_area_um2,3272.07
 gyantse_grd,core_area_um2,126475
 gyantse_grd,die_area_um2,126719
 gyantse_grd,excepted_endpoints,508
 gyantse_grd,exceptions,18
-gyantse_grd,hold_slack_ns,-0.052664
+gyantse_grd,hold_slack_ns,-0.069793
 gyantse_grd,max_delays_ns,10.943
 gyantse_grd,period_ns,0.943
-gyantse_grd,power_mw,383.704
-gyantse_grd,setup_slack_ns,-0.15573
+gyantse_grd,power_mw,384.01
+gyantse_grd,setup_slack_ns,-0.063623
 gyantse_grd,synth_cells,15279
-gyantse_grd,timed_endpoints,18460
-gyantse_grd,wire_length_um,334402
+gyantse_grd,timed_endpoints,18458
+gyantse_grd,wire_length_um,334800

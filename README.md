@@ -19,34 +19,40 @@ recorded figures.
 
 ## Status
 
-Every level has been through its first full pass, and the top through a second: scan chains, clock trees, hold
-repair, global and detailed routing, fill and GDS, and the sign-off command run whole at every level, with every
-miss listed in `signoff/pending`.
+Every level has been through its first full pass; the kernel through a second tree and the top through a fourth
+pass: scan chains, clock trees (with a trimmed kernel branch and planned skew at the top), hold repair, global
+and detailed routing, fill and GDS, and the sign-off command run whole at every level, with every miss listed in
+`signoff/pending`.
 
 The design is **not signed off**. The lane passes the sign-off command whole (`SIGNOFF PASS grd_lane`, run 08);
-the kernel is open on one item, its port-register clock skew (`SIGNOFF OPEN`, run 08); the top is open on
-setup, hold, slew, clock slew, one routing short and two items where the command cannot serve a hierarchical top,
-its drop at partition pins and its well taps inside partitions, for which own checks stand in (`SIGNOFF OPEN`,
-22 checks passed, DRC among them, run 11). The RTL is frozen at commit c3a3a5d (specification, section 10).
+the kernel is open on one hold miss of 0.74 ps on a scan path at the fast corner (`SIGNOFF OPEN`, 26 checks
+passed, run 12); the top is open on setup (11 endpoints), hold at the `vis_data` pin registers, slew and
+capacitance of its new hold cells, port skew by 1.4 ps at the slow corner, two routing shorts, and two items
+where the command cannot serve a hierarchical top, its drop at partition pins and its well taps inside
+partitions, for which own checks stand in. Its whole run on this database ended `SIGNOFF FAIL` (22 checks
+passed, DRC among them), since the misses that were new in it had no row yet; with their rows written, a run
+of the failed groups alone (`--only`) reads every miss as open (run 12). A whole run with the new rows was not
+made in this session. The RTL is frozen at commit c3a3a5d
+(specification, section 10).
 
-Partition figures come from commit 7997643 (runs 07 and 08); the top's from the flow of commit dbd107a (run 11:
-its database, whole sign-off run and own checks); the testbench, coverage and mutant figures from `make ci` on
-commit 4762324 (15 checks passed on a clean clone).
+The lane's figures come from commit 7997643 (runs 07 and 08); the kernel's and the top's from the flow of commit
+e46a1a9 (run 12: databases, whole sign-off runs, own checks); the testbench, coverage and mutant figures from
+`make ci` on a clean clone of the commit that records run 12.
 
 The table compares the targets with what has been measured.
 
 | target | limit | measured | where |
 |---|---|---|---|
-| core clock | 943 ps at SS 0.63 V 100 C | sign-off setup slack: lane +58.3 ps, kernel +43.9 ps, top -155.7 ps (423 endpoints: FIFO entries' gated branches 161 ps early, hold buffers on setup paths) | runs 08, 11 |
-| hold, every corner | no negative slack | lane +9.3 ps, kernel +4.6 ps, top -52.7 ps at SS (473 endpoints: lane drain data into the FIFO entries, `vis_data` pin registers) | runs 08, 11 |
+| core clock | 943 ps at SS 0.63 V 100 C | sign-off setup slack: lane +58.3 ps, kernel +37.7 ps, top -63.6 ps (11 endpoints: `tile_tready` into the output slice's gate enables) | runs 08, 12 |
+| hold, every corner | no negative slack | lane +9.3 ps; kernel -0.74 ps at FF (one scan path); top -69.8 ps at SS (65 endpoints, all at the `vis_data` pin registers) | runs 08, 12 |
 | throughput, four lanes busy | at most 8.0 cycles per visibility | 8.00 (`bench_cycles_per_vis`) | sign-off bench |
-| placed cells | about 114,000 | top 19,996 + 4 x 21,316 + kernel 39,188 = 144,448 standard cells without fill and taps, 27% over the plan: hold buffers (1,854 a lane, 4,140 kernel, 3,093 top) and the kernel's size | runs 08, 11 |
-| start utilization | 50% per partition | final: lane 51.0%, kernel 55.3% (cells, taps and macros over the core) | runs 08, 11 |
+| placed cells | about 114,000 | top 22,196 + 4 x 21,316 + kernel 39,052 = 146,512 standard cells without fill and taps, 29% over the plan: hold cells and the kernel's size | runs 08, 12 |
+| start utilization | 50% per partition | final: lane 51.0%, kernel 55.2% (cells, taps and macros over the core) | runs 08, 12 |
 | outline | about 1.6 : 1 | 451.3 x 280.8 um (1.61 : 1): lanes 163.08 x 133.92 um, kernel 88.99 x 133.92 um | runs 05, 08 |
-| channels | at most 12 um | 12.07 and 12.01 um (vertical), 12.12 um (centre): each 0.01 to 0.12 um over, from rounding to the site and row | run 10 |
-| SLVT share | at most 28% of cells | lane 24.2%, kernel 13.0%, top 0%; 17.8% in all | run 11 |
-| IR drop | at most 3% per rail, shared: 2% a partition, 1% the top | lane 1.66%, kernel 0.28%; top at macro and partition pins 0.76% (own check; the command reads 2.25% and 2.60% from its one-node model of a partition) | runs 08, 11 |
-| DRC, LVS | clean | lane and kernel: 0 router and 0 DRC violations, LVS passed; top: DRC passes, one router short, LVS wells read untapped inside the partitions by the command, tapped by the own check | runs 08, 11 |
+| channels | at most 12 um | 12.07 and 12.01 um (vertical), 12.12 um (centre): each 0.01 to 0.12 um over, from rounding to the site and row | runs 10, 12 |
+| SLVT share | at most 28% of cells | lane 24.2%, kernel 13.1%, top 0%; 17.6% in all | run 12 |
+| IR drop | at most 3% per rail, shared: 2% a partition, 1% the top | lane 1.66%, kernel 0.28%; top at macro and partition pins: own check (below; the command reads 2.25% and 2.60% from its one-node model of a partition) | runs 08, 12 |
+| DRC, LVS | clean | lane and kernel: 0 router and 0 DRC violations, LVS passed; top: two shorts to VSS at the east junction, LVS wells read untapped inside the partitions by the command, tapped by the own check | runs 08, 12 |
 | testbench, coverage, mutants | 90% lines and branches; 85% and 70% of mutants caught | pass at every level: lines 99.8 / 100 / 99.5%, mutants 100 and 90% (top), 100 and 90% (lane), 96.7 and 80% (kernel) | `make ci` |
 
 ## Building
@@ -68,14 +74,14 @@ The flow runs OpenROAD-flow-scripts (in `$FLOW_HOME`) on the ASAP7 kit, driven b
 Required tools: the machine's `signoff` command (the project's sign-off), OpenROAD and OpenSTA, Yosys with
 `read_slang`, Verilator 5, Icarus Verilog, KLayout, Python 3 with NumPy.
 
-Own checks, each shown to fail on a bad input (runs 09 to 11):
+Own checks, each shown to fail on a bad input (runs 09 to 11), run again on run 12's databases:
 
 | script | checks | state |
 |---|---|---|
-| `scripts/check_scan_shift.py --level LEVEL` | traces every chain of the final netlist and shifts longest + 64 random bits through all of them | pass on the final netlists: lane 4 x 612, kernel 1,361 to 1,362, top 24 chains (83 to 1,362 flops, 1,426 shift cycles); fails on a broken chain (runs 10, 11) |
+| `scripts/check_scan_shift.py --level LEVEL` | traces every chain of the final netlist and shifts longest + 64 random bits through all of them | pass on the final netlists: lane 4 x 612, kernel 1,361 to 1,362, top 24 chains (83 to 1,362 flops, 1,426 shift cycles); fails on a broken chain (runs 10 to 12) |
 | `scripts/check_four_state.sh` | Icarus run of the RTL with X kept; no control output unknown after reset | pass, in CI with its failure when reset is skipped |
-| `scripts/flat_timing.sh` | the assembled design, each level's netlist and SPEF, both modes at WC and BC, inter-partition paths and `iss_hold` | ran on the final netlists and SPEF; func at WC: setup -155.7 ps (594 endpoints), hold -145.0 ps (port references taken over every register); `iss_hold` setup -21.1, +68.0, -50.6 and +12.0 ps into lanes 0 to 3, hold +394.4 ps or more (run 11) |
-| `scripts/figures.sh` | utilization, channels, clock latency and skew, SLVT share, cell counts | ran on the final databases: SLVT 17.8% in all, clock insertion mean 249 ps (lane), 406 ps (kernel), 751 ps (top), channels 12.07 / 12.01 um (x) and 12.12 um (y) (run 11) |
+| `scripts/flat_timing.sh` | the assembled design, each level's netlist and SPEF, both modes at WC and BC, inter-partition paths and `iss_hold` | ran on the final netlists and SPEF; func at WC: setup -107.1 ps (41 endpoints), hold -129.7 ps (port references taken over every register); `iss_hold` setup +34.4, +95.5, +26.3 and +47.3 ps into lanes 0 to 3, hold +370.1 ps or more (run 12) |
+| `scripts/figures.sh` | utilization, channels, clock latency and skew, SLVT share, cell counts | ran on the final databases: SLVT 17.6% in all, clock insertion mean 248.8 ps (lane), 402.7 ps (kernel), 745.1 ps (top), channels 12.07 / 12.01 um (x) and 12.12 um (y) (run 12) |
 | `scripts/check_macro_ir.py` | the top's static drop at macro and partition pins, each macro's current spread along its pin shapes over the top's wiring, M7 pins as sources | pass: worst 0.76% at the FIFO macro, partitions at most 0.28%; fails on scaled current, a tighter limit and a database without a lane's V6 vias; its point model reproduces the command's figures within 8% (runs 09, 11) |
 | `scripts/check_partition_wells.py` | every n-well of the partitions and the top, in the merged GDS, reaches a tap cell | pass; fails when a cell's taps are deleted (runs 09, 11) |
 
@@ -94,26 +100,29 @@ Closed:
   unreachable (run 06). Two kernel survivors (`running`) stay listed there.
 - Scan: 24 chains stitched by location (4 per lane, 4 in the kernel, 3 top core, 1 top APB), synchronizer first
   stages left out, each chain buffered at its ports; the shift simulation passes through all 24 chains of the
-  assembled final netlists (run 11).
-- First full pass at every level, with the sign-off command run whole at each and every miss listed: lane PASS,
-  kernel OPEN (run 08), top OPEN (run 11).
-- Top: crossings and constraints pass (the APB handshake listed, the APB chain's ports on `pclk`); no net above
-  M7; port skew within 5%; the FIFO macro's drop 0.76% after its own M5 pairs (run 11).
+  assembled final netlists (run 12).
+- First full pass at every level, with the sign-off command run whole at each and every miss listed: lane PASS
+  (run 08), kernel OPEN and top OPEN (run 12).
+- Kernel port-register clock skew: passes at every corner after two delay buffers came out of its ungated branch
+  (run 12).
+- Top: the FIFO entries' setup and hold against the arbiter and the lanes, and `iss_hold` in flat timing, met
+  with planned skew at the partitions', the FIFO macro's and the clock gates' clock pins and hold cells at the
+  partitions' output pins; clock slew passes; the repair at global route runs (run 12). Crossings and
+  constraints pass; no net above M7 (run 11).
 
 Open:
-- `grd_kernel:clocks:port_skew/func/SS/clk` (56.0 ps against 47.2 ps): the free-clock capture registers are not
-  balanced against the gated branches.
-- Top, rows in `signoff/pending` (run 11): setup -155.7 ps (423 endpoints) and hold -52.7 ps (473 endpoints), both
-  from the tree's balance of the drain FIFO's gated branches against the free branches and the lanes, with hold
-  buffers left on setup paths; 245 slew misses, worst at the cloned slice gates' `scan_en` pins; clock slew
-  141.9 ps on 3 pins; one routing short at `u_lane1`'s west edge. The repair at global route is still skipped.
-- Tool items at the top, each with an own check standing in: the command's drop figure (`tool:` row;
-  `scripts/check_macro_ir.py` passes at 0.76%) and its LVS wells item (`tool:` row;
-  `scripts/check_partition_wells.py` passes).
-- Flat timing (run 11): `iss_hold` misses setup at the slow corner into `u_lane0` (-21.1 ps) and `u_lane2`
-  (-50.6 ps): the top's registers stand about 200 ps after the lanes' inner registers.
-- R9 (east junction) is open until the short is gone; R10's check of `POINTS` against the count after the first
-  tree is not made: at 144,448 cells every level is over its first count, and `POINTS` stays at 2.
+- `grd_kernel`: hold -0.74 ps at FF on one scan path (`u_chirp.bin_bits[0]` to `table_data_q[0]/SI`); a repair
+  margin of 25 ps ran out of buffers, so an ECO on the routed kernel is the next step.
+- Top, rows in `signoff/pending` (run 12): setup -63.6 ps on 11 endpoints, `tile_tready` into the output slice's
+  gate enables, and output setup -32.0 ps on one `tile_tdata` pin; hold -69.8 ps at the `vis_data` pin registers
+  (65 endpoints), whose window is shorter than the derate on the tree; 143 slew and 5 capacitance misses from the
+  new hold cells, which stand at the partitions' pins and drive their whole nets; port skew 48.6 ps against
+  47.2 ps at SS; two shorts to VSS at the east junction (R9).
+- Tool items at the top, each with an own check standing in, tried again with sign-off 1.6d: the command's drop
+  figure (`tool:` row; `scripts/check_macro_ir.py`) and its LVS wells item (`tool:` row;
+  `scripts/check_partition_wells.py`).
+- R10's check of `POINTS` against the count after the first tree is not made: at 146,512 cells every level is
+  over its first count, and `POINTS` stays at 2.
 - The narrowed revision and the hand-off views.
-- The kernel is 39,200 cells against the planned 26,000; with hold buffers every level is above its first count
+- The kernel is 39,100 cells against the planned 26,000; with hold cells every level is above its first count
   (R10 in the review table).
