@@ -116,7 +116,12 @@ DRC deck on the command's sample of windows)::
 It failed on what had no row yet in ``signoff/pending``: capacitance, port skew, the two shorts (routing and
 LVS) and the clock slew row with nothing left under it. The rows were then written, and ``--only
 routing,clocks,electrical,slack,lvs,levels`` run on the same database with its own output folder (its line
-below). Against run 11:
+below)::
+
+    SIGNOFF PARTIAL gyantse_grd (not signed off): 0 passed; open: routing, lvs, slack, clocks, electrical,
+    levels
+
+Against run 11:
 
 * Setup: ``setup/func/SS: -0.063623 ns (at least 0), tile_tready to u_drain.u_out_gate.u_icg_clone7/ENA; 11 of
   8901 endpoints miss, by 0.3523 ns in all`` (run 11: -155.7 ps, 423 endpoints, 21.86 ns). The FIFO entries'

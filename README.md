@@ -37,7 +37,7 @@ made in this session. The RTL is frozen at commit c3a3a5d
 
 The lane's figures come from commit 7997643 (runs 07 and 08); the kernel's and the top's from the flow of commit
 e46a1a9 (run 12: databases, whole sign-off runs, own checks); the testbench, coverage and mutant figures from
-`make ci` on a clean clone of the commit that records run 12.
+`make ci` on a clean clone of commit 0fd0667, which records run 12 (15 checks passed).
 
 The table compares the targets with what has been measured.
 
