@@ -45,7 +45,9 @@ orfs_args = FLOW_HOME=$(FLOW_HOME) \
             DONT_USE_CELLS="$(DONT_USE)" \
             $(if $(wildcard $(ROOT)/flow/$(1)/clock.tcl),POST_CTS_TCL=$(ROOT)/flow/$(1)/clock.tcl)
 
-orfs     = $(MAKE) --no-print-directory -C $(ROOT) -f $(FLOW_HOME)/Makefile $(call orfs_args,$(1))
+# The flow's own steps run one at a time: under the jobserver of a parallel
+# make they start before the step that writes their input.
+orfs     = $(MAKE) -j1 --no-print-directory -C $(ROOT) -f $(FLOW_HOME)/Makefile $(call orfs_args,$(1))
 
 # Time and peak memory of a step, appended to the partition's run log.
 timed    = /usr/bin/time -f "$(2) %e s %M kB" -a -o $(call work,$(1))/runtime.log

@@ -46,7 +46,11 @@ puts [format "GRD: soft placement blockage %.2f %.2f %.2f %.2f um" {*}$junction]
 # ----------------------------------------------------------------------------
 # Obstructions on M1-M6 over each partition, pulled in from its outline so
 # that the pins on its edge stay reachable. Only M7 crosses the partitions.
-set blocked_layers {M1 M2 M3 M4 M5 M6}
+# The cuts below M7 are blocked too: the fourth pass left two shorts to VSS
+# at the east junction, a V6 and an M6 wire about 1.1 um inside the kernel
+# and u_lane1, where the router had reached an edge pin from above, through
+# the partitions' own M6 straps.
+set blocked_layers {M1 M2 M3 M4 M5 M6 V1 V2 V3 V4 V5 V6}
 set keepout        [grd_plan route_keepout]
 
 dict for {slot inst} [grd_partitions] {

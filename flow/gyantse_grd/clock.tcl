@@ -42,6 +42,9 @@ source [file join [file dirname [info script]] port_hold.tcl]
 puts "GRD: [grd_port_hold_fix $::env(HOLD_SLACK_MARGIN) 8 HB1xp67_ASAP7_75t_R 60] delay cells at input-pin registers"
 puts "GRD: [grd_block_hold_fix $::env(HOLD_SLACK_MARGIN) 6 HB1xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R 40 60] delay cells at partition outputs"
 
+# Electrical repair after the hold cells, which keep their place
+repair_design_helper
+
 set result [catch { detailed_placement } message]
 if {$result != 0} {
   error "detailed placement after the tree's repair failed: $message"

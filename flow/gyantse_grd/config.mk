@@ -57,6 +57,8 @@ export ADDITIONAL_LIBS    = $(GRD_FIFO_LIB) \
 export ADDITIONAL_GDS     = $(GRD_PARTITION_GDS)
 export GDS_ALLOW_EMPTY    = fake.*
 
+export LAYER_PARASITICS_FILE = $(GRD_FLOW_DIR)/parasitics.tcl
+
 export CORNERS            = slow fast
 export SLOW_LIB_FILES     = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES     = $(BC_NLDM_LIB_FILES) $(GRD_FIFO_LIB) \
@@ -126,8 +128,12 @@ export POST_CTS_TCL       = $(GRD_FLOW_DIR)/clock.tcl
 # Leaves of at most 30 um and buffers every 40 um: with the stock clusters a
 # leaf along the east strip took 187 ps at the fast corner, and hold misses
 # after the tree fell from -141 to -112 ps (TNS -47.7 to -35.1 ns).
+# The tree's buffers are LVT and strong: with RVT, 745 ps of insertion at the
+# top registers put about 40 ps of derate into every port budget.
 export CTS_ARGS           = -sink_clustering_enable -repair_clock_nets \
-                            -distance_between_buffers 40 -sink_clustering_max_diameter 30
+                            -distance_between_buffers 40 -sink_clustering_max_diameter 30 \
+                            -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+                            -root_buf BUFx16f_ASAP7_75t_L
 export HOLD_SLACK_MARGIN  = 10
 
 # ----------------------------------------------------------------------------

@@ -26,6 +26,32 @@ dict for {slot inst} $partitions {
   }
 }
 
+# Channels between facing partitions, after place_macro's track snap
+set limit [expr {round([grd_plan channel] * $dbu)}]
+set boxes {}
+dict for {slot inst} $partitions {
+  set box [$inst getBBox]
+  lappend boxes [list $slot [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+foreach first $boxes {
+  foreach second $boxes {
+    lassign $first  name_a ax0 ay0 ax1 ay1
+    lassign $second name_b bx0 by0 bx1 by1
+    if {min($ay1, $by1) > max($ay0, $by0) && $bx0 >= $ax1} {
+      set gap [expr {$bx0 - $ax1}]
+    } elseif {min($ax1, $bx1) > max($ax0, $bx0) && $by0 >= $ay1} {
+      set gap [expr {$by0 - $ay1}]
+    } else {
+      continue
+    }
+    if {$gap > 2 * $limit} continue
+    puts [format "GRD: channel %s to %s %.3f um" $name_a $name_b [expr {$gap / double($dbu)}]]
+    if {$gap > $limit} {
+      error "GRD: channel $name_a to $name_b is [expr {$gap / double($dbu)}] um, over [grd_plan channel] um"
+    }
+  }
+}
+
 # ----------------------------------------------------------------------------
 # FIFO macro
 # ----------------------------------------------------------------------------

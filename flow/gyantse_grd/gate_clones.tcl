@@ -9,7 +9,13 @@
 # registers keeps each gate's own tree short, and the tree builder then
 # balances the gates like other sinks.
 set gate_name     {u_drain.u_out_gate.u_icg}
-set stretch_goal  25.0
+set stretch_goal  12.0
+
+# The fourth pass, with stretches of 25 um and ICGx1 gates, still missed
+# setup by 63.6 ps from tile_tready into the gates' ENA: each gate's subtree
+# put its clock pin about 100 ps ahead of its registers. Shorter stretches
+# and a stronger gate leave each gate one level of tree or none.
+set gate_master   ICGx4_ASAP7_75t_L
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -17,6 +23,23 @@ set gate  [$block findInst $gate_name]
 if {$gate eq "NULL"} {
   error "GRD: clock gate $gate_name not found"
 }
+
+# Every clock gate of the top takes the strong LVT gate. In the kernel's
+# tree an ICGx1 that drove three BUFx24 inputs took 80 ps.
+set master [[ord::get_db] findMaster $gate_master]
+if {$master eq "NULL"} {
+  error "GRD: no master $gate_master"
+}
+set swapped 0
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && [$inst getMaster] ne $master} {
+    if {![$inst swapMaster $master]} {
+      error "GRD: [$inst getName] could not take $gate_master"
+    }
+    incr swapped
+  }
+}
+puts "GRD: $swapped clock gates now $gate_master"
 
 # Pins of the gate by direction
 set gated_net ""

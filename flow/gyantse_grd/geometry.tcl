@@ -80,9 +80,14 @@ proc grd_geometry {} {
   lassign [grd_master_size [grd_plan lane_master]] lane_width lane_height
   lassign [grd_master_size [grd_plan kernel_master]] kernel_width kernel_height
 
-  set channel_x [grd_snap_up [grd_plan channel] $site_width]
-  set channel_y [grd_snap_up [grd_plan channel] $row_height]
-  set strip     [grd_snap_up [grd_plan east_strip] $site_width]
+  # Channels round down, and leave room for place_macro, which may move a
+  # partition by one track to put its pins on tracks. The width that they
+  # give up goes to the east strip, so the outline stays.
+  set channel   [expr {[grd_plan channel] - [grd_plan macro_snap]}]
+  set channel_x [grd_snap_down $channel $site_width]
+  set channel_y [grd_snap_down $channel $row_height]
+  set strip     [expr {[grd_snap_up [grd_plan east_strip] $site_width] \
+                   + 2 * ([grd_snap_up [grd_plan channel] $site_width] - $channel_x)}]
   set lane_w    [grd_snap_up $lane_width $site_width]
   set centre_w  [grd_snap_up $kernel_width $site_width]
 
@@ -91,9 +96,11 @@ proc grd_geometry {} {
   # north die edges keeps the outer rails and their vias on the die.
   set edge      $row_height
   set rows      {}
+  set heights   {}
   foreach revision {base narrowed} {
     set target [expr {[grd_plan base_die_height] * ($revision eq "narrowed" ? [grd_plan narrowed_ratio] : 1.0)}]
-    dict set rows $revision [grd_snap_down [expr {($target - $channel_y - 2 * $edge) / 2.0}] $row_height]
+    dict set heights $revision [grd_snap_down $target $row_height]
+    dict set rows $revision [grd_snap_down [expr {([dict get $heights $revision] - $channel_y - 2 * $edge) / 2.0}] $row_height]
   }
   set revision  [expr {[info exists ::env(GRD_REVISION)] ? $::env(GRD_REVISION) : "base"}]
   if {![dict exists $rows $revision]} {
@@ -121,7 +128,10 @@ proc grd_geometry {} {
   dict set g south_y    $edge
   dict set g channel_y0 [expr {$edge + $row_h}]
   dict set g north_y    [expr {$edge + $row_h + $channel_y}]
-  dict set g die_h      [grd_snap_up [expr {2 * $edge + 2 * $row_h + $channel_y + [grd_plan macro_snap]}] $row_height]
+  dict set g die_h      [dict get $heights $revision]
+  if {2 * $edge + 2 * $row_h + $channel_y + [grd_plan macro_snap] > [dict get $g die_h]} {
+    error "GRD: the $revision rows do not fit its die height of [dict get $g die_h] um"
+  }
 
   # Top-level regions {x0 y0 x1 y1}
   set cx [dict get $g centre_x]

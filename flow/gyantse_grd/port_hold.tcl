@@ -51,6 +51,7 @@ proc grd_port_hold_fix {margin rounds cell_name setup_floor} {
       $term connect $new_net
       $delay setLocation {*}[$register getLocation]
       $delay setPlacementStatus PLACED
+      $delay setDoNotTouch 1
     }
     puts "GRD: port hold round $round, [llength $endpoints] delay cells"
   }
@@ -67,8 +68,10 @@ proc grd_port_hold_fix {margin rounds cell_name setup_floor} {
 # pin keeps setup_floor ps of setup slack. A deficit over big_deficit ps
 # takes big_cell, others cell_name; one cell per pin and round.
 proc grd_block_hold_fix {margin rounds cell_name big_cell big_deficit setup_floor} {
-  set block [ord::get_db_block]
-  foreach name [list $cell_name $big_cell] {
+  set block        [ord::get_db_block]
+  set reach_limit  15.0
+  set drive_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+  foreach name [list $cell_name $big_cell BUFx4_ASAP7_75t_R] {
     if {[[ord::get_db] findMaster $name] eq "NULL"} {
       error "GRD: no master $name"
     }
@@ -134,6 +137,41 @@ proc grd_block_hold_fix {margin rounds cell_name big_cell big_deficit setup_floo
       lassign [$term getAvgXY] found x y
       $delay setLocation $x $y
       $delay setPlacementStatus PLACED
+      $delay setDoNotTouch 1
+
+      # An HB cell cannot drive a long net: the fourth pass left 143 slew
+      # and 5 capacitance misses behind them. Past reach_limit um of load
+      # spread, or more than two loads, a buffer beside the cell drives them.
+      set xs [list $x]
+      set ys [list $y]
+      foreach load $loads {
+        lassign [$load getAvgXY] found load_x load_y
+        lappend xs $load_x
+        lappend ys $load_y
+      }
+      set spread [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+                         + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) \
+                        / double([$block getDbUnitsPerMicron])}]
+      if {$spread > $reach_limit || [llength $loads] > 2} {
+        set drive     [odb::dbInst_create $block $drive_master "${name}_drive"]
+        set drive_net [odb::dbNet_create $block "net_${name}_drive"]
+        foreach pin [$drive getITerms] {
+          set type [[$pin getMTerm] getSigType]
+          if {$type eq "POWER" || $type eq "GROUND"} continue
+          if {[$pin isOutputSignal]} {
+            $pin connect $drive_net
+          } else {
+            $pin connect $new_net
+          }
+        }
+        foreach load $loads {
+          $load disconnect
+          $load connect $drive_net
+        }
+        $drive setLocation $x $y
+        $drive setPlacementStatus PLACED
+        $drive setDoNotTouch 1
+      }
     }
     puts "GRD: block hold round $round, [llength $chosen] delay cells"
   }

@@ -33,7 +33,7 @@ namespace eval grd_skew {
   variable hold_credit  30.0
   variable max_delay    360.0
   variable least_delay  12.0
-  variable port_room    25.0
+  variable port_room    15.0
   variable added        0
 }
 
@@ -177,7 +177,9 @@ proc grd_skew::register_mean {} {
 # from it in sign-off): its delay is held to what keeps its latest register
 # within port_room ps after the mean. The second pass's sign-off had the
 # output slice's registers up to 170 ps after it, with the slice's gates
-# delayed up to 200 ps.
+# delayed up to 200 ps. The fourth pass planned 25 ps on the placement's
+# estimate and read 48.6 ps after routing, against 47.2 ps allowed, so 15 ps
+# are planned.
 proc grd_skew::port_room_left {launch_pins capture_pins} {
   variable port_room
   # Scan ports do not count: in function the chains carry no data.

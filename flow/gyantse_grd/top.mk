@@ -66,7 +66,7 @@ GRD_TOP_FLOOR_INPUTS = $(GRD_TOP_STAGES)/synth.hash \
 GRD_TOP_PLACE_INPUTS = $(GRD_TOP_STAGES)/floorplan.hash \
                        $(addprefix $(GRD_TOP_ROOT)/flow/lib/,stitch_hook.tcl stitch.tcl scan.tcl)
 GRD_TOP_CTS_INPUTS   = $(GRD_TOP_STAGES)/place.hash \
-                       $(addprefix $(GRD_TOP_FLOW)/,gate_clones.tcl clock.tcl skew.tcl port_hold.tcl)
+                       $(addprefix $(GRD_TOP_FLOW)/,gate_clones.tcl clock.tcl skew.tcl port_hold.tcl parasitics.tcl)
 GRD_TOP_GRT_INPUTS   = $(GRD_TOP_STAGES)/cts.hash \
                        $(addprefix $(GRD_TOP_FLOW)/,global_route.tcl grt_hold.tcl port_hold.tcl)
 GRD_TOP_ROUTE_INPUTS = $(GRD_TOP_STAGES)/grt.hash \
