@@ -100,7 +100,7 @@ proc grd_geometry {} {
   foreach revision {base narrowed} {
     set target [expr {[grd_plan base_die_height] * ($revision eq "narrowed" ? [grd_plan narrowed_ratio] : 1.0)}]
     dict set heights $revision [grd_snap_down $target $row_height]
-    dict set rows $revision [grd_snap_down [expr {([dict get $heights $revision] - $channel_y - 2 * $edge) / 2.0}] $row_height]
+    dict set rows $revision [grd_snap_down [expr {([dict get $heights $revision] - $channel_y - 2 * $edge - [grd_plan macro_snap]) / 2.0}] $row_height]
   }
   set revision  [expr {[info exists ::env(GRD_REVISION)] ? $::env(GRD_REVISION) : "base"}]
   if {![dict exists $rows $revision]} {
