@@ -570,9 +570,14 @@ def case_tables(rng):
     new_tile = fresh_tiles(rng)
     tiles = [new_tile(lane) for lane in range(4)]
 
-    # Check case
+    # Check case. Its tables are written 713 times over from reset, because each write
+    # clocks the idle kernel for two cycles. A build sequencer that kept counting between
+    # builds would then stand at the cycles of its last word when the first build starts,
+    # and that build would end at once.
     program.wait_idle()
-    program.load_tables(check_tables(rng))
+    writes = list(check_tables(rng).writes())
+    for address, data in (writes * 6)[-713:]:
+        program.write(address, data)
     program.enable()
     interleaved(program, rng, tiles, bins, 4, last_round=True)
 

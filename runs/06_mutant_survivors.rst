@@ -4,7 +4,8 @@ Run 06: mutant survivors
 
 ``signoff run signoff/LEVEL.toml --only lock,design,bench,coverage,mutants -j 4`` passed its bars at every level
 on the first draw, with 20 survivors in all. Each was traced to the RTL. Ten were caught by new stimulus or
-checks, and ten cannot change an output under inputs that the specification allows.
+checks, and ten were argued unable to change an output under inputs that the specification allows. Two of those
+(kernel ``running``) were later shown reachable and caught, which leaves twelve caught and eight unreachable.
 
 The table gives the figures before and after the new tests.
 
@@ -13,7 +14,7 @@ Level        All modules         Control logic       Lines / branches (after)
 ===========  ==================  ==================  ===========================
 top          30/30 -> 30/30      15/20 -> 18/20      99.8% / 99.5%
 lane         28/30 -> 30/30      17/20 -> 18/20      100% / 100%
-kernel       26/30 -> 29/30      16/20 -> 16/20      99.5% / 99.5%
+kernel       26/30 -> 29/30      16/20 -> 18/20      99.5% / 99.5%
 ===========  ==================  ==================  ===========================
 
 Caught by new tests: the LRU rank and the dispatcher's round robin (``misses``: a probe whose build count
@@ -37,7 +38,15 @@ Not reachable under legal inputs, with the reason:
 * Kernel stage-8 multiplier input: the inverted net is the sign of a Booth digit that is always zero for every
   twiddle, so the mutant is equivalent.
 * Kernel table entry 110 gate: whenever the held address is 110, the entry already holds the held data.
-* Kernel ``running`` (two mutants): spurious broadcast words need more than about 1,000 gated cycles of table
-  writes with no build between, and even then they land in a way whose tag those writes invalidated. Eight table
-  loads in a row before a build did not show them, so the case was left out. These two stay listed as
-  survivors.
+
+The two survivors on ``running`` (95 and 105 of the kernel draw) can be reached under legal inputs, against the
+first reading above. With either change the sequencer keeps counting after reset and between builds, and every
+table write clocks the idle kernel for two cycles. When a build starts with the count at 1,424, 1,426 or 1,428,
+the pipeline still holds the last word of the old schedule, and it leaves with the new way and address 255
+three cycles after ``bld_start``. The top then marks the bin built before any tap has been sent. The ``tables``
+case now writes its check tables 713 times over from reset before the first build (``model/gen_cases.py``).
+Both mutants fail it at the STATUS probe after the first word of a bin (0x2 seen, 0x6 expected), and the
+unchanged RTL passes. The kernel's control-logic score rises from 16/20 to 18/20, all modules stay at 29/30,
+line and branch coverage stay at 99.5%, and the twelve runs take 13.7 s of CPU against 12.5 s before. The catch
+rests on the exact count: a sweep from 710 to 716 writes caught the mutants only at 712, 713 and 714, so a change
+of the gate timing or the build schedule calls for the count to be worked out again.
