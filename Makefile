@@ -5,7 +5,8 @@
 ROOT           := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 FLOW_HOME      ?= /opt/orfs/flow
 NUM_CORES      ?= 8
-VARIANT        ?= base
+REVISION       ?= base
+VARIANT        ?= $(REVISION)
 PARTITIONS     := grd_lane grd_kernel
 
 SHELL          := /usr/bin/env bash
@@ -34,9 +35,16 @@ stamps   = $(ROOT)/build/$(1)/stamps/$(VARIANT)
 results  = $(ROOT)/build/$(1)/results/asap7/$(1)/$(VARIANT)
 reports  = $(ROOT)/build/$(1)/reports/asap7/$(1)/$(VARIANT)
 logs     = $(ROOT)/build/$(1)/logs/asap7/$(1)/$(VARIANT)
+views_dir = $(ROOT)/build/$(1)/views$(if $(filter-out base,$(REVISION)),_$(REVISION))
+variant_suffix = $(if $(filter-out base,$(VARIANT)),_$(VARIANT))
+design_config = $(ROOT)/flow/$(1)/$(if $(filter-out base,$(REVISION)),$(REVISION),config).mk
+
+# A derived revision starts from the base's placement
+BASE_BUILD   ?= $(ROOT)/build
+base_results  = $(BASE_BUILD)/$(1)/results/asap7/$(1)/base
 
 orfs_args = FLOW_HOME=$(FLOW_HOME) \
-            DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk \
+            DESIGN_CONFIG=$(call design_config,$(1)) \
             WORK_HOME=$(call work,$(1)) \
             FLOW_VARIANT=$(VARIANT) \
             NUM_CORES=$(NUM_CORES) \
@@ -49,8 +57,9 @@ orfs_args = FLOW_HOME=$(FLOW_HOME) \
 # make they start before the step that writes their input.
 orfs     = $(MAKE) -j1 --no-print-directory -C $(ROOT) -f $(FLOW_HOME)/Makefile $(call orfs_args,$(1))
 
-# Time and peak memory of a step, appended to the partition's run log.
-timed    = /usr/bin/time -f "$(2) %e s %M kB" -a -o $(call work,$(1))/runtime.log
+# Time and peak memory of a step, appended to the partition's run log (one
+# for each variant but the base).
+timed    = /usr/bin/time -f "$(2) %e s %M kB" -a -o $(call work,$(1))/runtime$(variant_suffix).log
 
 # -----------------------------------------------------------------------------
 # Content keys
@@ -72,7 +81,7 @@ FORCE:
 # -----------------------------------------------------------------------------
 # Stages of a partition
 # -----------------------------------------------------------------------------
-define partition_rules
+define synth_rules
 
 $(call stamps,$(1))/synth.key: FORCE
 	$$(call write_key,$$@,$$(addprefix $(ROOT)/,$$(SOURCES_$(1)) $$(SDC_$(1))) \
@@ -87,6 +96,37 @@ $(call stamps,$(1))/synth.done: $(call stamps,$(1))/synth.key
 	$$(call orfs,$(1)) run RUN_SCRIPT=$(ROOT)/flow/lib/report_cells.tcl RUN_LOG_NAME_STEM=1_cells \
 	  CELLS_STAGE=1_synth
 	@touch $$@
+
+endef
+
+# A derived revision has no synthesis and no scan insertion of its own. Its
+# netlist is the base's after stitching and before the placement repair: the
+# base's stitch hook on the base's global placement, with the chain order
+# checked against the base's placed database.
+define base_netlist_rules
+
+$(call stamps,$(1))/synth.key: FORCE
+	$$(call write_key,$$@,$(call base_results,$(1))/3_3_place_gp.odb $$(addprefix $(ROOT)/,$$(SDC_$(1))) \
+	  $(ROOT)/flow/$(1)/config.mk $(call design_config,$(1)) $(ROOT)/flow/$(1)/flow.sdc \
+	  $(ROOT)/flow/$(1)/parasitics.tcl $(ROOT)/flow/$(1)/place.mk \
+	  $$(addprefix $(ROOT)/flow/lib/,base_netlist.tcl stitch_hook.tcl stitch.tcl scan.tcl) \
+	  dont_use:$$(subst $$(space),_,$$(DONT_USE)):)
+
+$(call stamps,$(1))/synth.done: $(call stamps,$(1))/synth.key
+	$$(call orfs,$(1)) clean_synth
+	$$(call timed,$(1),base_netlist) $$(call orfs,$(1)) run RUN_SCRIPT=$(ROOT)/flow/lib/base_netlist.tcl \
+	  RUN_LOG_NAME_STEM=1_0_base_netlist BASE_GLOBAL_PLACE_ODB=$(call base_results,$(1))/3_3_place_gp.odb \
+	  BASE_PLACE_ODB=$(call base_results,$(1))/3_place.odb BASE_NETLIST=$(call results,$(1))/1_0_base_stitched.v
+	cp $(call results,$(1))/1_0_base_stitched.v $(call results,$(1))/1_2_yosys.v
+	cp $(ROOT)/flow/$(1)/flow.sdc $(call results,$(1))/1_2_yosys.sdc
+	$$(call timed,$(1),read_netlist) $$(call orfs,$(1)) do-1_synth
+	$$(call orfs,$(1)) run RUN_SCRIPT=$(ROOT)/flow/lib/report_cells.tcl RUN_LOG_NAME_STEM=1_cells \
+	  CELLS_STAGE=1_synth
+	@touch $$@
+
+endef
+
+define partition_rules
 
 $(call stamps,$(1))/floorplan.key: $(call stamps,$(1))/synth.done FORCE
 	$$(call write_key,$$@,$(call stamps,$(1))/synth.key $(ROOT)/flow/$(1)/floorplan.mk \
@@ -118,9 +158,9 @@ $(call stamps,$(1))/place.done: $(call stamps,$(1))/place.key
 	  do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	$$(call orfs,$(1)) run RUN_SCRIPT=$(ROOT)/flow/lib/report_cells.tcl RUN_LOG_NAME_STEM=3_cells \
 	  CELLS_STAGE=3_place
-	cp $(call reports,$(1))/3_place_cells.rpt $(call work,$(1))/$(1)_place.txt
+	cp $(call reports,$(1))/3_place_cells.rpt $(call work,$(1))/$(1)_place$(variant_suffix).txt
 	QT_QPA_PLATFORM=offscreen $$(call orfs,$(1)) run RUN_SCRIPT=$(ROOT)/flow/lib/picture.tcl \
-	  RUN_LOG_NAME_STEM=3_picture PICTURE_STAGE=3_place PICTURE_FILE=$(call work,$(1))/$(1)_place.png
+	  RUN_LOG_NAME_STEM=3_picture PICTURE_STAGE=3_place PICTURE_FILE=$(call work,$(1))/$(1)_place$(variant_suffix).png
 	@touch $$@
 
 $(call stamps,$(1))/cts.key: $(call stamps,$(1))/place.done FORCE
@@ -163,7 +203,7 @@ $(call stamps,$(1))/abstract.key: $(call stamps,$(1))/final.done FORCE
 # clock-to-output. The views leave out set_driving_cell, which the timing
 # model would otherwise add to every arc.
 $(call stamps,$(1))/abstract.done: $(call stamps,$(1))/abstract.key
-	@mkdir -p $(call work,$(1))/views
+	@mkdir -p $(call views_dir,$(1))
 	for corner in WC BC TC; do \
 	  views=$(call work,$(1))/results/asap7/$(1)/$(VARIANT)_views_$$$$corner; \
 	  mkdir -p $$$$views; \
@@ -171,19 +211,20 @@ $(call stamps,$(1))/abstract.done: $(call stamps,$(1))/abstract.key
 	  grep -v '^set_driving_cell' $(call results,$(1))/6_final.sdc > $$$$views/6_final.sdc; \
 	  $$(call timed,$(1),abstract_$$$$corner) $$(call orfs,$(1)) FLOW_VARIANT=$(VARIANT)_views_$$$$corner \
 	    CORNERS=$$$$corner ABSTRACT_SOURCE=6_final do-generate_abstract || exit 1; \
-	  cp $$$$views/$(1)_$$$$corner.lib $(call work,$(1))/views/$(1)_$$$$corner.lib; \
-	  cp $$$$views/$(1).lef $(call work,$(1))/views/$(1).lef; \
+	  cp $$$$views/$(1)_$$$$corner.lib $(call views_dir,$(1))/$(1)_$$$$corner.lib; \
+	  cp $$$$views/$(1).lef $(call views_dir,$(1))/$(1).lef; \
 	done
 	@touch $$@
 
 # Views of the placement, for the checks of every landing, which stop short
-# of routing. They take the place of the final views in build/LEVEL/views.
+# of routing. They take the place of the final views in build/LEVEL/views
+# (views_REVISION for a derived revision).
 $(call stamps,$(1))/place_views.key: $(call stamps,$(1))/place.done FORCE
 	$$(call write_key,$$@,$(call stamps,$(1))/place.key views:WC_BC_TC:3_place:)
 
 # The same recipe as the final views.
 $(call stamps,$(1))/place_views.done: $(call stamps,$(1))/place_views.key
-	@mkdir -p $(call work,$(1))/views
+	@mkdir -p $(call views_dir,$(1))
 	for corner in WC BC TC; do \
 	  views=$(call work,$(1))/results/asap7/$(1)/$(VARIANT)_place_views_$$$$corner; \
 	  mkdir -p $$$$views; \
@@ -191,8 +232,8 @@ $(call stamps,$(1))/place_views.done: $(call stamps,$(1))/place_views.key
 	  grep -v '^set_driving_cell' $(call results,$(1))/3_place.sdc > $$$$views/3_place.sdc; \
 	  $$(call timed,$(1),place_views_$$$$corner) $$(call orfs,$(1)) FLOW_VARIANT=$(VARIANT)_place_views_$$$$corner \
 	    CORNERS=$$$$corner ABSTRACT_SOURCE=3_place do-generate_abstract || exit 1; \
-	  cp $$$$views/$(1)_$$$$corner.lib $(call work,$(1))/views/$(1)_$$$$corner.lib; \
-	  cp $$$$views/$(1).lef $(call work,$(1))/views/$(1).lef; \
+	  cp $$$$views/$(1)_$$$$corner.lib $(call views_dir,$(1))/$(1)_$$$$corner.lib; \
+	  cp $$$$views/$(1).lef $(call views_dir,$(1))/$(1).lef; \
 	done
 	@touch $$@
 
@@ -211,6 +252,7 @@ abstract-$(1):     $(call stamps,$(1))/abstract.done
 endef
 
 space := $(subst ,, )
+$(foreach partition,$(PARTITIONS),$(eval $(call $(if $(filter-out base,$(REVISION)),base_netlist_rules,synth_rules),$(partition))))
 $(foreach partition,$(PARTITIONS),$(eval $(call partition_rules,$(partition))))
 
 # -----------------------------------------------------------------------------
@@ -265,5 +307,6 @@ ci:
 help:
 	@echo "targets: synth-LEVEL floorplan-LEVEL global_place-LEVEL place-LEVEL abstract-LEVEL"
 	@echo "         synth floorplan place abstract ci-place   (LEVEL: $(PARTITIONS))"
+	@echo "         REVISION=base|narrowed (default base)"
 
 -include flow/gyantse_grd/top.mk

@@ -188,7 +188,60 @@ if {![file readable $::env(FLAT_SDC)]} {
 if {$::env(FLAT_CLOCKS) eq "propagated"} {
   set ::clock_tree_built 1
 }
-if {[catch { read_sdc $::env(FLAT_SDC) } message]} {
+# Port budgets count from the mean arrival at the top's own registers, as in
+# the top's sign-off run, where the partitions are macros. The constraints
+# are read with at_mean_arrival in their text replaced by grd_flat_reference.
+proc grd_flat_reference {clock} {
+  if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+    return [list -clock $clock]
+  }
+  set_propagated_clock [all_clocks]
+  set pins {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set name [get_full_name $pin]
+    set inside 0
+    foreach inst $::partitions {
+      if {[string match "$inst/*" $name]} {
+        set inside 1
+      }
+    }
+    if {$inside || [string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} continue
+    lappend pins [list $arrival $name]
+  }
+  if {[llength $pins] == 0} {
+    fail "no top-level register of $clock for the port reference"
+  }
+  set sum 0.0
+  foreach item $pins {
+    set sum [expr {$sum + [lindex $item 0]}]
+  }
+  set mean [expr {$sum / [llength $pins]}]
+  set best ""
+  foreach item [lsort -index 1 $pins] {
+    lassign $item arrival name
+    if {$best eq "" || abs($arrival - $mean) < $best_off} {
+      set best $name
+      set best_off [expr {abs($arrival - $mean)}]
+    }
+  }
+  set ::clock_arrival::chosen($clock,$best) 1
+  return [list -clock $clock -reference_pin [get_pins $best]]
+}
+
+set sdc_file [open $::env(FLAT_SDC)]
+set sdc_text [read $sdc_file]
+close $sdc_file
+set replaced [regsub -all {\[at_mean_arrival\s+([^]\s]+)\]} $sdc_text {[grd_flat_reference \1]} sdc_text]
+if {$replaced == 0 && $::env(FLAT_CLOCKS) eq "propagated"} {
+  fail "no at_mean_arrival in $::env(FLAT_SDC) to take the top's own reference"
+}
+set flat_sdc [file rootname $::env(FLAT_REPORT)]_[file tail $::env(FLAT_SDC)]
+set sdc_file [open $flat_sdc w]
+puts $sdc_file $sdc_text
+close $sdc_file
+if {[catch { read_sdc $flat_sdc } message]} {
   fail "cannot read $::env(FLAT_SDC): $message"
 }
 if {$::env(FLAT_CLOCKS) eq "propagated"} {
@@ -308,8 +361,8 @@ if {$::env(FLAT_CLOCKS) ne "propagated"} {
   line "  NOTE: ideal clocks, for development before the clock tree"
 }
 line [format "  %-28s %s" constraints $::env(FLAT_SDC)]
-# Flat, the mean clock arrival behind the port budgets counts the
-# partitions' registers too, so port paths differ from the top's own run.
+# The port reference is the top-level register nearest the mean arrival of
+# the top's own registers (grd_flat_reference).
 if {[array exists ::clock_arrival::chosen]} {
   foreach key [lsort [array names ::clock_arrival::chosen]] {
     regexp {^([^,]+),(.*)$} $key -> clock pin

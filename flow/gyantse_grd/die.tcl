@@ -25,5 +25,8 @@ dict for {key value} $geometry {
 
 # Scan flops ahead of the tie repair, which then gives each scan input its own
 # tie cell. The reset synchronizers have no scan twin and stay as they are.
-source [file join [file dirname [info script]] .. lib scan.tcl]
-replace_scan_flops scan_en TIELOx1_ASAP7_75t_R L
+# The narrowed revision reads the base's stitched netlist, which holds them.
+if {[dict get $geometry revision] eq "base"} {
+  source [file join [file dirname [info script]] .. lib scan.tcl]
+  replace_scan_flops scan_en TIELOx1_ASAP7_75t_R L
+}

@@ -145,6 +145,10 @@ proc grd_geometry {} {
   set low    [expr {$edge + max([dict get $rows base], [dict get $rows narrowed])}]
   set high   [expr {$edge + min([dict get $rows base], [dict get $rows narrowed]) + $channel_y}]
   dict set g vis_window   [list [expr {$low + $margin}] [expr {$high - $margin}]]
+
+  # The tile_ window is centred on the base revision's channel in both
+  # revisions, so that the east pins keep their coordinates.
+  dict set g tile_centre_y [expr {$edge + [dict get $rows base] + $channel_y / 2.0}]
   dict set g tile_limit_y [expr {[grd_plan narrowed_ratio] * [grd_plan base_die_height] - $margin}]
 
   # Partition slots: name {x y orientation}, lower-left of the placed outline

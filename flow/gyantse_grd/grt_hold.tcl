@@ -19,7 +19,11 @@ set block_margin 40
 # inside the pair (EST-0005), so new nets count without wire until it ends.
 estimate_parasitics -global_routing
 global_route -start_incremental
-puts "GRD: [grd_port_hold_fix $::env(HOLD_SLACK_MARGIN) 8 HB1xp67_ASAP7_75t_R 60] delay cells at input-pin registers (global route)"
+# The vis_ pin registers' window is narrow: at the tree the closing pass
+# read +66 ps of setup against -10 ps of hold at the slow corner, and a floor
+# of 60 ps stopped the delay cells short. Routing took another 15 ps of hold
+# in the fourth pass, so they get 20 ps of margin down to 30 ps of setup.
+puts "GRD: [grd_port_hold_fix 20 8 HB1xp67_ASAP7_75t_R 30] delay cells at input-pin registers (global route)"
 puts "GRD: [grd_block_hold_fix $block_margin 6 HB1xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R 40 60] delay cells at partition outputs (global route)"
 set result [catch { detailed_placement } message]
 if {$result != 0} {

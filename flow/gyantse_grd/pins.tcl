@@ -125,9 +125,8 @@ proc grd_place_group {ports edge layers low high geometry} {
 # ----------------------------------------------------------------------------
 set geometry   [grd_geometry]
 set top_region [dict get $geometry top_region]
-set channel    [dict get $geometry centre_channel]
 set margin     [grd_plan pin_margin]
-set tile_mid   [expr {([lindex $channel 1] + [lindex $channel 3]) / 2.0}]
+set tile_mid   [dict get $geometry tile_centre_y]
 set tile_half  [expr {$::grd_tile_window / 2.0}]
 
 set windows [dict create \

@@ -5,13 +5,19 @@
 GRD_TOP_ROOT         := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 GRD_TOP_FLOW         := $(GRD_TOP_ROOT)/flow/gyantse_grd
 GRD_TOP_WORK         ?= $(GRD_TOP_ROOT)/build/gyantse_grd
-GRD_TOP_VARIANT      ?= base
+GRD_TOP_REVISION     ?= $(or $(REVISION),base)
+GRD_TOP_VARIANT      ?= $(GRD_TOP_REVISION)
 GRD_TOP_CORES        ?= 8
-GRD_TOP_LANE_VIEWS   ?= $(GRD_TOP_ROOT)/build/grd_lane/views
-GRD_TOP_KERNEL_VIEWS ?= $(GRD_TOP_ROOT)/build/grd_kernel/views
+GRD_TOP_DERIVED      := $(filter-out base,$(GRD_TOP_REVISION))
+GRD_TOP_LANE_VIEWS   ?= $(GRD_TOP_ROOT)/build/grd_lane/views$(addprefix _,$(GRD_TOP_DERIVED))
+GRD_TOP_KERNEL_VIEWS ?= $(GRD_TOP_ROOT)/build/grd_kernel/views$(addprefix _,$(GRD_TOP_DERIVED))
 GRD_TOP_SDC          ?= $(GRD_TOP_ROOT)/constraints/gyantse_grd_func.sdc
-GRD_TOP_PARTITION_GDS ?= $(GRD_TOP_ROOT)/build/grd_lane/results/asap7/grd_lane/base/6_final.gds \
-                        $(GRD_TOP_ROOT)/build/grd_kernel/results/asap7/grd_kernel/base/6_final.gds
+GRD_TOP_PARTITION_GDS ?= $(GRD_TOP_ROOT)/build/grd_lane/results/asap7/grd_lane/$(GRD_TOP_REVISION)/6_final.gds \
+                        $(GRD_TOP_ROOT)/build/grd_kernel/results/asap7/grd_kernel/$(GRD_TOP_REVISION)/6_final.gds
+GRD_TOP_CONFIG       := $(GRD_TOP_FLOW)/$(or $(GRD_TOP_DERIVED),config).mk
+
+# A derived revision starts from the base's placement
+GRD_TOP_BASE_RESULTS ?= $(GRD_TOP_WORK)/results/asap7/gyantse_grd/base
 
 GRD_TOP_STAGES       := $(GRD_TOP_WORK)/stages/$(GRD_TOP_VARIANT)
 GRD_TOP_RESULTS      := $(GRD_TOP_WORK)/results/asap7/gyantse_grd/$(GRD_TOP_VARIANT)
@@ -29,9 +35,10 @@ GRD_TOP_DONT_USE     := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 # by the including Makefile or given on its command line, out of this one.
 GRD_TOP_ORFS = env -i PATH="$$PATH" HOME="$$HOME" FLOW_HOME="$(FLOW_HOME)" \
   $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-  DESIGN_CONFIG=$(GRD_TOP_FLOW)/config.mk \
+  DESIGN_CONFIG=$(GRD_TOP_CONFIG) \
   WORK_HOME=$(GRD_TOP_WORK) \
   FLOW_VARIANT=$(GRD_TOP_VARIANT) \
+  GRD_REVISION=$(GRD_TOP_REVISION) \
   NUM_CORES=$(GRD_TOP_CORES) \
   GRD_ROOT=$(GRD_TOP_ROOT) \
   GRD_LANE_VIEWS=$(GRD_TOP_LANE_VIEWS) \
@@ -56,14 +63,17 @@ GRD_TOP_VIEWS        = $(GRD_TOP_LANE_VIEWS)/grd_lane.lef \
                        $(GRD_TOP_KERNEL_VIEWS)/grd_kernel.lef \
                        $(GRD_TOP_KERNEL_VIEWS)/grd_kernel_WC.lib \
                        $(GRD_TOP_KERNEL_VIEWS)/grd_kernel_BC.lib
-GRD_TOP_SETUP        = $(GRD_TOP_FLOW)/config.mk $(GRD_TOP_FLOW)/top.mk
+GRD_TOP_SETUP        = $(GRD_TOP_FLOW)/config.mk $(GRD_TOP_FLOW)/top.mk \
+                       $(if $(GRD_TOP_DERIVED),$(GRD_TOP_CONFIG))
+GRD_TOP_BASE_NETLIST = $(GRD_TOP_BASE_RESULTS)/3_3_place_gp.odb \
+                       $(addprefix $(GRD_TOP_ROOT)/flow/lib/,base_netlist.tcl stitch_hook.tcl stitch.tcl scan.tcl)
 
-GRD_TOP_SYNTH_INPUTS = $(GRD_TOP_SETUP) $(GRD_TOP_RTL) $(GRD_TOP_SDC) \
-                       $(GRD_TOP_VIEWS)
+GRD_TOP_SYNTH_INPUTS = $(GRD_TOP_SETUP) $(if $(GRD_TOP_DERIVED),$(GRD_TOP_BASE_NETLIST),$(GRD_TOP_RTL)) \
+                       $(GRD_TOP_SDC) $(GRD_TOP_VIEWS)
 GRD_TOP_FLOOR_INPUTS = $(GRD_TOP_STAGES)/synth.hash \
                        $(addprefix $(GRD_TOP_FLOW)/,geometry.tcl die.tcl pins.tcl floorplan.tcl pdn.tcl blockages.tcl fastroute.tcl) \
                        $(GRD_TOP_ROOT)/flow/lib/scan.tcl
-GRD_TOP_PLACE_INPUTS = $(GRD_TOP_STAGES)/floorplan.hash \
+GRD_TOP_PLACE_INPUTS = $(GRD_TOP_STAGES)/floorplan.hash $(GRD_TOP_FLOW)/slice.tcl \
                        $(addprefix $(GRD_TOP_ROOT)/flow/lib/,stitch_hook.tcl stitch.tcl scan.tcl)
 GRD_TOP_CTS_INPUTS   = $(GRD_TOP_STAGES)/place.hash \
                        $(addprefix $(GRD_TOP_FLOW)/,gate_clones.tcl clock.tcl skew.tcl port_hold.tcl parasitics.tcl)
@@ -127,11 +137,29 @@ $(GRD_TOP_STAGES)/final.hash: grd-top-force | $(GRD_TOP_STAGES)/route.done
 # Stages
 # ----------------------------------------------------------------------------
 # The flow reads the committed SDC, which holds the derates.
+ifeq ($(GRD_TOP_DERIVED),)
 $(GRD_TOP_STAGES)/synth.done: $(GRD_TOP_STAGES)/synth.hash
 	printf 'source %s\n' $(GRD_TOP_SDC) > $(GRD_TOP_FLOW_SDC)
 	$(GRD_TOP_ORFS) clean_synth
 	$(GRD_TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth do-synth-report
 	touch $@
+else
+# A derived revision has no synthesis and no scan insertion of its own. Its
+# netlist is the base's after stitching and before the placement repair: the
+# base's stitch hook on the base's global placement, with the chain order
+# checked against the base's placed database.
+$(GRD_TOP_STAGES)/synth.done: $(GRD_TOP_STAGES)/synth.hash
+	printf 'source %s\n' $(GRD_TOP_SDC) > $(GRD_TOP_FLOW_SDC)
+	$(GRD_TOP_ORFS) clean_synth
+	$(GRD_TOP_ORFS) run RUN_SCRIPT=$(GRD_TOP_ROOT)/flow/lib/base_netlist.tcl RUN_LOG_NAME_STEM=1_0_base_netlist \
+	  BASE_GLOBAL_PLACE_ODB=$(GRD_TOP_BASE_RESULTS)/3_3_place_gp.odb \
+	  BASE_PLACE_ODB=$(GRD_TOP_BASE_RESULTS)/3_place.odb \
+	  BASE_NETLIST=$(GRD_TOP_RESULTS)/1_0_base_stitched.v
+	cp $(GRD_TOP_RESULTS)/1_0_base_stitched.v $(GRD_TOP_RESULTS)/1_2_yosys.v
+	cp $(GRD_TOP_FLOW_SDC) $(GRD_TOP_RESULTS)/1_2_yosys.sdc
+	$(GRD_TOP_ORFS) do-1_synth
+	touch $@
+endif
 
 $(GRD_TOP_STAGES)/floorplan.done: $(GRD_TOP_STAGES)/synth.done $(GRD_TOP_STAGES)/floorplan.hash
 	$(GRD_TOP_ORFS) do-floorplan

@@ -1,0 +1,43 @@
+# ============================================================================
+# slice.tcl : output slice registers beside their tile_ pins
+# ============================================================================
+
+# Left to the placer, the output slice's registers spread over 239 um of the
+# centre channel toward the FIFO entries, and tile_tready then needed three
+# repeaters to reach their gates' enables (-36 ps at the tree, -63.6 ps in
+# the fourth pass's sign-off). After global placement each one moves into
+# the east strip at the height of the pin that it drives; legalisation and
+# the gate clones (gate_clones.tcl) follow. A fence instead stopped the
+# global placer (GPL-0304) in the strip's 2 x 32 bins.
+source [file join [file dirname [info script]] geometry.tcl]
+
+# The placement steps do not carry PLACE_SITE; the rows do.
+if {![info exists ::env(PLACE_SITE)]} {
+  set ::env(PLACE_SITE) [[[lindex [[ord::get_db_block] getRows] 0] getSite] getName]
+}
+set geometry [grd_geometry]
+set block    [ord::get_db_block]
+set dbu      [grd_dbu]
+set strip    [dict get $geometry east_strip]
+set column_x [expr {round(([lindex $strip 0] + 3.0) * $dbu)}]
+
+set moved 0
+foreach inst [$block getInsts] {
+  if {![regexp {^u_drain\.(tile_[a-z]+(\[[0-9]+\])?)\$} [$inst getName] -> port]} continue
+  if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL"} {
+    error "GRD: no port $port for [$inst getName]"
+  }
+  lassign [$bterm getFirstPinLocation] found pin_x pin_y
+  if {!$found} {
+    error "GRD: port $port has no placed pin"
+  }
+  $inst setLocation $column_x $pin_y
+  $inst setPlacementStatus PLACED
+  incr moved
+}
+if {$moved != 267} {
+  error "GRD: the output slice has 267 registers, $moved were moved"
+}
+puts "GRD: $moved output slice registers moved beside their pins"

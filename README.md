@@ -71,6 +71,12 @@ The flow runs OpenROAD-flow-scripts (in `$FLOW_HOME`) on the ASAP7 kit, driven b
 | `python3 model/gen_cases.py` | the testbench cases in `tests/cases/`, from the reference model |
 | `make ci` | the test command of continuous integration (`.ci/run`) |
 
+The same targets build the narrowed revision (specification, section 6.4) with `REVISION=narrowed`; the default
+is `base`. Its results go to the variant `narrowed` and its views to `build/LEVEL/views_narrowed`. It has no
+synthesis of its own: each level starts from the base's stitched netlist, taken from the base's global placement,
+so the base must be placed first. Its sign-off configurations are `signoff/LEVEL_narrowed.toml`, and
+`openroad -exit -no_init -no_splash -python scripts/compare_pins.py` compares the top pins of the two revisions.
+
 Required tools: the machine's `signoff` command (the project's sign-off), OpenROAD and OpenSTA, Yosys with
 `read_slang`, Verilator 5, Icarus Verilog, KLayout, Python 3 with NumPy.
 
