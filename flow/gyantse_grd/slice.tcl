@@ -23,7 +23,9 @@ set column_x [expr {round(([lindex $strip 0] + 3.0) * $dbu)}]
 
 set moved 0
 foreach inst [$block getInsts] {
-  if {![regexp {^u_drain\.(tile_[a-z]+(\[[0-9]+\])?)\$} [$inst getName] -> port]} continue
+  # Database names escape the bus brackets
+  if {![regexp {^u_drain\.(tile_[a-z]+)(\\?\[([0-9]+)\\?\])?\$} [$inst getName] -> base bus bit]} continue
+  set port [expr {$bus eq "" ? $base : "$base\[$bit\]"}]
   if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
   set bterm [$block findBTerm $port]
   if {$bterm eq "NULL"} {
