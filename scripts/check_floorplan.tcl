@@ -3,8 +3,9 @@
 # ============================================================================
 # openroad -exit -no_init -no_splash scripts/check_floorplan.tcl, with LEVEL
 # (grd_lane, grd_kernel or gyantse_grd), ODB (a placed database), STAGE
-# (global or detailed) and CONFIG (the level's flow config.mk) in the
-# environment. Prints one line a target and ends with CHECK PASS or CHECK FAIL.
+# (global or detailed), CONFIG (the level's flow config.mk) and optionally
+# VARIANT (base or narrowed, base if unset) in the environment. Prints one
+# line a target and ends with CHECK PASS or CHECK FAIL.
 
 foreach name {LEVEL ODB CONFIG STAGE} {
   if {![info exists ::env($name)]} {
@@ -12,8 +13,10 @@ foreach name {LEVEL ODB CONFIG STAGE} {
     exit 1
   }
 }
-set level  $::env(LEVEL)
-set failed 0
+set level   $::env(LEVEL)
+set variant [expr {[info exists ::env(VARIANT)] ? $::env(VARIANT) : "base"}]
+set failed  0
+source [file join [file dirname [info script]] floorplan_measures.tcl]
 
 proc verdict {ok text} {
   global failed
@@ -28,8 +31,6 @@ proc verdict {ok text} {
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
-set utilization_low  45.0
-set utilization_high 56.0
 set halo_um          1.0
 set legal_orients    {R0 MY MX R180}
 set top_layer        [dict create grd_lane M6 grd_kernel M6 gyantse_grd M7]
@@ -62,24 +63,42 @@ puts "$level: die [format %.1f [expr {$die_x1 - $die_x0}]] x [format %.1f [expr 
 # ----------------------------------------------------------------------------
 # Utilization
 # ----------------------------------------------------------------------------
-# Standard cells and macros over the core area; fill and taps left out.
-set cell_area  0.0
-set macro_area 0.0
-set macros     {}
+# A partition's target is set by its variant. The top holds the partitions
+# as macros, so its own figure is no target.
+set macros {}
 foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
+  if {[[$inst getMaster] isBlock]} {
     lappend macros $inst
-  } elseif {![$master isFiller] && [$master getType] ne "CORE_WELLTAP"} {
-    set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {[$core dx] * [$core dy] / double($dbu) / $dbu}]
-set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-verdict [expr {$utilization >= $utilization_low && $utilization <= $utilization_high}] \
-  "utilization [format %.1f $utilization]% within $utilization_low..$utilization_high%"
+set areas [core_utilization $block]
+if {$level eq "gyantse_grd"} {
+  puts [format "        utilization %.1f%% with the partitions as macros, no target at the top" \
+    [dict get $areas utilization]]
+} else {
+  verdict {*}[utilization_verdict [dict get $areas utilization] $variant]
+}
+
+# ----------------------------------------------------------------------------
+# Channels between partitions
+# ----------------------------------------------------------------------------
+if {$level eq "gyantse_grd"} {
+  set partitions {}
+  foreach inst $macros {
+    if {[[$inst getMaster] getName] in {grd_lane grd_kernel}} {
+      lappend partitions $inst
+    }
+  }
+  verdict [expr {[llength $partitions] == 5}] "partition instances ([llength $partitions] of 5)"
+  set channels [partition_channels $partitions]
+  verdict [expr {[llength $channels] == $::channel_count}] \
+    "channels between facing partitions ([llength $channels] of $::channel_count)"
+  foreach channel $channels {
+    lassign $channel axis first second width
+    verdict [expr {![channel_over $width $dbu]}] \
+      "channel $first - $second ($axis) [channel_um $width $dbu] um, at most [format %.2f $::channel_limit_um] um"
+  }
+}
 
 # ----------------------------------------------------------------------------
 # Macro orientation and keep-outs
@@ -149,9 +168,10 @@ switch $level {
     set rules [list [list kbc_west_* west {}] [list kbc_east_* east {}] [list * south {}]]
   }
   gyantse_grd {
+    # vis_ and tile_ windows common to both revisions
     set rules [list \
-      [list vis_* west {128.5 134.5}] \
-      [list tile_* east [list $die_y0 [expr {$die_y0 + 0.96 * $height}]]] \
+      [list vis_* west {134.7 140.2}] \
+      [list tile_* east [list $die_y0 269.1]] \
       [list {p[a-z]*} north {}] \
       [list * south {}]]
   }

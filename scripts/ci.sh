@@ -106,6 +106,22 @@ signoff run signoff/gyantse_grd.toml --early build/gyantse_grd/results/asap7/gya
   --out "$out/early_gyantse_grd" > "$out/early_gyantse_grd.log" 2>&1
 record early_gyantse_grd $?
 
+# The top's floorplan, its targets, and the check's failure on a channel
+# 0.01 um over the limit
+make floorplan-gyantse_grd GRD_TOP_CORES=4 > "$out/floorplan_flow_gyantse_grd.log" 2>&1
+record floorplan_flow_gyantse_grd $?
+top_floorplan=build/gyantse_grd/results/asap7/gyantse_grd/base/2_floorplan.odb
+LEVEL=gyantse_grd ODB=$top_floorplan CONFIG=flow/gyantse_grd/config.mk STAGE=global \
+  openroad -exit -no_init -no_splash scripts/check_floorplan.tcl > "$out/floorplan_gyantse_grd.log" 2>&1
+record floorplan_gyantse_grd $?
+openroad -exit -no_init -no_splash -python scripts/break_floorplan.py --gap u_kernel u_lane1 12.01 \
+  "$top_floorplan" "$out/wide_channel.odb" > "$out/floorplan_wide_channel.log" 2>&1
+LEVEL=gyantse_grd ODB=$out/wide_channel.odb CONFIG=flow/gyantse_grd/config.mk STAGE=global \
+  openroad -exit -no_init -no_splash scripts/check_floorplan.tcl >> "$out/floorplan_wide_channel.log" 2>&1
+wide=$?
+grep -q "FAIL  channel u_kernel - u_lane1 (x) 12.01 um" "$out/floorplan_wide_channel.log" && [ $wide -ne 0 ]
+record floorplan_check_fails_on_wide_channel $?
+
 # ----------------------------------------------------------------------------
 # Function checks
 # ----------------------------------------------------------------------------

@@ -7,6 +7,56 @@ proc fail {message} {
   exit 1
 }
 
+proc write_figures {file level figures} {
+  set stream [open $file w]
+  puts $stream [format "%-40s %s" level $level]
+  dict for {key value} $figures {
+    puts $stream [format "%-40s %s" $key $value]
+  }
+  close $stream
+}
+
+source [file join [file dirname [info script]] floorplan_measures.tcl]
+
+# ----------------------------------------------------------------------------
+# Database step: start utilization and hold cells of an earlier stage
+# ----------------------------------------------------------------------------
+# Reads the database alone, without libraries or timing.
+if {[info exists ::env(FIGURES_STEP)] && $::env(FIGURES_STEP) eq "database"} {
+  foreach name {FIGURES_LEVEL FIGURES_ODB FIGURES_OUT FIGURES_VARIANT} {
+    if {![info exists ::env($name)]} {
+      fail "$name is not set"
+    }
+  }
+  if {![file readable $::env(FIGURES_ODB)]} {
+    fail "missing database $::env(FIGURES_ODB)"
+  }
+  read_db $::env(FIGURES_ODB)
+  set block [ord::get_db_block]
+  if {$block eq "NULL" || [$block getName] ne $::env(FIGURES_LEVEL)} {
+    fail "$::env(FIGURES_ODB) holds no block $::env(FIGURES_LEVEL)"
+  }
+  set figures [hold_cell_counts $block]
+  if {[catch { core_utilization $block } areas]} {
+    fail "no utilization: $areas"
+  }
+  dict for {key value} $areas {
+    dict set figures $key [format %.2f $value]
+  }
+  set variant $::env(FIGURES_VARIANT)
+  if {![dict exists $::utilization_rules $variant]} {
+    fail "no utilization rule for variant $variant"
+  }
+  lassign [dict get $::utilization_rules $variant] kind value tolerance
+  dict set figures utilization_rule      $kind
+  dict set figures utilization_goal      [format %.1f $value]
+  dict set figures utilization_tolerance [format %.1f $tolerance]
+  dict set figures utilization_pass      [lindex [utilization_verdict [dict get $areas utilization] $variant] 0]
+  write_figures $::env(FIGURES_OUT) $::env(FIGURES_LEVEL) $figures
+  puts "FIGURES DONE $::env(FIGURES_LEVEL) database"
+  exit 0
+}
+
 foreach name {FIGURES_LEVEL FIGURES_ODB FIGURES_LIBS FIGURES_SDC FIGURES_PARASITICS FIGURES_OUT FIGURES_PARTITIONS} {
   if {![info exists ::env($name)]} {
     fail "$name is not set"
@@ -110,66 +160,23 @@ dict set figures utilization_cells  [format %.1f [expr {100.0 * $cell_area / $fr
 dict set figures utilization_macros [format %.1f [expr {100.0 * ($cell_area + $macro_area) / $free_area}]]
 
 # ----------------------------------------------------------------------------
-# Channels between partitions
+# Channels between partitions and hold cells
 # ----------------------------------------------------------------------------
-# Two partitions face each other when their boxes overlap across the gap
-# and no third partition stands in it.
-proc span {box axis} {
-  if {$axis eq "x"} {
-    return [list [$box xMin] [$box xMax]]
-  }
-  return [list [$box yMin] [$box yMax]]
-}
-
-proc overlap {first second} {
-  lassign $first first_low first_high
-  lassign $second second_low second_high
-  return [list [expr {max($first_low, $second_low)}] [expr {min($first_high, $second_high)}]]
-}
-
-proc is_open {range} {
-  return [expr {[lindex $range 0] < [lindex $range 1]}]
-}
-
-set channel_count 0
-for {set i 0} {$i < [llength $blocks]} {incr i} {
-  for {set j [expr {$i + 1}]} {$j < [llength $blocks]} {incr j} {
-    set first  [lindex $blocks $i]
-    set second [lindex $blocks $j]
-    set a [$first getBBox]
-    set b [$second getBBox]
-    set axis ""
-    foreach {gap_axis across_axis} {x y y x} {
-      set across [overlap [span $a $across_axis] [span $b $across_axis]]
-      set along  [overlap [span $a $gap_axis] [span $b $gap_axis]]
-      if {[is_open $across] && ![is_open $along]} {
-        set axis $gap_axis
-        break
-      }
-    }
-    if {$axis eq ""} continue
-
-    # The gap runs from the nearer edge of one box to the nearer edge of the other.
-    set gap [list [lindex $along 1] [lindex $along 0]]
-    set blocked 0
-    foreach other $blocks {
-      if {$other eq $first || $other eq $second} continue
-      set box [$other getBBox]
-      if {[is_open [overlap [span $box $axis] $gap]] && [is_open [overlap [span $box $across_axis] $across]]} {
-        set blocked 1
-      }
-    }
-    if {$blocked} continue
-
-    set names [lsort [list [$first getName] [$second getName]]]
-    set width [expr {double([lindex $gap 1] - [lindex $gap 0]) / $dbu}]
-    dict set figures channel_${axis}_[join $names _] [format %.2f $width]
-    incr channel_count
+set channels_over 0
+set channels [partition_channels $blocks]
+foreach channel $channels {
+  lassign $channel axis first second width
+  dict set figures channel_${axis}_${first}_$second [channel_um $width $dbu]
+  if {[channel_over $width $dbu]} {
+    incr channels_over
+    puts "FIGURES channel $first - $second ($axis) [channel_um $width $dbu] um, over [format %.2f $::channel_limit_um] um"
   }
 }
-if {[llength $blocks] > 1 && !$channel_count} {
-  fail "no channel found between [llength $blocks] partitions"
-}
+dict set figures channels         [llength $channels]
+dict set figures channels_planned [expr {[llength $blocks] > 1 ? $::channel_count : 0}]
+dict set figures channels_over    $channels_over
+dict set figures channel_limit    [format %.2f $::channel_limit_um]
+set figures [dict merge $figures [hold_cell_counts $block]]
 
 # ----------------------------------------------------------------------------
 # Clock insertion delay
@@ -193,7 +200,13 @@ if {$::env(FIGURES_PARASITICS) eq "placement"} {
   } else {
     source $::env(PLATFORM_DIR)/setRC.tcl
   }
-  estimate_parasitics -placement
+  # The sink-class arrivals of the assembled design read these.
+  if {[info exists ::env(FIGURES_NETLIST_OUT)]} {
+    write_verilog $::env(FIGURES_NETLIST_OUT)
+    estimate_parasitics -placement -spef_file $::env(FIGURES_SPEF_OUT)
+  } else {
+    estimate_parasitics -placement
+  }
 } else {
   if {![file readable $::env(FIGURES_PARASITICS)]} {
     fail "missing parasitics $::env(FIGURES_PARASITICS)"
@@ -243,11 +256,6 @@ dict for {clock values} $latencies {
 # ----------------------------------------------------------------------------
 # Figures file
 # ----------------------------------------------------------------------------
-set stream [open $::env(FIGURES_OUT) w]
-puts $stream [format "%-40s %s" level $level]
-dict for {key value} $figures {
-  puts $stream [format "%-40s %s" $key $value]
-}
-close $stream
+write_figures $::env(FIGURES_OUT) $level $figures
 puts "FIGURES DONE $level"
 exit 0
