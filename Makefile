@@ -310,3 +310,4 @@ help:
 	@echo "         REVISION=base|narrowed (default base)"
 
 -include flow/gyantse_grd/top.mk
+-include flow/lib/handoff.mk

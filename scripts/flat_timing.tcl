@@ -446,6 +446,39 @@ foreach inst $partitions {
 }
 
 # ----------------------------------------------------------------------------
+# Partition interfaces
+# ----------------------------------------------------------------------------
+# The port budget document reads these figures, one for each port group of
+# every instance: interface_CHECK_INSTANCE_GROUP_DIRECTION, or none where
+# false paths remove every path.
+proc interface {name} {
+  foreach prefix {kbc_west_ kbc_east_ kbc_south_ iss_ kbc_ drn_ bld_ tbl_ scan_} {
+    if {[string match "$prefix*" $name]} {
+      return [string trimright $prefix _]
+    }
+  }
+  return [regsub {\[\d+\]$} $name {}]
+}
+
+title "Partition interfaces (worst path through each port group, ps)"
+foreach inst $partitions {
+  foreach {direction pins} [list in $inputs($inst) out $outputs($inst)] {
+    set groups [dict create]
+    foreach pin $pins {
+      dict lappend groups [interface [get_property $pin name]] $pin
+    }
+    foreach group [lsort [dict keys $groups]] {
+      foreach {check min_max} {setup max hold min} {
+        set path [worst_path $min_max -through [dict get $groups $group]]
+        set key interface_${check}_${inst}_${group}_$direction
+        dict set figures $key [expr {[llength $path] ? [lindex $path 0] : "none"}]
+        path_row "$inst $group $direction $check" $path
+      }
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Report and figures files
 # ----------------------------------------------------------------------------
 title "Worst setup and hold paths"
