@@ -14,6 +14,54 @@ estimate_parasitics -placement
 report_clock_skew
 report_clock_min_period
 
+# The output slice's gates drive their registers directly. Below each gate
+# the tree builder put two levels of buffers, about 130 ps from the gate's
+# clock pin to its registers, so the enable from tile_tready was captured
+# that much ahead of the mean arrival (-36 to -87 ps at the tree). A gate of
+# the 12 um stretches drives about 13 registers.
+proc grd_gate_subtree {gate} {
+  set found {}
+  set nets {}
+  foreach term [$gate getITerms] {
+    if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+      lappend nets [$term getNet]
+    }
+  }
+  while {[llength $nets]} {
+    set net  [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} continue
+      set inst [$term getInst]
+      if {![string match BUF* [[$inst getMaster] getName]]} continue
+      lappend found [$inst getName]
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend nets [$out getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+set slice_buffers {}
+set slice_gates 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match u_drain.u_out_gate.u_icg* [$inst getName]]} {
+    lappend slice_buffers {*}[grd_gate_subtree $inst]
+    incr slice_gates
+  }
+}
+if {$slice_gates == 0} {
+  error "GRD: no output slice gate found"
+}
+# remove_buffers with no name would strip every buffer, the tree too
+if {[llength $slice_buffers]} {
+  remove_buffers {*}$slice_buffers
+}
+puts "GRD: [llength $slice_buffers] tree buffers taken out below $slice_gates output slice gates"
+estimate_parasitics -placement
+
 # Planned skew at the partitions', the FIFO macro's and the clock gates'
 # clock pins (skew.tcl), legalised before the repair sees it.
 source [file join [file dirname [info script]] skew.tcl]
