@@ -453,20 +453,24 @@ on purpose. It is the hub where four 256-bit drains, the broadcast for lanes 2 a
 ---------------
 
 The die is 451.3 um wide and 280.8 um high (1.61 : 1). One empty row of 0.27 um at the south and north die
-edges keeps the outer supply rails and their vias on the die. The table gives the rows and columns.
+edges keeps the outer supply rails and their vias on the die. The channels between facing partitions must be at
+most 12.00 um. They are 12.0 um less the 0.1 um by which placement may move a partition to put its pins on
+tracks, rounded down to the site (0.054 um) and the row (0.27 um), which gives 11.88 um in both directions. The
+width that the vertical channels give up goes to the east strip, so the outline stays. The floorplan step stops
+on a channel over 12.00 um, and the floorplan check fails on one. The table gives the rows and columns.
 
 =====================  ================  =========================================================
 Band                   Extent (um)       Content
 =====================  ================  =========================================================
 south row              y 0.27 to 134.2   ``u_lane2`` (MX), top region, ``u_lane3`` (R180)
-centre channel         y 134.2 to 146.3  ``vis_`` input west of the centre, tile stream east of it
-north row              y 146.3 to 280.5  ``u_lane0`` (R0), ``u_kernel``, ``u_lane1`` (MY)
+centre channel         y 134.2 to 146.1  ``vis_`` input west of the centre, tile stream east of it
+north row              y 146.1 to 280.5  ``u_lane0`` (R0), ``u_kernel``, ``u_lane1`` (MY)
 west lanes             x 0 to 163.1      ``u_lane0``, ``u_lane2``
-west vertical channel  x 163.1 to 175.1  issue and drain buses to the west lanes
-centre column          x 175.1 to 264.1  kernel (north), top region with the FIFO (south)
-east vertical channel  x 264.1 to 276.2  issue and drain buses to the east lanes
-east lanes             x 276.2 to 439.2  ``u_lane1``, ``u_lane3``
-east strip             x 439.2 to 451.3  output register slice, ``tile_`` pins
+west vertical channel  x 163.1 to 175.0  issue and drain buses to the west lanes
+centre column          x 175.0 to 264.0  kernel (north), top region with the FIFO (south)
+east vertical channel  x 264.0 to 275.8  issue and drain buses to the east lanes
+east lanes             x 275.8 to 438.9  ``u_lane1``, ``u_lane3``
+east strip             x 438.9 to 451.3  output register slice, ``tile_`` pins
 =====================  ================  =========================================================
 
 Only M7 runs over the partitions at the top level, and it is vertical, so every horizontal top-level route
@@ -491,20 +495,22 @@ at the height of the lanes' broadcast pins, so the wires run straight.
 ---------------------
 
 The narrowed revision gives the north 4% of the height to a neighbouring block. The die becomes 451.3 x 269.6
-um (0.96 x 280.8). With the same edge rows and centre channel, each row and each partition is at most
-(269.6 - 12.15 - 0.54) / 2 = 128.4 um high, which is 128.25 um on the row grid. The table gives the resulting
-utilization of the present placement, which must stay at or below 56%.
+um (0.96 x 280.8), which is 269.46 um on the row grid. With the same edge rows, centre channel and track
+allowance, each row and each partition is at most (269.46 - 11.88 - 0.54 - 0.1) / 2 = 128.47 um high, which is
+128.25 um on the row grid. Utilization at the start (the stitched scan netlist, placed, before the clock tree)
+must stay at or below 56%. The table gives it as measured on the narrowed placements, standard cells and macros
+over the core. The kernel keeps its width.
 
 ==========  ==============  ===========
 Region      Shape (um)      Utilization
 ==========  ==============  ===========
-lane        163.1 x 128.25  52.5%
-kernel      89.0 x 128.25   54.3%
+lane        163.1 x 128.25  52.1%
+kernel      89.0 x 128.25   52.3%
 ==========  ==============  ===========
 
 The west, east and south pins keep their coordinates, so the base revision already keeps them out of the
-north strip. The ``vis_`` pins lie in y 134.7 to 140.2, the part of the centre channel common to both
-revisions (y 134.2 to 140.7), and the ``tile_`` pins lie below y 269.1. North pins keep their order and move
+north strip. The ``vis_`` pins lie in y 134.7 to 139.9, within the part of the centre channel common to both
+revisions (y 134.2 to 140.4), and the ``tile_`` pins lie below y 269.1. North pins keep their order and move
 with the edge. The narrowed netlist is the frozen scan-inserted base netlist, proved equivalent, and only the
 partition shapes, placement, clock tree and routing are redone.
 
@@ -517,7 +523,7 @@ and M6 (64 nm pitch).
 ==============================  =================  ============================================================
 Pins                            Edge               Placement
 ==============================  =================  ============================================================
-``vis_*`` (66 pins)             die west           y 134.7 to 140.2, on M4 and M6
+``vis_*`` (66 pins)             die west           y 134.7 to 139.9, on M4 and M6
 ``tile_*`` (268 pins)           die east           on the east strip, below y 269.1
 ``clk``, ``rst_n``, ``scan_*``  die south          below the top region, on M5
 ``pclk``, ``presetn``, APB      die north          mouth of the channel west of the kernel, on M5 and M7
@@ -596,7 +602,7 @@ cache read and way select (4 x 128 bits)  registered at the cache outputs, selec
 FFT butterfly and twiddle multiply        a register after every butterfly and every multiplier
 chirp phase multiply and sine table       two stages
 ``vis_`` input (330 ps inside)            registers at the pins
-``tile_tready`` (518 ps inside)           only the enable of the output slice's clock gate, one gate per 25 um stretch
+``tile_tready`` (518 ps inside)           only the enables of the output slice's clock gates, one per 12 um stretch
 ``iss_hold``                              one top register to the gated enables, lane pins near the top region
 SRAM input hold (50 ps)                   macro clocks on the register tree, hold buffers at the macro pins
 ========================================  =============================================================================
@@ -609,24 +615,75 @@ at the FIFO. The macro clock pins hang on the register tree and the write masks 
 buffers few. The cell count of the first synthesis allows for the buffers that placement, the clock tree and
 hold repair add, and ``POINTS`` is checked again against the count after the first clock tree.
 
-7.6 Clock trees and planned skew
---------------------------------
+7.6 Clock latency plan
+----------------------
+
+``clk`` enters at the south pin below the top region and reaches every level through one tree. The registers
+of the top set the reference: the port budgets of section 7.2 count from their mean arrival, T. Every other
+class of sink is planned against T, as the table gives. A partition's pin is reached at T less the partition's
+own insertion, which its timing view states (``min_clock_tree_path`` and ``max_clock_tree_path``), and the
+flow's tree builder takes that insertion from the view.
+
+==============================  ===================================  =========================================
+Sinks                           Planned arrival                      Bound
+==============================  ===================================  =========================================
+top registers                   T                                    clock skew inside the top
+port registers                  T to T + 15 ps                       within 47.2 ps of T (5% of the period)
+FIFO entries (gated)            T, gate clock pin earlier by its     planned skew from their slacks
+                                gate and subtree
+output slice (gated)            T to T + 15 ps, gate clock pin       port registers; no tree below the gates
+                                one gate delay earlier
+FIFO macro clocks               T plus planned skew                  its setup and hold slacks
+``u_lane0`` to ``u_lane3`` pin  T less the lane's insertion          paths between levels (section 7.3)
+``u_kernel`` pin                T less the kernel's insertion        paths between levels (section 7.3)
+==============================  ===================================  =========================================
+
+The skew allowed between levels comes from the budgets of section 7.3: each partition port keeps 424 ps outside
+its partition for the top's wires, repeaters and any skew between the two registers. A planned delay at a
+partition pin moves all of that partition's registers against the top's, and is chosen from the worst slacks
+into and out of the partition.
+
+The insertion of each level at SS, as the closing pass (run 13) built it, is given in the next table. The top
+figures are the tree's estimate on the placement, and the partitions' come from their final timing views.
+
+==========  =========================  ===========================================================================
+Level       Insertion at SS            Cause
+==========  =========================  ===========================================================================
+lane        264 to 277 ps              its own tree from the pin
+kernel      414 to 436 ps              one ICGx1 gate ahead of the whole kernel (80 ps), a BUFx24 root behind
+                                       the pin's BUFx4 driver (94 ps), two delay buffers and four levels
+top         T = 692 ps (mean)          the kernel's insertion plus the 296 ps that the top takes to its pin
+==========  =========================  ===========================================================================
+
+T is set by the kernel: the top's trunk reaches its pin 230 to 300 ps after the ``clk`` pin, and 430 ps follow
+inside it, so the tree builder puts chains of delay buffers ahead of the top's own registers to meet it. With 5% on-chip
+variation on about 700 ps of tree, about 35 ps of every window between levels and of every port budget goes to
+derate. The top's tree now uses LVT buffers of x4 to x16 and M5 wire parasitics (the platform's estimate of
+51 ohm/um had made it buffer every few tens of microns), and its clock gates are ICGx4 LVT. The next steps
+are the kernel's own gate and root buffer, which would take about 150 ps off T, and a trunk from the ``clk`` pin
+straight up the centre column to the kernel's pin, which the tree builder routes through the sinks' centroid
+east of the column.
 
 Each level's tree is built by the flow's tree builder, which takes a partition's clock pin, a macro's clock pin
-and a clock gate's clock pin as leaves at the arrival of the registers beside them; what lies below them (a
-partition's own tree, a gate's subtree) comes on top. Two steps after the tree correct that:
+and a clock gate's clock pin as leaves at the arrival of the registers beside them. What lies below them comes
+on top. The steps after the tree are these:
 
 * Kernel: two delay buffers come out of the chain that feeds its ungated registers (its ``bld_`` and ``tbl_``
   capture registers), which the builder had put 56 ps after the mean arrival (``flow/grd_kernel/clock.tcl``).
+* Top, output slice: each of its clock gates drives its 12 um stretch of registers (about 13) directly, and the
+  tree builder's buffers below the gates are taken out, so the enable from ``tile_tready`` is captured one gate
+  delay ahead of its registers rather than about 130 ps (``flow/gyantse_grd/clock.tcl``).
 * Top: every partition clock pin, the FIFO macro's clock pins and every clock gate may be given a planned delay,
   built from buffers beside the pin, that evens out the worst slacks into and out of what it clocks, hold
   counted with 30 ps of credit, at most 360 ps. A gate whose registers take or drive the top's data ports is held
-  to what keeps them within 25 ps after the mean arrival that the port budgets count from
-  (``flow/gyantse_grd/skew.tcl``). The delays are chosen anew in every run from that run's timing.
+  to what keeps them within 15 ps after T (``flow/gyantse_grd/skew.tcl``). The delays are chosen anew in every
+  run from that run's timing.
 
 Hold misses launched by a partition output get a delay cell right after the output pin, which delays only what
-that pin launches, while the pin keeps 60 ps of setup; after global routing with 40 ps of margin
-(``flow/gyantse_grd/port_hold.tcl``, ``grt_hold.tcl``).
+that pin launches, while the pin keeps 60 ps of setup; after global routing with 40 ps of margin. Where the pin's
+loads lie more than 15 um apart, or number more than two, a BUFx4 beside the delay cell drives them. The
+``vis_`` pin registers take delay cells until they hold 20 ps of hold margin or reach 30 ps of setup
+(``flow/gyantse_grd/port_hold.tcl``, ``grt_hold.tcl``). The electrical repair runs after each of these steps.
 
 8 Cell count
 ============

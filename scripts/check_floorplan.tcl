@@ -170,7 +170,7 @@ switch $level {
   gyantse_grd {
     # vis_ and tile_ windows common to both revisions
     set rules [list \
-      [list vis_* west {134.7 140.2}] \
+      [list vis_* west {134.6 139.9}] \
       [list tile_* east [list $die_y0 269.1]] \
       [list {p[a-z]*} north {}] \
       [list * south {}]]
