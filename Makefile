@@ -27,6 +27,13 @@ SDC_grd_kernel     ?= constraints/grd_kernel_func.sdc
 # the command line. DFFHQx4 has no scan twin.
 DONT_USE       := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
+# Hold slack (ps) that the routed-block ECO leaves inside a partition. Flat
+# timing reads hold inside a block 4 to 6 ps worse than the block alone; on
+# paths from input ports the top's own paths replace the zero hold budget.
+HOLD_ECO_MARGIN      ?= 6
+HOLD_ECO_PORT_MARGIN ?= 0
+HOLD_ECO_JOBS        ?= 4
+
 # -----------------------------------------------------------------------------
 # ORFS invocation
 # -----------------------------------------------------------------------------
@@ -60,6 +67,9 @@ orfs     = $(MAKE) -j1 --no-print-directory -C $(ROOT) -f $(FLOW_HOME)/Makefile 
 # Time and peak memory of a step, appended to the partition's run log (one
 # for each variant but the base).
 timed    = /usr/bin/time -f "$(2) %e s %M kB" -a -o $(call work,$(1))/runtime$(variant_suffix).log
+
+# A variable of a partition's ORFS configuration, read by the recipe's shell
+orfs_value = $$($(call orfs,$(1)) print-$(2) | sed -n 's/^$(2): //p')
 
 # -----------------------------------------------------------------------------
 # Content keys
@@ -186,8 +196,28 @@ $(call stamps,$(1))/route.done: $(call stamps,$(1))/route.key
 	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	@touch $$@
 
-$(call stamps,$(1))/final.key: $(call stamps,$(1))/route.done FORCE
-	$$(call write_key,$$@,$(call stamps,$(1))/route.key $(ROOT)/flow/lib/picture.tcl)
+$(call stamps,$(1))/eco.key: $(call stamps,$(1))/route.done FORCE
+	$$(call write_key,$$@,$(call stamps,$(1))/route.key $(ROOT)/flow/lib/hold_eco.py \
+	  $(ROOT)/flow/lib/hold_eco.tcl $(ROOT)/signoff/$(1).toml $$(wildcard $(ROOT)/constraints/$(1)_*.sdc) \
+	  hold_margin:$$(HOLD_ECO_MARGIN):$$(HOLD_ECO_PORT_MARGIN):)
+
+# Hold ECO on the routed block, timed as sign-off times it. It reads the
+# route's own result and writes 5_route.odb, which the finishing stage reads,
+# so a rerun starts again from the unchanged route. A clean block comes out
+# as an exact copy.
+$(call stamps,$(1))/eco.done: $(call stamps,$(1))/eco.key
+	$$(call timed,$(1),hold_eco) python3 $(ROOT)/flow/lib/hold_eco.py \
+	  --config $(ROOT)/signoff/$(1).toml --root $(ROOT) --platform $(FLOW_HOME)/platforms/asap7 \
+	  --input $(call results,$(1))/5_3_fillcell.odb --output $(call results,$(1))/5_route.odb \
+	  --libs-slow "$$(call orfs_value,$(1),WC_LIB_FILES)" --libs-fast "$$(call orfs_value,$(1),BC_LIB_FILES)" \
+	  --signal-layers $$(call orfs_value,$(1),MIN_ROUTING_LAYER)-$$(call orfs_value,$(1),MAX_ROUTING_LAYER) \
+	  --clock-layers $$(call orfs_value,$(1),MIN_CLK_ROUTING_LAYER)-$$(call orfs_value,$(1),MAX_ROUTING_LAYER) \
+	  --margin $(HOLD_ECO_MARGIN) --port-margin $(HOLD_ECO_PORT_MARGIN) --jobs $(HOLD_ECO_JOBS) \
+	  --work $(call work,$(1))/eco/$(VARIANT) --report $(call reports,$(1))/5_4_hold_eco.rpt
+	@touch $$@
+
+$(call stamps,$(1))/final.key: $(call stamps,$(1))/eco.done FORCE
+	$$(call write_key,$$@,$(call stamps,$(1))/eco.key $(ROOT)/flow/lib/picture.tcl)
 
 $(call stamps,$(1))/final.done: $(call stamps,$(1))/final.key
 	$$(call timed,$(1),finish) $$(call orfs,$(1)) do-finish
@@ -237,7 +267,7 @@ $(call stamps,$(1))/place_views.done: $(call stamps,$(1))/place_views.key
 	done
 	@touch $$@
 
-.PHONY: synth-$(1) floorplan-$(1) global_place-$(1) place-$(1) cts-$(1) grt-$(1) route-$(1) final-$(1) abstract-$(1) place_views-$(1)
+.PHONY: synth-$(1) floorplan-$(1) global_place-$(1) place-$(1) cts-$(1) grt-$(1) route-$(1) eco-$(1) final-$(1) abstract-$(1) place_views-$(1)
 synth-$(1):        $(call stamps,$(1))/synth.done
 floorplan-$(1):    $(call stamps,$(1))/floorplan.done
 global_place-$(1): $(call stamps,$(1))/global_place.done
@@ -245,6 +275,7 @@ place-$(1):        $(call stamps,$(1))/place.done
 cts-$(1):          $(call stamps,$(1))/cts.done
 grt-$(1):          $(call stamps,$(1))/grt.done
 route-$(1):        $(call stamps,$(1))/route.done
+eco-$(1):          $(call stamps,$(1))/eco.done
 final-$(1):        $(call stamps,$(1))/final.done
 place_views-$(1):  $(call stamps,$(1))/place_views.done
 abstract-$(1):     $(call stamps,$(1))/abstract.done
@@ -305,7 +336,8 @@ ci:
 	scripts/ci.sh
 
 help:
-	@echo "targets: synth-LEVEL floorplan-LEVEL global_place-LEVEL place-LEVEL abstract-LEVEL"
+	@echo "targets: synth-LEVEL floorplan-LEVEL global_place-LEVEL place-LEVEL route-LEVEL eco-LEVEL"
+	@echo "         final-LEVEL abstract-LEVEL"
 	@echo "         synth floorplan place abstract ci-place   (LEVEL: $(PARTITIONS))"
 	@echo "         REVISION=base|narrowed (default base)"
 

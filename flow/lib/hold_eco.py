@@ -1,0 +1,399 @@
+#!/usr/bin/env python3
+# =============================================================================
+# hold_eco.py : hold ECO of a routed block, threshold swaps first
+# =============================================================================
+
+import argparse
+import concurrent.futures
+import math
+import os
+import re
+import shutil
+import subprocess
+import sys
+import time
+import tomllib
+from pathlib import Path
+
+SCRIPT = Path(__file__).with_name("hold_eco.tcl")
+CORNERS = {"slow": ("SS", "slow"), "fast": ("FF", "fast")}
+
+# Slower flavour of each threshold, by the master's suffix
+SLOWER = {"SL": "L", "L": "R"}
+FLAVOUR = re.compile(r"^(?P<stem>.+_ASAP7_75t_)(?P<flavour>SL|L|R)$")
+
+# Share of a cell's fast-corner delay won by one step of threshold, a low
+# figure from the kit's buffers so that a round rather does too little.
+STEP_GAIN = 0.15
+
+
+class EcoError(Exception):
+    pass
+
+
+def log(message):
+    print(f"hold_eco: {message}", flush=True)
+
+
+# -----------------------------------------------------------------------------
+# Inputs
+# -----------------------------------------------------------------------------
+def read_modes(config, root):
+    data = tomllib.loads(config.read_text())
+    modes = []
+    for entry in data.get("mode", []):
+        name, files = entry.get("name"), entry.get("sdc")
+        if not name or not files:
+            raise EcoError(f"{config}: every [[mode]] needs a name and its sdc files")
+        paths = [(root / file).resolve() for file in files]
+        for path in paths:
+            if not path.is_file():
+                raise EcoError(f"mode {name}: missing {path}")
+        corners = entry.get("corners") or ["SS", "FF"]
+        modes.append({"name": name, "sdc": paths, "vars": entry.get("vars", {}),
+                      "corners": [corner for corner in corners if corner in ("SS", "FF")]})
+    if not modes:
+        raise EcoError(f"{config} has no [[mode]]")
+    return modes
+
+
+# An ICG held open by ENA or SE passes no rising edge in the timer, which
+# would leave the registers behind it untimed in shift mode. The copy drops
+# the condition of the falling-only arc, so the default arc stays enabled.
+ICG_CONDITION = re.compile(r'(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";')
+
+
+def timer_libraries(files, folder):
+    result = []
+    for file in files:
+        path = Path(file)
+        if not path.is_file():
+            raise EcoError(f"missing library {path}")
+        if path.suffix == ".lib" and "ICGx" in path.read_text(errors="replace"):
+            text, count = ICG_CONDITION.subn(r"\1", path.read_text(errors="replace"))
+            if count:
+                folder.mkdir(parents=True, exist_ok=True)
+                path = folder / path.name
+                path.write_text(text)
+        result.append(str(path))
+    return result
+
+
+# -----------------------------------------------------------------------------
+# Sessions
+# -----------------------------------------------------------------------------
+def openroad(step, log_file, variables, timeout):
+    environment = dict(os.environ, ECO_STEP=step, **{key: str(value) for key, value in variables.items()})
+    with open(log_file, "w") as stream:
+        try:
+            status = subprocess.run(["openroad", "-exit", "-no_init", "-no_splash", "-threads", "1", str(SCRIPT)],
+                                    stdout=stream, stderr=subprocess.STDOUT, env=environment,
+                                    timeout=timeout).returncode
+        except subprocess.TimeoutExpired:
+            raise EcoError(f"{step} timed out after {timeout} s, log {log_file}")
+    text = Path(log_file).read_text(errors="replace")
+    failure = re.search(r"^ECO FAIL .*$", text, re.M)
+    if status != 0 or failure or f"ECO {step.upper()}" not in text:
+        reason = failure.group(0) if failure else f"status {status}"
+        errors = re.findall(r"^\[ERROR.*$|^Error.*$", text, re.M)[:3]
+        raise EcoError(f"{step}: {reason} {' '.join(errors)} (log {log_file})")
+    return text
+
+
+def parse_view(file):
+    view = {"endpoints": {}, "accept": [], "reject": []}
+    lines = Path(file).read_text().splitlines()
+    if not lines or lines[-1] != "END":
+        raise EcoError(f"{file} is incomplete")
+    for line in lines:
+        fields = line.split("\t")
+        kind = fields[0]
+        if kind in ("SETUP", "HOLD"):
+            view[kind.lower()] = None if fields[1] == "none" else float(fields[1])
+        elif kind == "ENDPOINT":
+            view["endpoints"][fields[1]] = {"slack": float(fields[2]), "start": fields[3], "cells": [],
+                                            "port": fields[4] == "1"}
+        elif kind == "CELL":
+            view["endpoints"][fields[1]]["cells"].append(
+                {"inst": fields[2], "master": fields[3], "delay": float(fields[4]), "clock": fields[5] == "1"})
+        elif kind == "COUNT":
+            view["misses"], view["under"] = int(fields[1]), int(fields[2])
+        elif kind == "ACCEPT":
+            view["accept"].append((fields[1], fields[2]))
+        elif kind == "REJECT":
+            view["reject"].append((fields[1], fields[2]))
+        elif kind not in ("VIEW", "ANNOTATION", "END"):
+            raise EcoError(f"{file}: unparsed line {line!r}")
+    for key in ("setup", "hold", "misses"):
+        if key not in view:
+            raise EcoError(f"{file} has no {key}")
+    return view
+
+
+class Eco:
+    def __init__(self, args):
+        self.args = args
+        self.work = Path(args.work).resolve()
+        self.work.mkdir(parents=True, exist_ok=True)
+        self.modes = read_modes(Path(args.config), Path(args.root).resolve())
+        platform = Path(args.platform)
+        self.set_rc = platform / "setRC.tcl"
+        self.rcx_rules = platform / "rcx_patterns.rules"
+        self.libraries = {}
+        for role, files in (("slow", args.libs_slow), ("fast", args.libs_fast)):
+            if not files.split():
+                raise EcoError(f"no {role} libraries given")
+            listing = self.work / f"libraries_{role}.txt"
+            listing.write_text("\n".join(timer_libraries(files.split(), self.work / "liberty" / role)) + "\n")
+            self.libraries[role] = listing
+        for layers in (args.signal_layers, args.clock_layers):
+            if not re.fullmatch(r"M\d+-M\d+", layers):
+                raise EcoError(f"layer range {layers!r} is not of the form M2-M6")
+        self.delay_cells = 0
+        self.views = [(mode, role) for mode in self.modes for role in ("slow", "fast")
+                      if CORNERS[role][0] in mode["corners"]]
+
+    def extract(self, odb, name):
+        spef = self.work / f"{name}.spef"
+        openroad("extract", self.work / f"{name}_extract.log",
+                 {"ECO_ODB": odb, "ECO_SPEF": spef, "ECO_SET_RC": self.set_rc, "ECO_RCX_RULES": self.rcx_rules},
+                 self.args.timeout)
+        return spef
+
+    def time_view(self, odb, spef, mode, role, name, trial=None):
+        corner, corner_role = CORNERS[role]
+        stem = self.work / f"{name}_{mode['name']}_{corner}"
+        variables = {"ECO_ODB": odb, "ECO_SPEF": spef, "ECO_LIBS": self.libraries[role],
+                     "ECO_SDC": " ".join(str(path) for path in mode["sdc"]), "ECO_MODE": mode["name"],
+                     "ECO_CORNER": corner, "ECO_ROLE": corner_role, "ECO_MARGIN": max(self.args.margin, self.args.port_margin),
+                     "ECO_REPORT": f"{stem}.txt", "ECO_SETUP_FLOOR": self.args.setup_margin}
+        for key, value in mode["vars"].items():
+            variables[key] = " ".join(map(str, value)) if isinstance(value, list) else value
+        variables["ECO_VARS"] = " ".join(mode["vars"])
+        if trial:
+            Path(f"{stem}_try.txt").write_text("".join(f"{inst}\t{master}\n" for inst, master in trial))
+            variables["ECO_TRY"] = f"{stem}_try.txt"
+        openroad("time", f"{stem}.log", variables, self.args.timeout)
+        return parse_view(f"{stem}.txt")
+
+    def run_parallel(self, jobs):
+        with concurrent.futures.ThreadPoolExecutor(max_workers=self.args.jobs) as pool:
+            futures = [pool.submit(*job) for job in jobs]
+            return [future.result() for future in futures]
+
+    def time_all(self, odb, spef, name):
+        results = self.run_parallel([(self.time_view, odb, spef, mode, role, name) for mode, role in self.views])
+        return {(mode["name"], CORNERS[role][0]): result for (mode, role), result in zip(self.views, results)}
+
+    # -------------------------------------------------------------------------
+    # Proposals
+    # -------------------------------------------------------------------------
+    def proposals(self, timing, masters, rejected):
+        worst = {}
+        for view in timing.values():
+            for endpoint, entry in view["endpoints"].items():
+                if entry["slack"] < self.margin_of(entry) and (endpoint not in worst or entry["slack"] < worst[endpoint]["slack"]):
+                    worst[endpoint] = entry
+        chosen = {}
+        for endpoint, entry in sorted(worst.items(), key=lambda item: item[1]["slack"]):
+            deficit = self.margin_of(entry) - entry["slack"]
+            gained = 0.0
+            # From the capture back to the launch: cells near the endpoint
+            # carry fewer other paths.
+            for cell in reversed(entry["cells"]):
+                if gained >= deficit:
+                    break
+                if cell["clock"]:
+                    continue
+                master = masters.get(cell["inst"], cell["master"])
+                match = FLAVOUR.match(master)
+                if not match or match["flavour"] not in SLOWER or master.startswith("ICG"):
+                    continue
+                target = match["stem"] + SLOWER[match["flavour"]]
+                if (cell["inst"], target) in rejected:
+                    continue
+                if cell["inst"] not in chosen:
+                    chosen[cell["inst"]] = target
+                gained += STEP_GAIN * max(cell["delay"], 1.0)
+        return list(chosen.items())
+
+    # -------------------------------------------------------------------------
+    # Rounds
+    # -------------------------------------------------------------------------
+    def run(self):
+        started = time.time()
+        source = Path(self.args.input).resolve()
+        if self.args.spef:
+            spef = Path(self.args.spef).resolve()
+        else:
+            log(f"extracting {source.name}")
+            spef = self.extract(source, "input")
+        before = self.time_all(source, spef, "before")
+        self.summary("before", before)
+
+        current, timing = source, before
+        masters, rejected, swaps, inserted = {}, set(), [], []
+        while True:
+            current, timing = self.swap_rounds(current, spef, timing, masters, rejected, swaps, 2 if inserted else 1)
+            if not self.left(timing) or not self.args.insert or inserted:
+                break
+            inserted = self.under_margin(timing)
+            log(f"{len(inserted)} endpoints left after swaps: delay cells with an incremental route")
+            current = self.insert(current, timing, inserted)
+            spef = self.extract(current, "inserted")
+            timing = self.time_all(current, spef, "inserted")
+            self.summary("after delay cells", timing)
+
+        output = Path(self.args.output)
+        if swaps or inserted:
+            shutil.copyfile(current, output)
+        elif output.resolve() != source:
+            shutil.copyfile(source, output)
+        self.write_report(before, timing, swaps, inserted, time.time() - started)
+        return self.verdict(timing)
+
+    def swap_rounds(self, current, spef, timing, masters, rejected, swaps, stage):
+        for number in range(1, self.args.rounds + 1):
+            if not self.left(timing):
+                break
+            proposed = self.proposals(timing, masters, rejected)
+            if not proposed:
+                break
+            name = f"pass{stage}_round{number}"
+            slow_views = [(mode, role) for mode, role in self.views if role == "slow"]
+            trials = self.run_parallel([(self.time_view, current, spef, mode, role, f"{name}_try", proposed)
+                                        for mode, role in slow_views])
+            accepted = set(proposed)
+            for trial in trials:
+                accepted &= set(trial["accept"])
+                rejected |= set(trial["reject"])
+            accepted = [swap for swap in proposed if swap in accepted]
+            log(f"{name}: {len(proposed)} swaps proposed, {len(accepted)} kept")
+            if not accepted:
+                break
+            swap_file = self.work / f"{name}_swaps.txt"
+            swap_file.write_text("".join(f"{inst}\t{master}\n" for inst, master in accepted))
+            output = self.work / f"{name}.odb"
+            openroad("apply", self.work / f"{name}_apply.log",
+                     {"ECO_ODB": current, "ECO_SWAPS": swap_file, "ECO_OUTPUT": output}, self.args.timeout)
+            for inst, master in accepted:
+                masters[inst] = master
+            swaps += accepted
+            current = output
+            timing = self.time_all(current, spef, name)
+            self.summary(name, timing)
+        return current, timing
+
+    # Port registers are timed at the top with the real paths in place of
+    # the budget's zero hold delay, so flat timing adds nothing there.
+    def margin_of(self, entry):
+        return self.args.port_margin if entry["port"] else self.args.margin
+
+    def left_in(self, view):
+        return sum(entry["slack"] < self.margin_of(entry) for entry in view["endpoints"].values())
+
+    def under_margin(self, timing):
+        return sorted({endpoint for view in timing.values() for endpoint, entry in view["endpoints"].items()
+                       if entry["slack"] < self.margin_of(entry)})
+
+    def insert(self, current, timing, pins):
+        deficits = {}
+        for view in timing.values():
+            for endpoint, entry in view["endpoints"].items():
+                deficits[endpoint] = max(deficits.get(endpoint, 0.0), self.margin_of(entry) - entry["slack"])
+        counts = {pin: max(1, math.ceil(deficits[pin] / self.args.delay_cell_ps)) for pin in pins}
+        pin_file = self.work / "insert_pins.txt"
+        pin_file.write_text("".join(f"{pin}\t{counts[pin]}\n" for pin in pins))
+        self.delay_cells = sum(counts.values())
+        output = self.work / "inserted.odb"
+        text = openroad("insert", self.work / "insert.log",
+                        {"ECO_ODB": current, "ECO_LIBS": self.libraries["slow"], "ECO_PINS": pin_file,
+                         "ECO_OUTPUT": output, "ECO_DELAY_CELL": self.args.delay_cell,
+                         "ECO_SET_RC": self.set_rc, "ECO_ROUTE_REPORT": self.work / "insert_drc.rpt",
+                         "ECO_SIGNAL_LAYERS": self.args.signal_layers, "ECO_CLOCK_LAYERS": self.args.clock_layers,
+                         "ECO_THREADS": self.args.jobs}, self.args.route_timeout)
+        violations = re.findall(r"Number of violations = (\d+)", text)
+        if not violations or int(violations[-1]):
+            raise EcoError(f"detailed route after the delay cells left {violations[-1] if violations else 'unknown'} "
+                           f"violations (log {self.work / 'insert.log'})")
+        return output
+
+    def left(self, timing):
+        return any(entry["slack"] < self.margin_of(entry) for view in timing.values() for entry in view["endpoints"].values())
+
+    # -------------------------------------------------------------------------
+    # Report and verdict
+    # -------------------------------------------------------------------------
+    def summary(self, label, timing):
+        for (mode, corner), view in sorted(timing.items()):
+            left = self.left_in(view)
+            log(f"{label:<18} {mode:<6} {corner}: setup {view['setup']} hold {view['hold']} ps, "
+                f"{view['misses']} misses, {left} under margin")
+
+    def write_report(self, before, after, swaps, inserted, seconds):
+        lines = [f"Hold ECO of {Path(self.args.input).name}: margin {self.args.margin} ps "
+                 f"({self.args.port_margin} ps from input ports), "
+                 f"setup floor {self.args.setup_margin} ps, {len(swaps)} swaps, {self.delay_cells} delay cells, "
+                 f"{seconds:.0f} s", "",
+                 "| mode  | corner | setup before | setup after | hold before | hold after | under margin before/after |",
+                 "|-------|--------|-------------:|------------:|------------:|-----------:|--------------------------:|"]
+        for key in sorted(before):
+            first, last = before[key], after[key]
+            lines.append(f"| {key[0]:<5} | {key[1]:<6} | {first['setup']!s:>12} | {last['setup']!s:>11} | "
+                         f"{first['hold']!s:>11} | {last['hold']!s:>10} | {self.left_in(first):>12}/{self.left_in(last):<12} |")
+        lines += ["", "Swaps:"] + [f"  {inst} -> {master}" for inst, master in swaps]
+        lines += ["", "Delay cells before:"] + [f"  {pin}" for pin in inserted]
+        Path(self.args.report).parent.mkdir(parents=True, exist_ok=True)
+        Path(self.args.report).write_text("\n".join(lines) + "\n")
+        print("\n".join(lines[:len(before) + 4]))
+
+    def verdict(self, timing):
+        problems = []
+        for (mode, corner), view in sorted(timing.items()):
+            if view["hold"] is not None and view["hold"] < 0:
+                problems.append(f"hold {view['hold']} ps in {mode} at {corner}")
+            if view["setup"] is not None and view["setup"] < 0:
+                problems.append(f"setup {view['setup']} ps in {mode} at {corner}")
+        if problems:
+            print("ECO FAIL " + "; ".join(problems))
+            return 1
+        under = sum(self.left_in(view) for view in timing.values())
+        note = f", {under} endpoint views still under their margin" if under else ""
+        print(f"ECO PASS hold and setup met in every mode and corner{note}")
+        return 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Hold ECO of a routed ASAP7 block")
+    parser.add_argument("--config", required=True, help="sign-off configuration with the [[mode]] entries")
+    parser.add_argument("--root", default=".", help="project root, to which the SDC paths are relative")
+    parser.add_argument("--input", required=True)
+    parser.add_argument("--output", required=True)
+    parser.add_argument("--spef", help="parasitics of the input, in place of a fresh extraction")
+    parser.add_argument("--libs-slow", required=True)
+    parser.add_argument("--libs-fast", required=True)
+    parser.add_argument("--platform", default=os.path.expandvars("$FLOW_HOME/platforms/asap7"))
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--report", required=True)
+    parser.add_argument("--margin", type=float, default=5.0, help="hold slack to reach, ps")
+    parser.add_argument("--port-margin", type=float, default=0.0, help="hold slack to reach on paths from input ports, ps")
+    parser.add_argument("--setup-margin", type=float, default=5.0, help="setup slack that swaps keep, ps")
+    parser.add_argument("--rounds", type=int, default=6)
+    parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--no-insert", dest="insert", action="store_false")
+    parser.add_argument("--delay-cell", default="BUFx2_ASAP7_75t_R")
+    parser.add_argument("--delay-cell-ps", type=float, default=10.0, help="hold won by one delay cell at the fast corner")
+    parser.add_argument("--signal-layers", default="M2-M7")
+    parser.add_argument("--clock-layers", default="M4-M7")
+    parser.add_argument("--timeout", type=int, default=1800, help="seconds for one timing session")
+    parser.add_argument("--route-timeout", type=int, default=7200)
+    args = parser.parse_args()
+    try:
+        return Eco(args).run()
+    except EcoError as error:
+        print(f"ECO FAIL {error}")
+        return 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())

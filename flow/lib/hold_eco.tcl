@@ -1,0 +1,451 @@
+# =============================================================================
+# hold_eco.tcl : sessions of the routed-block hold ECO
+# =============================================================================
+
+proc fail {message} {
+  puts "ECO FAIL $message"
+  exit 1
+}
+
+proc need {args} {
+  foreach name $args {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+      fail "$name is not set"
+    }
+  }
+}
+
+proc read_lines {file} {
+  if {![file readable $file]} {
+    fail "missing file $file"
+  }
+  set stream [open $file]
+  set lines {}
+  foreach line [split [read $stream] "\n"] {
+    if {[string trim $line] ne ""} {
+      lappend lines $line
+    }
+  }
+  close $stream
+  return $lines
+}
+
+proc load_database {file} {
+  if {![file readable $file]} {
+    fail "missing database $file"
+  }
+  if {[catch { read_db $file } message]} {
+    fail "cannot read $file: $message"
+  }
+}
+
+need ECO_STEP ECO_ODB
+set step $::env(ECO_STEP)
+set threads [expr {[info exists ::env(ECO_THREADS)] ? $::env(ECO_THREADS) : 1}]
+set_thread_count $threads
+
+# -----------------------------------------------------------------------------
+# Extraction
+# -----------------------------------------------------------------------------
+# The technology LEF holds no via resistance, so the cut layers take the
+# platform's estimation values (kilohms in setRC.tcl) before extraction.
+if {$step eq "extract"} {
+  need ECO_SPEF ECO_SET_RC ECO_RCX_RULES
+  load_database $::env(ECO_ODB)
+
+  set tech [ord::get_db_tech]
+  set cut_count 0
+  foreach line [read_lines $::env(ECO_SET_RC)] {
+    if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> name kilohms]} {
+      set layer [$tech findLayer $name]
+      if {$layer eq "NULL"} {
+        fail "setRC.tcl names the unknown layer $name"
+      }
+      $layer setResistance [expr {$kilohms * 1000.0}]
+      incr cut_count
+    }
+  }
+  if {$cut_count == 0} {
+    fail "no via resistance in $::env(ECO_SET_RC)"
+  }
+
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(ECO_RCX_RULES)
+  write_spef $::env(ECO_SPEF)
+  if {![file exists $::env(ECO_SPEF)]} {
+    fail "no parasitics written to $::env(ECO_SPEF)"
+  }
+  puts "ECO EXTRACT $cut_count cut layers"
+  exit 0
+}
+
+# -----------------------------------------------------------------------------
+# Swaps
+# -----------------------------------------------------------------------------
+# Each swap goes to a master of the same size whose pins have exactly the
+# same shapes, so the routing stays as it is.
+proc pin_shapes {master} {
+  set shapes {}
+  foreach term [$master getMTerms] {
+    foreach mpin [$term getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [list [$term getName] [[$box getTechLayer] getName] \
+                          [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return [lsort $shapes]
+}
+
+if {$step eq "apply"} {
+  need ECO_SWAPS ECO_OUTPUT
+  load_database $::env(ECO_ODB)
+  set db    [ord::get_db]
+
+  set count 0
+  foreach line [read_lines $::env(ECO_SWAPS)] {
+    lassign [split $line "\t"] name target
+    set cell [get_cells -quiet $name]
+    if {$cell eq ""} {
+      fail "no instance $name"
+    }
+    set inst [sta::sta_to_db_inst $cell]
+    set master [$db findMaster $target]
+    if {$master eq "NULL"} {
+      fail "no master $target"
+    }
+    set current [$inst getMaster]
+    if {[$current getWidth] != [$master getWidth] || [$current getHeight] != [$master getHeight]
+        || [pin_shapes $current] ne [pin_shapes $master]} {
+      fail "[$current getName] and $target differ in outline or pins"
+    }
+    if {![$inst swapMaster $master]} {
+      fail "swapMaster refused $name to $target"
+    }
+    incr count
+  }
+  write_db $::env(ECO_OUTPUT)
+  puts "ECO APPLY $count swaps"
+  exit 0
+}
+
+# -----------------------------------------------------------------------------
+# Delay cells with an incremental route
+# -----------------------------------------------------------------------------
+# Fillers come out first, the existing cells are locked around the
+# legalisation, and every net whose pins changed loses its wires before the
+# incremental route, as the detailed router keeps old wires on changed pins.
+if {$step eq "insert"} {
+  need ECO_LIBS ECO_PINS ECO_OUTPUT ECO_DELAY_CELL
+  suppress_message STA 1212
+  foreach library [read_lines $::env(ECO_LIBS)] {
+    read_liberty $library
+  }
+  load_database $::env(ECO_ODB)
+  set block [ord::get_db_block]
+  source $::env(ECO_SET_RC)
+
+  # Layers as the platform's global route sets them
+  need ECO_SIGNAL_LAYERS ECO_CLOCK_LAYERS
+  set_global_routing_layer_adjustment $::env(ECO_SIGNAL_LAYERS) 0.25
+  set_routing_layers -clock $::env(ECO_CLOCK_LAYERS)
+  set_routing_layers -signal $::env(ECO_SIGNAL_LAYERS)
+
+  # Refill with the filler and decap masters that the block already uses.
+  set fill_masters {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER" || [string match DECAP* [$master getName]]} {
+      lappend fill_masters [$master getName]
+    }
+  }
+  set fill_masters [lsort -unique $fill_masters]
+  if {![llength $fill_masters]} {
+    fail "the database holds no filler cells to put back"
+  }
+
+  remove_fillers
+  global_route -start_incremental
+
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+
+  set touched {}
+  set inserted 0
+  foreach line [read_lines $::env(ECO_PINS)] {
+    lassign [split $line "\t"] name count
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      fail "no pin $name"
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      fail "pin $name has no net"
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      set box [[$iterm getInst] getBBox]
+      set x [$box xCenter]
+      set y [$box yCenter]
+    }
+    set micron [$block getDbUnitsPerMicron]
+    # A chain grows from the load pin back; the command appends a number to
+    # both names.
+    for {set cell 0} {$cell < $count} {incr cell} {
+      set buffer [insert_buffer -buffer_cell $::env(ECO_DELAY_CELL) -load_pins [list $name] \
+                    -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
+                    -buffer_name eco_hold -net_name eco_hold_net]
+      if {$buffer eq "" || $buffer eq "NULL"} {
+        fail "insert_buffer made no cell before $name"
+      }
+      set buffer [sta::sta_to_db_inst $buffer]
+      foreach term [$buffer getITerms] {
+        if {[$term getNet] ne "NULL" && [[$term getNet] getSigType] eq "SIGNAL"} {
+          lappend touched [[$term getNet] getName]
+        }
+      }
+      incr inserted
+    }
+  }
+
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+
+  foreach name [lsort -unique $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+
+  set route_args [list -droute_end_iter 64 -verbose 1]
+  if {[info exists ::env(ECO_ROUTE_REPORT)]} {
+    lappend route_args -output_drc $::env(ECO_ROUTE_REPORT)
+  }
+  # A pin without an access point (DRT-1231) can stop the router on a net
+  # that the ECO never touched. Its wires go too, and the route runs again.
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch { detailed_route {*}$route_args } message]} break
+    if {$attempt >= 3 || ![string match *DRT-1231* $message]} {
+      fail "detailed_route: $message"
+    }
+    set cleared 0
+    foreach token [regexp -all -inline {\S+} $message] {
+      set token [string trim $token ".,:;()'\""]
+      set net [$block findNet $token]
+      if {$net eq "NULL"} {
+        set iterm [$block findITerm $token]
+        if {$iterm ne "NULL"} {
+          set net [$iterm getNet]
+        }
+      }
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
+    }
+    if {!$cleared} {
+      fail "detailed_route stopped with DRT-1231 on no net that could be cleared: $message"
+    }
+    puts "ECO RETRY detailed_route after clearing $cleared nets"
+  }
+  filler_placement $fill_masters
+  global_connect
+  check_placement
+
+  write_db $::env(ECO_OUTPUT)
+  puts "ECO INSERT $inserted delay cells"
+  exit 0
+}
+
+if {$step ne "time"} {
+  fail "unknown step $step"
+}
+
+# -----------------------------------------------------------------------------
+# Timing view: one mode and one corner
+# -----------------------------------------------------------------------------
+need ECO_LIBS ECO_SPEF ECO_SDC ECO_MODE ECO_CORNER ECO_ROLE ECO_MARGIN ECO_REPORT
+set margin $::env(ECO_MARGIN)
+
+suppress_message STA 1212
+foreach library [read_lines $::env(ECO_LIBS)] {
+  if {[catch { read_liberty $library } message]} {
+    fail "cannot read $library: $message"
+  }
+}
+load_database $::env(ECO_ODB)
+
+# A slash inside a flat instance name would read as hierarchy, so the SPEF's
+# own divider is taken for the read.
+proc read_parasitics {} {
+  set file $::env(ECO_SPEF)
+  if {![file readable $file]} {
+    fail "missing parasitics $file"
+  }
+  set divider /
+  set stream [open $file]
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^\*DIVIDER\s+(\S)} $line -> divider]} break
+  }
+  close $stream
+  sta::set_path_divider $divider
+  if {[catch { read_spef $file } message]} {
+    fail "cannot read $file: $message"
+  }
+  sta::set_path_divider /
+}
+read_parasitics
+
+# Constraints as sign-off reads them: the mode's and corner's names, the
+# clock tree built, then every SDC of the mode in order.
+set ::SIGNOFF_MODE   $::env(ECO_MODE)
+set ::SIGNOFF_CORNER $::env(ECO_CORNER)
+set ::SIGNOFF_ROLE   $::env(ECO_ROLE)
+set ::env(SIGNOFF_MODE)   $::env(ECO_MODE)
+set ::env(SIGNOFF_CORNER) $::env(ECO_CORNER)
+set ::env(SIGNOFF_ROLE)   $::env(ECO_ROLE)
+if {[info exists ::env(ECO_VARS)]} {
+  foreach name $::env(ECO_VARS) {
+    set ::$name $::env($name)
+  }
+}
+set ::clock_tree_built 1
+foreach file [split $::env(ECO_SDC)] {
+  if {[catch { uplevel #0 [list source $file] } message]} {
+    fail "cannot read $file: $message"
+  }
+}
+foreach clock [all_clocks] {
+  if {![$clock is_virtual]} {
+    set_propagated_clock $clock
+  }
+}
+set_operating_conditions -analysis_type on_chip_variation
+sta::set_recovery_removal_checks_enabled 1
+sta::set_gated_clk_checks_enabled 1
+
+# An arrival asked for by the SDC fixes each net's reduced model, which the
+# later set_load does not reach, so the parasitics are read again.
+read_parasitics
+
+# A SPEF that does not match the database reads without an error. Drivers
+# of open outputs (spare QN pins, tree load cells) have nothing to annotate.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+if {![regexp {Found (\d+) unannotated drivers} $annotation]} {
+  fail "unparsed parasitic annotation report: $annotation"
+}
+set unannotated 0
+foreach line [split $annotation "\n"] {
+  if {[regexp {^\s+(\S+)$} $line -> name]} {
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || [$pin net] eq "NULL"} continue
+    set net [sta::sta_to_db_net [$pin net]]
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr unannotated
+    }
+  }
+}
+set leaf_count [sta::network_leaf_instance_count]
+if {$unannotated > 0.01 * $leaf_count} {
+  fail "$unannotated connected drivers without parasitics among $leaf_count instances"
+}
+
+proc worst {side} {
+  set ends [find_timing_paths -path_delay $side -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
+  if {![llength $ends]} {
+    return "none"
+  }
+  return [format %.3f [get_property [lindex $ends 0] slack]]
+}
+
+proc master_of {inst} {
+  return [get_property $inst ref_name]
+}
+
+# Instances on the data path of a hold path, from the launch to the capture,
+# each with its delay and whether its output drives a clock net.
+proc path_cells {path_end} {
+  set cells {}
+  set previous ""
+  set previous_arrival 0
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    if {![$pin is_top_level_port] && [$pin is_driver]} {
+      set inst [$pin instance]
+      set name [get_full_name $inst]
+      set delay [expr {$previous ne "" ? $arrival - $previous_arrival : 0}]
+      set dbnet [expr {[$pin net] ne "NULL" ? [sta::sta_to_db_net [$pin net]] : "NULL"}]
+      set clock_net [expr {$dbnet ne "NULL" && [$dbnet getSigType] eq "CLOCK"}]
+      lappend cells [list $name [master_of $inst] [format %.3f $delay] $clock_net]
+    }
+    set previous $pin
+    set previous_arrival $arrival
+  }
+  return $cells
+}
+
+set report [open $::env(ECO_REPORT) w]
+puts $report "VIEW\t$::env(ECO_MODE)\t$::env(ECO_CORNER)"
+puts $report "ANNOTATION\t$unannotated\t$leaf_count"
+
+# Trial swaps at the slow corner: each is kept while the worst setup stays
+# above the floor, or at least no worse than before it.
+if {[info exists ::env(ECO_TRY)] && $::env(ECO_TRY) ne ""} {
+  need ECO_SETUP_FLOOR
+  set floor $::env(ECO_SETUP_FLOOR)
+  set current [worst max]
+  foreach line [read_lines $::env(ECO_TRY)] {
+    lassign [split $line "\t"] name target
+    set inst [get_cells $name]
+    set original [master_of $inst]
+    replace_cell $inst [get_lib_cells */$target]
+    set after [worst max]
+    if {$after eq "none" || $current eq "none" || $after >= $floor || $after >= $current} {
+      puts $report "ACCEPT\t$name\t$target\t$after"
+      set current $after
+    } else {
+      replace_cell $inst [get_lib_cells */$original]
+      puts $report "REJECT\t$name\t$target\t$after"
+    }
+  }
+}
+
+puts $report "SETUP\t[worst max]"
+puts $report "HOLD\t[worst min]"
+
+set misses 0
+set under 0
+foreach path_end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+                    -slack_max $margin -sort_by_slack] {
+  set slack [get_property $path_end slack]
+  incr under
+  if {$slack < 0} {
+    incr misses
+  }
+  set endpoint [get_full_name [get_property $path_end endpoint]]
+  set start [get_property $path_end startpoint]
+  set from_port [expr {[$start is_top_level_port] ? 1 : 0}]
+  puts $report "ENDPOINT\t$endpoint\t[format %.3f $slack]\t[get_full_name $start]\t$from_port"
+  foreach cell [path_cells $path_end] {
+    puts $report "CELL\t$endpoint\t[join $cell \t]"
+  }
+}
+puts $report "COUNT\t$misses\t$under"
+puts $report "END"
+close $report
+puts "ECO TIME $::env(ECO_MODE) $::env(ECO_CORNER): setup [worst max] hold [worst min], $misses misses, $under under $margin"
+exit 0
