@@ -109,6 +109,7 @@ export PLACE_DENSITY      = 0.55
 export GPL_TIMING_DRIVEN  = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT    = 100
+export POST_GLOBAL_PLACE_TCL = $(GRD_FLOW_DIR)/slice.tcl
 
 # ----------------------------------------------------------------------------
 # Scan chains

@@ -9,12 +9,13 @@
 # registers keeps each gate's own tree short, and the tree builder then
 # balances the gates like other sinks.
 set gate_name     {u_drain.u_out_gate.u_icg}
-set stretch_goal  12.0
+set stretch_goal  6.0
 
 # The fourth pass, with stretches of 25 um and ICGx1 gates, still missed
 # setup by 63.6 ps from tile_tready into the gates' ENA: each gate's subtree
-# put its clock pin about 100 ps ahead of its registers. Shorter stretches
-# and a stronger gate leave each gate one level of tree or none.
+# put its clock pin about 100 ps ahead of its registers. Each gate now drives
+# its registers with no tree between (clock.tcl). In the east strip the
+# registers stand about four deep, so a 6 um stretch gives a gate about 24.
 set gate_master   ICGx4_ASAP7_75t_L
 
 set block [ord::get_db_block]

@@ -130,9 +130,15 @@ proc grd_block_hold_fix {margin rounds cell_name big_cell big_deficit setup_floo
           $pin connect $old_net
         }
       }
+      # A hold cell of an earlier round is kept from the repairs by
+      # dont-touch, which also bars disconnecting it here.
       foreach load $loads {
+        set load_inst [$load getInst]
+        set kept [$load_inst isDoNotTouch]
+        $load_inst setDoNotTouch 0
         $load disconnect
         $load connect $new_net
+        $load_inst setDoNotTouch $kept
       }
       lassign [$term getAvgXY] found x y
       $delay setLocation $x $y
@@ -165,8 +171,12 @@ proc grd_block_hold_fix {margin rounds cell_name big_cell big_deficit setup_floo
           }
         }
         foreach load $loads {
+          set load_inst [$load getInst]
+          set kept [$load_inst isDoNotTouch]
+          $load_inst setDoNotTouch 0
           $load disconnect
           $load connect $drive_net
+          $load_inst setDoNotTouch $kept
         }
         $drive setLocation $x $y
         $drive setPlacementStatus PLACED

@@ -73,7 +73,7 @@ GRD_TOP_SYNTH_INPUTS = $(GRD_TOP_SETUP) $(if $(GRD_TOP_DERIVED),$(GRD_TOP_BASE_N
 GRD_TOP_FLOOR_INPUTS = $(GRD_TOP_STAGES)/synth.hash \
                        $(addprefix $(GRD_TOP_FLOW)/,geometry.tcl die.tcl pins.tcl floorplan.tcl pdn.tcl blockages.tcl fastroute.tcl) \
                        $(GRD_TOP_ROOT)/flow/lib/scan.tcl
-GRD_TOP_PLACE_INPUTS = $(GRD_TOP_STAGES)/floorplan.hash \
+GRD_TOP_PLACE_INPUTS = $(GRD_TOP_STAGES)/floorplan.hash $(GRD_TOP_FLOW)/slice.tcl \
                        $(addprefix $(GRD_TOP_ROOT)/flow/lib/,stitch_hook.tcl stitch.tcl scan.tcl)
 GRD_TOP_CTS_INPUTS   = $(GRD_TOP_STAGES)/place.hash \
                        $(addprefix $(GRD_TOP_FLOW)/,gate_clones.tcl clock.tcl skew.tcl port_hold.tcl parasitics.tcl)

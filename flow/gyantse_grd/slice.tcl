@@ -1,0 +1,46 @@
+# ============================================================================
+# slice.tcl : output slice registers beside their tile_ pins
+# ============================================================================
+
+# Left to the placer, the output slice's gated registers spread over 264 um
+# of the centre channel toward the FIFO entries, and tile_tready then
+# reached the enables of the farthest gates 101 ps late at global route.
+# After global placement each one moves into the east strip at the height of
+# the pin that it drives; legalisation and the gate clones (gate_clones.tcl)
+# follow. A fence instead stopped the global placer (GPL-0304) in the
+# strip's 2 x 32 bins. tile_tvalid stays with the FIFO logic that it feeds:
+# moved, its output missed by 122 ps through its inverter there.
+source [file join [file dirname [info script]] geometry.tcl]
+
+# The placement steps do not carry PLACE_SITE; the rows do.
+if {![info exists ::env(PLACE_SITE)]} {
+  set ::env(PLACE_SITE) [[[lindex [[ord::get_db_block] getRows] 0] getSite] getName]
+}
+set geometry [grd_geometry]
+set block    [ord::get_db_block]
+set dbu      [grd_dbu]
+set strip    [dict get $geometry east_strip]
+set column_x [expr {round(([lindex $strip 0] + 3.0) * $dbu)}]
+
+set moved 0
+foreach inst [$block getInsts] {
+  # Database names escape the bus brackets
+  if {![regexp {^u_drain\.(tile_[a-z]+)(\\?\[([0-9]+)\\?\])?\$} [$inst getName] -> base bus bit]} continue
+  set port [expr {$bus eq "" ? $base : "$base\[$bit\]"}]
+  if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]] || $port eq "tile_tvalid"} continue
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL"} {
+    error "GRD: no port $port for [$inst getName]"
+  }
+  lassign [$bterm getFirstPinLocation] found pin_x pin_y
+  if {!$found} {
+    error "GRD: port $port has no placed pin"
+  }
+  $inst setLocation $column_x $pin_y
+  $inst setPlacementStatus PLACED
+  incr moved
+}
+if {$moved != 266} {
+  error "GRD: the output slice has 266 gated registers, $moved were moved"
+}
+puts "GRD: $moved output slice registers moved beside their pins"
