@@ -23,6 +23,7 @@ set strip    [dict get $geometry east_strip]
 set column_x [expr {round(([lindex $strip 0] + 3.0) * $dbu)}]
 
 set moved 0
+set followers 0
 foreach inst [$block getInsts] {
   # Database names escape the bus brackets
   if {![regexp {^u_drain\.(tile_[a-z]+)(\\?\[([0-9]+)\\?\])?\$} [$inst getName] -> base bus bit]} continue
@@ -39,8 +40,75 @@ foreach inst [$block getInsts] {
   $inst setLocation $column_x $pin_y
   $inst setPlacementStatus PLACED
   incr moved
+
+  # The buffers and the inverter from the register's QN to its pin follow it
+  set chain {}
+  set nets {}
+  foreach term [$inst getITerms] {
+    if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+      lappend nets [$term getNet]
+    }
+  }
+  set reached 0
+  for {set depth 0} {$depth < 4 && [llength $nets] && !$reached} {incr depth} {
+    set next {}
+    foreach net $nets {
+      if {[llength [$net getBTerms]]} {
+        set reached 1
+      }
+      foreach load [$net getITerms] {
+        set cell [$load getInst]
+        if {$cell eq $inst || [$load isOutputSignal] || ![regexp {^(INV|BUF)} [[$cell getMaster] getName]]} continue
+        lappend chain $cell
+        foreach out [$cell getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend next [$out getNet]
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  foreach net $nets {
+    if {[llength [$net getBTerms]]} {
+      set reached 1
+    }
+  }
+  if {$reached} {
+    foreach cell $chain {
+      $cell setLocation [expr {$column_x + round(2.0 * $dbu)}] $pin_y
+      $cell setPlacementStatus PLACED
+      incr followers
+    }
+  }
 }
 if {$moved != 266} {
   error "GRD: the output slice has 266 gated registers, $moved were moved"
 }
-puts "GRD: $moved output slice registers moved beside their pins"
+
+# The gate's enable logic goes beside tile_tready, whose path to the enables
+# has the least room; the FIFO's inputs to it have a whole cycle.
+set gate [$block findInst u_drain.u_out_gate.u_icg]
+if {$gate eq "NULL"} {
+  error "GRD: no output slice gate"
+}
+set ready [$block findBTerm tile_tready]
+lassign [$ready getFirstPinLocation] found ready_x ready_y
+set enable_driver ""
+foreach term [$gate getITerms] {
+  if {[[$term getMTerm] getName] eq "ENA"} {
+    set driver [[$term getNet] getFirstOutput]
+    if {$driver ne "NULL"} {
+      set enable_driver [$driver getInst]
+    }
+  }
+}
+if {$enable_driver eq ""} {
+  error "GRD: the output slice gate's enable has no driving cell"
+}
+$enable_driver setLocation $column_x $ready_y
+$enable_driver setPlacementStatus PLACED
+$gate setLocation [expr {$column_x + round(2.0 * $dbu)}] $ready_y
+$gate setPlacementStatus PLACED
+puts "GRD: $moved output slice registers and $followers cells to their pins moved beside their pins,\
+  [$enable_driver getName] ([[$enable_driver getMaster] getName]) beside tile_tready"
