@@ -602,7 +602,7 @@ cache read and way select (4 x 128 bits)  registered at the cache outputs, selec
 FFT butterfly and twiddle multiply        a register after every butterfly and every multiplier
 chirp phase multiply and sine table       two stages
 ``vis_`` input (330 ps inside)            registers at the pins
-``tile_tready`` (518 ps inside)           only the enables of the output slice's clock gates, one per 12 um stretch
+``tile_tready`` (518 ps inside)           only the enables of the output slice's clock gates, one per 6 um stretch
 ``iss_hold``                              one top register to the gated enables, lane pins near the top region
 SRAM input hold (50 ps)                   macro clocks on the register tree, hold buffers at the macro pins
 ========================================  =============================================================================
@@ -670,7 +670,7 @@ on top. The steps after the tree are these:
 
 * Kernel: two delay buffers come out of the chain that feeds its ungated registers (its ``bld_`` and ``tbl_``
   capture registers), which the builder had put 56 ps after the mean arrival (``flow/grd_kernel/clock.tcl``).
-* Top, output slice: each of its clock gates drives its 12 um stretch of registers (about 13) directly, and the
+* Top, output slice: each of its clock gates drives its 6 um stretch of registers (about 24) directly, and the
   tree builder's buffers below the gates are taken out, so the enable from ``tile_tready`` is captured one gate
   delay ahead of its registers rather than about 130 ps (``flow/gyantse_grd/clock.tcl``).
 * Top: every partition clock pin, the FIFO macro's clock pins and every clock gate may be given a planned delay,
@@ -683,7 +683,9 @@ Hold misses launched by a partition output get a delay cell right after the outp
 that pin launches, while the pin keeps 60 ps of setup; after global routing with 40 ps of margin. Where the pin's
 loads lie more than 15 um apart, or number more than two, a BUFx4 beside the delay cell drives them. The
 ``vis_`` pin registers take delay cells until they hold 20 ps of hold margin or reach 30 ps of setup
-(``flow/gyantse_grd/port_hold.tcl``, ``grt_hold.tcl``). The electrical repair runs after each of these steps.
+(``flow/gyantse_grd/port_hold.tcl``, ``grt_hold.tcl``). The electrical repair runs after these steps at the tree.
+At global route it stopped on the parasitics after the incremental route (EST-0104), so there the driving
+buffers alone serve.
 
 8 Cell count
 ============

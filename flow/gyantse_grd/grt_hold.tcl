@@ -32,14 +32,9 @@ if {$result != 0} {
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_grd_hold.rpt
 estimate_parasitics -global_routing
 
-# Electrical repair after the hold cells, which keep their place
-repair_design_helper
-global_route -start_incremental
-set result [catch { detailed_placement } message]
-if {$result != 0} {
-  error "detailed placement after the repair of the hold cells' nets failed: $message"
-}
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_grd_repair.rpt
-estimate_parasitics -global_routing
+# No electrical repair follows here: after the incremental route, which ends
+# with congestion, repair_design stopped on the parasitics (EST-0104). A hold
+# cell whose loads spread beyond reach has its own driving buffer
+# (port_hold.tcl).
 report_worst_slack -max
 report_worst_slack -min
