@@ -670,6 +670,9 @@ on top. The steps after the tree are these:
 
 * Kernel: two delay buffers come out of the chain that feeds its ungated registers (its ``bld_`` and ``tbl_``
   capture registers), which the builder had put 56 ps after the mean arrival (``flow/grd_kernel/clock.tcl``).
+* Top, output slice placement: after global placement its 266 gated registers, each with the buffers and the
+  inverter to its pin, move into the east strip beside their pins, and the gates' enable logic goes beside
+  ``tile_tready`` (``flow/gyantse_grd/slice.tcl``). ``tile_tvalid`` stays with the FIFO logic that it feeds.
 * Top, output slice: each of its clock gates drives its 6 um stretch of registers (about 24) directly, and the
   tree builder's buffers below the gates are taken out, so the enable from ``tile_tready`` is captured one gate
   delay ahead of its registers rather than about 130 ps (``flow/gyantse_grd/clock.tcl``).
