@@ -18,8 +18,9 @@ from pathlib import Path
 SCRIPT = Path(__file__).with_name("hold_eco.tcl")
 CORNERS = {"slow": ("SS", "slow"), "fast": ("FF", "fast")}
 
-# Slower flavour of each threshold, by the master's suffix
+# Slower and faster flavour of each threshold, by the master's suffix
 SLOWER = {"SL": "L", "L": "R"}
+FASTER = {"R": "L", "L": "SL"}
 FLAVOUR = re.compile(r"^(?P<stem>.+_ASAP7_75t_)(?P<flavour>SL|L|R)$")
 
 # Share of a cell's fast-corner delay won by one step of threshold, a low
@@ -101,28 +102,38 @@ def openroad(step, log_file, variables, timeout):
 
 
 def parse_view(file):
-    view = {"endpoints": {}, "accept": [], "reject": []}
+    view = {"endpoints": {}, "late": {}, "accept": [], "reject": []}
     lines = Path(file).read_text().splitlines()
     if not lines or lines[-1] != "END":
         raise EcoError(f"{file} is incomplete")
     for line in lines:
-        fields = line.split("\t")
-        kind = fields[0]
-        if kind in ("SETUP", "HOLD"):
-            view[kind.lower()] = None if fields[1] == "none" else float(fields[1])
-        elif kind == "ENDPOINT":
-            view["endpoints"][fields[1]] = {"slack": float(fields[2]), "start": fields[3], "cells": [],
-                                            "port": fields[4] == "1"}
-        elif kind == "CELL":
-            view["endpoints"][fields[1]]["cells"].append(
-                {"inst": fields[2], "master": fields[3], "delay": float(fields[4]), "clock": fields[5] == "1"})
-        elif kind == "COUNT":
-            view["misses"], view["under"] = int(fields[1]), int(fields[2])
-        elif kind == "ACCEPT":
-            view["accept"].append((fields[1], fields[2]))
-        elif kind == "REJECT":
-            view["reject"].append((fields[1], fields[2]))
-        elif kind not in ("VIEW", "ANNOTATION", "END"):
+        try:
+            fields = line.split("\t")
+            kind = fields[0]
+            if kind in ("SETUP", "HOLD"):
+                view[kind.lower()] = None if fields[1] == "none" else float(fields[1])
+            elif kind == "ENDPOINT":
+                view["endpoints"][fields[1]] = {"slack": float(fields[2]), "start": fields[3], "cells": [],
+                                                "port": fields[4] == "1"}
+            elif kind in ("CELL", "LATE_CELL"):
+                table = view["endpoints"] if kind == "CELL" else view["late"]
+                table[fields[1]]["cells"].append(
+                    {"inst": fields[2], "master": fields[3], "delay": float(fields[4]), "clock": fields[5] == "1",
+                     "clocked": fields[6] == "1"})
+            elif kind == "LATE":
+                view["late"][fields[1]] = {"slack": float(fields[2]), "start": fields[3], "cells": [],
+                                           "port": fields[4] == "1"}
+            elif kind == "CENSUS":
+                view["census"] = (int(fields[1]), int(fields[2]))
+            elif kind == "COUNT":
+                view["misses"], view["under"] = int(fields[1]), int(fields[2])
+            elif kind == "ACCEPT":
+                view["accept"].append((fields[1], fields[2]))
+            elif kind == "REJECT":
+                view["reject"].append((fields[1], fields[2]))
+            elif kind not in ("VIEW", "ANNOTATION", "END"):
+                raise EcoError(f"{file}: unparsed line {line!r}")
+        except (IndexError, KeyError, ValueError):
             raise EcoError(f"{file}: unparsed line {line!r}")
     for key in ("setup", "hold", "misses"):
         if key not in view:
@@ -149,24 +160,44 @@ class Eco:
         for layers in (args.signal_layers, args.clock_layers):
             if not re.fullmatch(r"M\d+-M\d+", layers):
                 raise EcoError(f"layer range {layers!r} is not of the form M2-M6")
+        if args.estimate:
+            if args.spef:
+                raise EcoError("--estimate and --spef exclude each other")
+            if not Path(args.estimate).is_file():
+                raise EcoError(f"missing wire RC file {args.estimate}")
+            args.insert = False
         self.delay_cells = 0
+        self.moved = {}
+        self.census = None
         self.views = [(mode, role) for mode in self.modes for role in ("slow", "fast")
                       if CORNERS[role][0] in mode["corners"]]
 
     def extract(self, odb, name):
+        if self.args.estimate:
+            return None
         spef = self.work / f"{name}.spef"
         openroad("extract", self.work / f"{name}_extract.log",
                  {"ECO_ODB": odb, "ECO_SPEF": spef, "ECO_SET_RC": self.set_rc, "ECO_RCX_RULES": self.rcx_rules},
                  self.args.timeout)
         return spef
 
-    def time_view(self, odb, spef, mode, role, name, trial=None):
+    def time_view(self, odb, spef, mode, role, name, trial=None, direction="slower"):
         corner, corner_role = CORNERS[role]
         stem = self.work / f"{name}_{mode['name']}_{corner}"
-        variables = {"ECO_ODB": odb, "ECO_SPEF": spef, "ECO_LIBS": self.libraries[role],
+        variables = {"ECO_ODB": odb, "ECO_LIBS": self.libraries[role],
                      "ECO_SDC": " ".join(str(path) for path in mode["sdc"]), "ECO_MODE": mode["name"],
                      "ECO_CORNER": corner, "ECO_ROLE": corner_role, "ECO_MARGIN": max(self.args.margin, self.args.port_margin),
                      "ECO_REPORT": f"{stem}.txt", "ECO_SETUP_FLOOR": self.args.setup_margin}
+        if spef:
+            variables["ECO_SPEF"] = spef
+        else:
+            # The wire RC files of the flow find setRC.tcl through PLATFORM_DIR.
+            variables["ECO_ESTIMATE"] = Path(self.args.estimate).resolve()
+            variables["PLATFORM_DIR"] = Path(self.args.platform).resolve()
+        if self.args.setup:
+            variables.update({"ECO_SETUP_TARGET": self.args.setup_margin, "ECO_WINDOW": 1, "ECO_CENSUS": 1,
+                              "ECO_HOLD_MARGIN": self.args.margin, "ECO_PORT_MARGIN": self.args.port_margin,
+                              "ECO_DIRECTION": direction})
         for key, value in mode["vars"].items():
             variables[key] = " ".join(map(str, value)) if isinstance(value, list) else value
         variables["ECO_VARS"] = " ".join(mode["vars"])
@@ -205,6 +236,8 @@ class Eco:
                     break
                 if cell["clock"]:
                     continue
+                if self.args.setup and (cell["clocked"] or self.moved.get(cell["inst"]) == "faster"):
+                    continue
                 master = masters.get(cell["inst"], cell["master"])
                 match = FLAVOUR.match(master)
                 if not match or match["flavour"] not in SLOWER or master.startswith("ICG"):
@@ -217,6 +250,50 @@ class Eco:
                 gained += STEP_GAIN * max(cell["delay"], 1.0)
         return list(chosen.items())
 
+    # Faster flavours on the setup paths under the target at the slow corner.
+    # Cells with a pin on a clock net stay, and SLVT stays under its share.
+    def setup_proposals(self, timing, masters, rejected):
+        worst = {}
+        for view in timing.values():
+            for endpoint, entry in view["late"].items():
+                if endpoint not in worst or entry["slack"] < worst[endpoint]["slack"]:
+                    worst[endpoint] = entry
+        slvt_room = self.slvt_room(masters)
+        chosen = {}
+        for endpoint, entry in sorted(worst.items(), key=lambda item: item[1]["slack"]):
+            deficit = self.args.setup_margin - entry["slack"]
+            gained = 0.0
+            for cell in reversed(entry["cells"]):
+                if gained >= deficit:
+                    break
+                if cell["clock"] or cell["clocked"] or self.moved.get(cell["inst"]) == "slower":
+                    continue
+                master = masters.get(cell["inst"], cell["master"])
+                match = FLAVOUR.match(master)
+                if not match or match["flavour"] not in FASTER or master.startswith("ICG"):
+                    continue
+                target = match["stem"] + FASTER[match["flavour"]]
+                if (cell["inst"], target) in rejected:
+                    continue
+                if cell["inst"] not in chosen:
+                    if target.endswith("_SL"):
+                        if slvt_room < 1:
+                            continue
+                        slvt_room -= 1
+                    chosen[cell["inst"]] = target
+                gained += STEP_GAIN * max(cell["delay"], 1.0)
+        return list(chosen.items())
+
+    def slvt_count(self, masters):
+        total, slvt = self.census
+        for inst, master in masters.items():
+            slvt += master.endswith("_SL") - self.original[inst].endswith("_SL")
+        return total, slvt
+
+    def slvt_room(self, masters):
+        total, slvt = self.slvt_count(masters)
+        return math.floor(self.args.slvt_limit / 100.0 * total) - slvt
+
     # -------------------------------------------------------------------------
     # Rounds
     # -------------------------------------------------------------------------
@@ -225,15 +302,26 @@ class Eco:
         source = Path(self.args.input).resolve()
         if self.args.spef:
             spef = Path(self.args.spef).resolve()
+        elif self.args.estimate:
+            spef = None
         else:
             log(f"extracting {source.name}")
             spef = self.extract(source, "input")
         before = self.time_all(source, spef, "before")
         self.summary("before", before)
+        if self.args.setup:
+            censuses = {view["census"] for view in before.values() if "census" in view}
+            if len(censuses) != 1:
+                raise EcoError(f"cell census missing or inconsistent across the views: {sorted(censuses)}")
+            self.census = censuses.pop()
+            self.original = {}
 
         current, timing = source, before
         masters, rejected, swaps, inserted = {}, set(), [], []
         while True:
+            if self.args.setup:
+                current, timing = self.swap_rounds(current, spef, timing, masters, rejected, swaps,
+                                                   2 if inserted else 1, "faster")
             current, timing = self.swap_rounds(current, spef, timing, masters, rejected, swaps, 2 if inserted else 1)
             if not self.left(timing) or not self.args.insert or inserted:
                 break
@@ -252,17 +340,34 @@ class Eco:
         self.write_report(before, timing, swaps, inserted, time.time() - started)
         return self.verdict(timing)
 
-    def swap_rounds(self, current, spef, timing, masters, rejected, swaps, stage):
+    # Masters of the instances on the reported paths, as the input has them
+    def masters_of(self, timing):
+        result = {}
+        for view in timing.values():
+            for table in (view["endpoints"], view["late"]):
+                for entry in table.values():
+                    for cell in entry["cells"]:
+                        result.setdefault(cell["inst"], cell["master"])
+        return result
+
+    def swap_rounds(self, current, spef, timing, masters, rejected, swaps, stage, direction="slower"):
         for number in range(1, self.args.rounds + 1):
-            if not self.left(timing):
-                break
-            proposed = self.proposals(timing, masters, rejected)
+            if direction == "slower":
+                if not self.left(timing):
+                    break
+                proposed = self.proposals(timing, masters, rejected)
+                name = f"pass{stage}_round{number}"
+                trial_views = [(mode, role) for mode, role in self.views if role == "slow"]
+            else:
+                if not self.late(timing):
+                    break
+                proposed = self.setup_proposals(timing, masters, rejected)
+                name = f"pass{stage}_setup{number}"
+                trial_views = self.views
             if not proposed:
                 break
-            name = f"pass{stage}_round{number}"
-            slow_views = [(mode, role) for mode, role in self.views if role == "slow"]
-            trials = self.run_parallel([(self.time_view, current, spef, mode, role, f"{name}_try", proposed)
-                                        for mode, role in slow_views])
+            trials = self.run_parallel([(self.time_view, current, spef, mode, role, f"{name}_try", proposed, direction)
+                                        for mode, role in trial_views])
             accepted = set(proposed)
             for trial in trials:
                 accepted &= set(trial["accept"])
@@ -276,13 +381,20 @@ class Eco:
             output = self.work / f"{name}.odb"
             openroad("apply", self.work / f"{name}_apply.log",
                      {"ECO_ODB": current, "ECO_SWAPS": swap_file, "ECO_OUTPUT": output}, self.args.timeout)
+            known = self.masters_of(timing) if self.args.setup else {}
             for inst, master in accepted:
                 masters[inst] = master
+                if self.args.setup:
+                    self.original.setdefault(inst, known[inst])
+                    self.moved[inst] = direction
             swaps += accepted
             current = output
             timing = self.time_all(current, spef, name)
             self.summary(name, timing)
         return current, timing
+
+    def late(self, timing):
+        return any(view["late"] for view in timing.values())
 
     # Port registers are timed at the top with the real paths in place of
     # the budget's zero hold delay, so flat timing adds nothing there.
@@ -327,8 +439,9 @@ class Eco:
     def summary(self, label, timing):
         for (mode, corner), view in sorted(timing.items()):
             left = self.left_in(view)
+            late = f", {len(view['late'])} late" if self.args.setup and corner == "SS" else ""
             log(f"{label:<18} {mode:<6} {corner}: setup {view['setup']} hold {view['hold']} ps, "
-                f"{view['misses']} misses, {left} under margin")
+                f"{view['misses']} misses, {left} under margin{late}")
 
     def write_report(self, before, after, swaps, inserted, seconds):
         lines = [f"Hold ECO of {Path(self.args.input).name}: margin {self.args.margin} ps "
@@ -341,11 +454,29 @@ class Eco:
             first, last = before[key], after[key]
             lines.append(f"| {key[0]:<5} | {key[1]:<6} | {first['setup']!s:>12} | {last['setup']!s:>11} | "
                          f"{first['hold']!s:>11} | {last['hold']!s:>10} | {self.left_in(first):>12}/{self.left_in(last):<12} |")
+        if self.args.setup:
+            lines += self.setup_lines(before, after, swaps)
         lines += ["", "Swaps:"] + [f"  {inst} -> {master}" for inst, master in swaps]
         lines += ["", "Delay cells before:"] + [f"  {pin}" for pin in inserted]
         Path(self.args.report).parent.mkdir(parents=True, exist_ok=True)
         Path(self.args.report).write_text("\n".join(lines) + "\n")
         print("\n".join(lines[:len(before) + 4]))
+
+    def setup_lines(self, before, after, swaps):
+        total, slvt_before = self.census
+        _, slvt_after = self.slvt_count(dict(swaps))
+        faster = sum(self.moved.get(inst) == "faster" for inst, _ in swaps)
+        lines = ["", f"Setup target {self.args.setup_margin} ps at SS, {faster} swaps to a faster and "
+                 f"{len(swaps) - faster} to a slower flavour. SLVT cells {slvt_before} -> {slvt_after} of {total} "
+                 f"({100.0 * slvt_before / total:.2f}% -> {100.0 * slvt_after / total:.2f}%, "
+                 f"limit {self.args.slvt_limit}%).", "",
+                 "| mode  | corner | late endpoints before | late endpoints after |",
+                 "|-------|--------|----------------------:|---------------------:|"]
+        for key in sorted(before):
+            if key[1] == "SS":
+                lines.append(f"| {key[0]:<5} | {key[1]:<6} | {len(before[key]['late']):>21} | "
+                             f"{len(after[key]['late']):>20} |")
+        return lines
 
     def verdict(self, timing):
         problems = []
@@ -378,6 +509,10 @@ def main():
     parser.add_argument("--margin", type=float, default=5.0, help="hold slack to reach, ps")
     parser.add_argument("--port-margin", type=float, default=0.0, help="hold slack to reach on paths from input ports, ps")
     parser.add_argument("--setup-margin", type=float, default=5.0, help="setup slack that swaps keep, ps")
+    parser.add_argument("--setup", action="store_true",
+                        help="also fix setup under --setup-margin with faster flavours, hold kept at its margin")
+    parser.add_argument("--slvt-limit", type=float, default=28.0, help="share of SLVT cells that setup swaps keep, %%")
+    parser.add_argument("--estimate", help="Tcl file of wire RC: time the placement estimate, for a database before routing")
     parser.add_argument("--rounds", type=int, default=6)
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--no-insert", dest="insert", action="store_false")

@@ -97,6 +97,16 @@ proc pin_shapes {master} {
   return [lsort $shapes]
 }
 
+# Delay cells of the flow carry dont-touch, which swapMaster refuses
+# (ODB-0368). The flag is cleared for the swap and set again.
+proc swap_master {inst master} {
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  set done [$inst swapMaster $master]
+  $inst setDoNotTouch $kept
+  return $done
+}
+
 if {$step eq "apply"} {
   need ECO_SWAPS ECO_OUTPUT
   load_database $::env(ECO_ODB)
@@ -119,7 +129,7 @@ if {$step eq "apply"} {
         || [pin_shapes $current] ne [pin_shapes $master]} {
       fail "[$current getName] and $target differ in outline or pins"
     }
-    if {![$inst swapMaster $master]} {
+    if {![swap_master $inst $master]} {
       fail "swapMaster refused $name to $target"
     }
     incr count
@@ -275,8 +285,12 @@ if {$step ne "time"} {
 # -----------------------------------------------------------------------------
 # Timing view: one mode and one corner
 # -----------------------------------------------------------------------------
-need ECO_LIBS ECO_SPEF ECO_SDC ECO_MODE ECO_CORNER ECO_ROLE ECO_MARGIN ECO_REPORT
+need ECO_LIBS ECO_SDC ECO_MODE ECO_CORNER ECO_ROLE ECO_MARGIN ECO_REPORT
 set margin $::env(ECO_MARGIN)
+set estimate [expr {[info exists ::env(ECO_ESTIMATE)] && $::env(ECO_ESTIMATE) ne ""}]
+if {!$estimate} {
+  need ECO_SPEF
+}
 
 suppress_message STA 1212
 foreach library [read_lines $::env(ECO_LIBS)] {
@@ -289,6 +303,9 @@ load_database $::env(ECO_ODB)
 # A slash inside a flat instance name would read as hierarchy, so the SPEF's
 # own divider is taken for the read.
 proc read_parasitics {} {
+  if {$::estimate} {
+    return
+  }
   set file $::env(ECO_SPEF)
   if {![file readable $file]} {
     fail "missing parasitics $file"
@@ -339,28 +356,38 @@ sta::set_gated_clk_checks_enabled 1
 # later set_load does not reach, so the parasitics are read again.
 read_parasitics
 
+# Placement estimate in place of parasitics
+if {$estimate} {
+  if {[catch { uplevel #0 [list source $::env(ECO_ESTIMATE)] } message]} {
+    fail "cannot read $::env(ECO_ESTIMATE): $message"
+  }
+  estimate_parasitics -placement
+}
+
 # A SPEF that does not match the database reads without an error. Drivers
 # of open outputs (spare QN pins, tree load cells) have nothing to annotate.
-sta::redirect_string_begin
-report_parasitic_annotation -report_unannotated
-set annotation [sta::redirect_string_end]
-if {![regexp {Found (\d+) unannotated drivers} $annotation]} {
-  fail "unparsed parasitic annotation report: $annotation"
-}
 set unannotated 0
-foreach line [split $annotation "\n"] {
-  if {[regexp {^\s+(\S+)$} $line -> name]} {
-    set pin [get_pins -quiet $name]
-    if {$pin eq "" || [$pin net] eq "NULL"} continue
-    set net [sta::sta_to_db_net [$pin net]]
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-      incr unannotated
+set leaf_count [sta::network_leaf_instance_count]
+if {!$estimate} {
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set annotation [sta::redirect_string_end]
+  if {![regexp {Found (\d+) unannotated drivers} $annotation]} {
+    fail "unparsed parasitic annotation report: $annotation"
+  }
+  foreach line [split $annotation "\n"] {
+    if {[regexp {^\s+(\S+)$} $line -> name]} {
+      set pin [get_pins -quiet $name]
+      if {$pin eq "" || [$pin net] eq "NULL"} continue
+      set net [sta::sta_to_db_net [$pin net]]
+      if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        incr unannotated
+      }
     }
   }
-}
-set leaf_count [sta::network_leaf_instance_count]
-if {$unannotated > 0.01 * $leaf_count} {
-  fail "$unannotated connected drivers without parasitics among $leaf_count instances"
+  if {$unannotated > 0.01 * $leaf_count} {
+    fail "$unannotated connected drivers without parasitics among $leaf_count instances"
+  }
 }
 
 proc worst {side} {
@@ -375,8 +402,19 @@ proc master_of {inst} {
   return [get_property $inst ref_name]
 }
 
-# Instances on the data path of a hold path, from the launch to the capture,
-# each with its delay and whether its output drives a clock net.
+proc on_clock_net {inst} {
+  foreach term [[sta::sta_to_db_inst $inst] getITerms] {
+    set net [$term getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Instances on the data path of a timing path, from the launch to the
+# capture, each with its delay, whether its output drives a clock net and
+# whether any of its pins is on one.
 proc path_cells {path_end} {
   set cells {}
   set previous ""
@@ -390,7 +428,7 @@ proc path_cells {path_end} {
       set delay [expr {$previous ne "" ? $arrival - $previous_arrival : 0}]
       set dbnet [expr {[$pin net] ne "NULL" ? [sta::sta_to_db_net [$pin net]] : "NULL"}]
       set clock_net [expr {$dbnet ne "NULL" && [$dbnet getSigType] eq "CLOCK"}]
-      lappend cells [list $name [master_of $inst] [format %.3f $delay] $clock_net]
+      lappend cells [list $name [master_of $inst] [format %.3f $delay] $clock_net [on_clock_net $inst]]
     }
     set previous $pin
     set previous_arrival $arrival
@@ -402,9 +440,76 @@ set report [open $::env(ECO_REPORT) w]
 puts $report "VIEW\t$::env(ECO_MODE)\t$::env(ECO_CORNER)"
 puts $report "ANNOTATION\t$unannotated\t$leaf_count"
 
-# Trial swaps at the slow corner: each is kept while the worst setup stays
-# above the floor, or at least no worse than before it.
-if {[info exists ::env(ECO_TRY)] && $::env(ECO_TRY) ne ""} {
+# Trial swaps to a slower flavour at the slow corner: each is kept while the
+# worst setup stays above the floor, or at least no worse than before it.
+# In a setup and hold window the same holds for every endpoint whose path
+# passes the cell.
+proc swap_cell {name target} {
+  set inst [sta::sta_to_db_inst [get_cells $name]]
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  replace_cell [get_cells $name] [get_lib_cells */$target]
+  $inst setDoNotTouch $kept
+  # A replaced cell's nets lose their estimated parasitics.
+  if {$::estimate} {
+    estimate_parasitics -placement
+  }
+}
+
+# Output pins of a cell and the drivers of its inputs: every path whose
+# delay a swap of the cell changes passes one of them.
+proc neighbourhood {name} {
+  set cell [get_cells $name]
+  set pins [get_pins -of_objects $cell -filter "direction==output"]
+  foreach pin [get_pins -of_objects $cell -filter "direction==input"] {
+    set net [$pin net]
+    if {$net eq "NULL"} continue
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+      if {[get_full_name [$driver instance]] ne $name} {
+        lappend pins $driver
+      }
+    }
+    foreach port [get_ports -quiet -of_objects $net -filter "direction==input"] {
+      lappend pins $port
+    }
+  }
+  return $pins
+}
+
+proc slacks_through {pins side} {
+  set result {}
+  if {![llength $pins]} {
+    return $result
+  }
+  foreach path_end [find_timing_paths -through $pins -path_delay $side -group_path_count 100000 \
+                      -endpoint_path_count 1] {
+    set slack [get_property $path_end slack]
+    if {$slack eq "INF" || $slack eq "-INF"} continue
+    set endpoint [get_full_name [get_property $path_end endpoint]]
+    set from_port [[get_property $path_end startpoint] is_top_level_port]
+    dict set result $endpoint [list $slack $from_port]
+  }
+  return $result
+}
+
+# Endpoints whose slack fell below the limit and below its value before the
+# swap, with "limit" the margin of the path's own start.
+proc worsened {before after limit port_limit} {
+  set names {}
+  dict for {endpoint entry} $after {
+    lassign $entry slack from_port
+    set bound [expr {$from_port ? $port_limit : $limit}]
+    set old [expr {[dict exists $before $endpoint] ? [lindex [dict get $before $endpoint] 0] : 1e9}]
+    if {$slack < $bound && $slack < $old - 0.01} {
+      lappend names $endpoint
+    }
+  }
+  return $names
+}
+
+set window [expr {[info exists ::env(ECO_WINDOW)] && $::env(ECO_WINDOW) eq "1"}]
+set direction [expr {[info exists ::env(ECO_DIRECTION)] ? $::env(ECO_DIRECTION) : "slower"}]
+if {[info exists ::env(ECO_TRY)] && $::env(ECO_TRY) ne "" && $direction eq "slower"} {
   need ECO_SETUP_FLOOR
   set floor $::env(ECO_SETUP_FLOOR)
   set current [worst max]
@@ -412,14 +517,75 @@ if {[info exists ::env(ECO_TRY)] && $::env(ECO_TRY) ne ""} {
     lassign [split $line "\t"] name target
     set inst [get_cells $name]
     set original [master_of $inst]
-    replace_cell $inst [get_lib_cells */$target]
+    if {$window} {
+      set pins [neighbourhood $name]
+      set setup_before [slacks_through $pins max]
+    }
+    swap_cell $name $target
     set after [worst max]
-    if {$after eq "none" || $current eq "none" || $after >= $floor || $after >= $current} {
+    set keep [expr {$after eq "none" || $current eq "none" || $after >= $floor || $after >= $current}]
+    if {$keep && $window} {
+      set keep [expr {![llength [worsened $setup_before [slacks_through $pins max] $floor $floor]]}]
+    }
+    if {$keep} {
       puts $report "ACCEPT\t$name\t$target\t$after"
       set current $after
     } else {
-      replace_cell $inst [get_lib_cells */$original]
+      swap_cell $name $original
       puts $report "REJECT\t$name\t$target\t$after"
+    }
+  }
+}
+
+# Trial swaps to a faster flavour, at every corner: each is kept while no
+# endpoint through the cell or beside it falls below its hold margin or the
+# setup target and below its slack before the swap, and while the worst hold
+# and setup of the view stay at their margin or no worse than before.
+if {[info exists ::env(ECO_TRY)] && $::env(ECO_TRY) ne "" && $direction eq "faster"} {
+  need ECO_HOLD_MARGIN ECO_PORT_MARGIN ECO_SETUP_TARGET
+  set hold_margin  $::env(ECO_HOLD_MARGIN)
+  set port_margin  $::env(ECO_PORT_MARGIN)
+  set setup_target $::env(ECO_SETUP_TARGET)
+  set current_setup [worst max]
+  set current_hold  [worst min]
+  foreach line [read_lines $::env(ECO_TRY)] {
+    lassign [split $line "\t"] name target
+    if {[get_lib_cells -quiet */$target] eq "" || [[ord::get_db] findMaster $target] eq "NULL"} {
+      puts $report "REJECT\t$name\t$target\tmissing"
+      continue
+    }
+    set inst [get_cells $name]
+    set original [master_of $inst]
+    set pins [neighbourhood $name]
+    set hold_before  [slacks_through $pins min]
+    set setup_before [slacks_through $pins max]
+    swap_cell $name $target
+    set hold_after  [worst min]
+    set setup_after [worst max]
+    set reasons {}
+    if {$hold_after ne "none" && $current_hold ne "none" && $hold_after < $hold_margin
+        && $hold_after < $current_hold - 0.01} {
+      lappend reasons "hold $hold_after"
+    }
+    if {$setup_after ne "none" && $current_setup ne "none" && $setup_after < $setup_target
+        && $setup_after < $current_setup - 0.01} {
+      lappend reasons "setup $setup_after"
+    }
+    set held [worsened $hold_before [slacks_through $pins min] $hold_margin $port_margin]
+    if {[llength $held]} {
+      lappend reasons "hold at [lindex $held 0]"
+    }
+    set slowed [worsened $setup_before [slacks_through $pins max] $setup_target $setup_target]
+    if {[llength $slowed]} {
+      lappend reasons "setup at [lindex $slowed 0]"
+    }
+    if {![llength $reasons]} {
+      puts $report "ACCEPT\t$name\t$target\t$setup_after"
+      set current_setup $setup_after
+      set current_hold  $hold_after
+    } else {
+      swap_cell $name $original
+      puts $report "REJECT\t$name\t$target\t[join $reasons {, }]"
     }
   }
 }
@@ -445,6 +611,38 @@ foreach path_end [find_timing_paths -path_delay min -group_path_count 100000 -en
   }
 }
 puts $report "COUNT\t$misses\t$under"
+
+# Setup paths under the target at the slow corner
+if {[info exists ::env(ECO_SETUP_TARGET)] && $::env(ECO_ROLE) eq "slow"} {
+  set target $::env(ECO_SETUP_TARGET)
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+                      -slack_max $target -sort_by_slack] {
+    set endpoint [get_full_name [get_property $path_end endpoint]]
+    set start [get_property $path_end startpoint]
+    set from_port [expr {[$start is_top_level_port] ? 1 : 0}]
+    puts $report "LATE\t$endpoint\t[format %.3f [get_property $path_end slack]]\t[get_full_name $start]\t$from_port"
+    foreach cell [path_cells $path_end] {
+      puts $report "LATE_CELL\t$endpoint\t[join $cell \t]"
+    }
+  }
+}
+
+# Cells by threshold, fillers, taps and decaps left out
+if {[info exists ::env(ECO_CENSUS)] && $::env(ECO_CENSUS) eq "1"} {
+  set total 0
+  set slvt 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isPad]} continue
+    if {[$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} continue
+    if {[regexp {^(FILLER|TAPCELL|DECAP)} [$master getName]]} continue
+    incr total
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+  puts $report "CENSUS\t$total\t$slvt"
+}
 puts $report "END"
 close $report
 puts "ECO TIME $::env(ECO_MODE) $::env(ECO_CORNER): setup [worst max] hold [worst min], $misses misses, $under under $margin"
