@@ -68,30 +68,40 @@ named as in Gyantse-GRD specification, section 9.2.
 |       | and climbs back to lane 0, so 463 to 480   |           | its west and east edges for lanes 0  | the congestion map     | at most 73% of M3 tracks (run  |
 |       | nets cross the 12 um vertical channel      |           | and 1.                               |                        | 05). First full pass: overflow |
 |       | beside the kernel, about 85% of its usable |           |                                      |                        | on 559 gcell edges at the east |
-|       | vertical tracks.                           |           |                                      |                        | junction, routed with 176 nets |
-|       |                                            |           |                                      |                        | on M8 (run 09). With the       |
-|       |                                            |           |                                      |                        | junction kept free of the      |
-|       |                                            |           |                                      |                        | global placer: 3 edges, routed |
-|       |                                            |           |                                      |                        | on M2 to M7, one short left    |
-|       |                                            |           |                                      |                        | (run 11); the third pass of    |
-|       |                                            |           |                                      |                        | run 12 routed clean, the       |
-|       |                                            |           |                                      |                        | fourth left two shorts to VSS  |
-|       |                                            |           |                                      |                        | at the partitions' edges (run  |
-|       |                                            |           |                                      |                        | 12); open                      |
+|       | vertical tracks.                           |           |                                      |                        | junction (run 09); 3 edges     |
+|       |                                            |           |                                      |                        | with the junction kept free of |
+|       |                                            |           |                                      |                        | the global placer (runs 11,    |
+|       |                                            |           |                                      |                        | 12), two shorts to VSS left at |
+|       |                                            |           |                                      |                        | the partitions' edges (run     |
+|       |                                            |           |                                      |                        | 12). Run 13, with cuts below   |
+|       |                                            |           |                                      |                        | M7 blocked over the partitions |
+|       |                                            |           |                                      |                        | and 11.88 um channels: 223     |
+|       |                                            |           |                                      |                        | edges, many of them gcells     |
+|       |                                            |           |                                      |                        | with no capacity at the east   |
+|       |                                            |           |                                      |                        | lanes' west edges; detailed    |
+|       |                                            |           |                                      |                        | routing did not finish in the  |
+|       |                                            |           |                                      |                        | run; open                      |
 +-------+--------------------------------------------+-----------+--------------------------------------+------------------------+--------------------------------+
 | R10   | About 4,900 macro inputs need 50 ps of     | medium    | Write masks tied high, macro clocks  | clock tree and hold    | Measured, over the count: hold |
-|       | hold at every corner. At five buffers      |           | on the register tree, a first count  | repair of every level  | buffers 1,854 per lane and     |
-|       | each, 25,000 to 35,000 cells appear after  |           | that allows for the buffers, and     | (runs 07 to 09, 11)    | 4,140 in the kernel (run 08);  |
-|       | the clock tree, beyond what ``POINTS`` can |           | ``POINTS`` checked against the count |                        | at the top 3,093 (run 11),     |
-|       | absorb.                                    |           | after the first clock tree.          |                        | then 2,693 after the tree and  |
-|       |                                            |           |                                      |                        | 884 at partition outputs with  |
-|       |                                            |           |                                      |                        | the planned skew (run 12);     |
-|       |                                            |           |                                      |                        | 146,512 cells in all against   |
-|       |                                            |           |                                      |                        | about 114,000. Macro clocks    |
-|       |                                            |           |                                      |                        | kept the tree builder's        |
-|       |                                            |           |                                      |                        | balanced branch: on register   |
-|       |                                            |           |                                      |                        | leaves they came 40 to 200 ps  |
-|       |                                            |           |                                      |                        | late (runs 07 to 09)           |
+|       | hold at every corner. At five buffers      |           | on the register tree, a first count  | repair of every level  | cells 1,854 a lane and 4,006   |
+|       | each, 25,000 to 35,000 cells appear after  |           | that allows for the buffers, and     | (runs 07 to 09, 11, 13)| in the kernel, 2,251 after the |
+|       | the clock tree, beyond what ``POINTS`` can |           | ``POINTS`` checked against the count |                        | tree at the top plus 113 at    |
+|       | absorb.                                    |           | after the first clock tree.          |                        | the input pin registers, 408   |
+|       |                                            |           |                                      |                        | at partition outputs (run 13); |
+|       |                                            |           |                                      |                        | 144,815 cells in all against   |
+|       |                                            |           |                                      |                        | about 114,000, the kernel      |
+|       |                                            |           |                                      |                        | 39,052 from its datapath.      |
+|       |                                            |           |                                      |                        | POINTS = 1 misses throughput,  |
+|       |                                            |           |                                      |                        | so 2 stays and the planned     |
+|       |                                            |           |                                      |                        | size is corrected to about     |
+|       |                                            |           |                                      |                        | 145,000 (specification,        |
+|       |                                            |           |                                      |                        | section 8); closed with the    |
+|       |                                            |           |                                      |                        | top counted at global route    |
+|       |                                            |           |                                      |                        | (run 13). Macro clocks kept    |
+|       |                                            |           |                                      |                        | the tree builder's balanced    |
+|       |                                            |           |                                      |                        | branch: on register leaves     |
+|       |                                            |           |                                      |                        | they came 40 to 200 ps late    |
+|       |                                            |           |                                      |                        | (runs 07 to 09)                |
 +-------+--------------------------------------------+-----------+--------------------------------------+------------------------+--------------------------------+
 | S1    | ``ENABLE`` is cleared with 20 visibilities | high      | Table writes are accepted only while | ``tables``             | Pass                           |
 |       | still in the FIFO, and the tables are      |           | ``ENABLE`` = 0 and ``IDLE`` = 1. An  |                        |                                |

@@ -693,24 +693,38 @@ buffers alone serve.
 8 Cell count
 ============
 
-The counts were taken from the flow's first synthesis and placement (runs 03 and 05). Placed counts include one
-tie cell on each scan input (2,452 a lane, 5,451 in the kernel, 4,047 in the top), which goes when the chains
-are stitched. The table gives the counts for ``POINTS`` = 2.
+The plan's 114,000 cells rested on the first synthesis with an allowance for buffers. The table gives the
+counts of the closing pass (run 13) at each stage, standard cells without fill and taps, for ``POINTS`` = 2. The
+top's last column is its global route, since its detailed routing did not finish in that run.
 
-===============  =========  =============  ===============  ============  =====================
-Level            Instances  Planned cells  First synthesis  Placed        Placed without ties
-===============  =========  =============  ===============  ============  =====================
-lane             4          20,000 each    18,466 each      20,851 each   18,399 each
-kernel           1          26,000         34,923           39,619        34,168
-top (own logic)  1          8,000          15,285           20,468        16,421
-block                       114,000        124,072          143,491       124,185
-===============  =========  =============  ===============  ============  =====================
+===============  =========  =============  ===============  ============  ================================
+Level            Instances  Planned cells  First synthesis  Placed        Final
+===============  =========  =============  ===============  ============  ================================
+lane             4          20,000 each    18,592 each      19,075 each   21,316 each
+kernel           1          26,000         34,923           34,119        39,052
+top (own logic)  1          8,000          15,279           17,004        20,499 (global route)
+block                       114,000        124,570          127,423       144,815
+===============  =========  =============  ===============  ============  ================================
 
-``POINTS`` stays at 2. Synthesis of the lane alone gave 10,600 cells at 1, 15,700 at 2 and 21,500 at 3 (before
-scan and the flow's mapping). With ``POINTS`` = 1 the block would come to about 103,000 placed cells without
-ties, 11,000 below the plan, against about 124,000 at 2, 10,000 above it. Both are equally near, and 1 misses
-the throughput goal (64 cycles a visibility in a lane), so 2 is kept. The count is checked again after the first
-clock tree and hold repair, which add buffers (design review, R10).
+The table gives where the cells beyond the first synthesis go at each level.
+
+===============  ====================================================================================
+Level            Cells added after synthesis
+===============  ====================================================================================
+lane             scan stitching and placement repair 483, tree and hold repair after it 2,241, of
+                 which 1,854 hold cells (the SRAM inputs' 50 ps of hold, section 7.5)
+kernel           hold cells 4,006, clock tree and repair; placement removed 804 cells of synthesis
+top              scan ties and placement repair 1,725; tree 399 buffers, planned skew 48, hold cells 2,251 after the tree,
+                 113 at the ``vis_`` pin registers and 408 at partition outputs (with their drivers)
+===============  ====================================================================================
+
+The kernel's size comes from its datapath: a 32-point FFT of 24-bit complex words with a multiplier after every
+stage, the chirp and sine tables and the packer, 5,578 registers in all, where the plan had counted 26,000
+cells. The lanes' and the top's counts are near their synthesis, and what they add is hold repair, most of it
+for the SRAM inputs and for the top's paths between levels. Nothing is padded and no function is cut, and the
+planned size of the block is corrected to about 145,000 cells. ``POINTS`` stays at 2: synthesis of the lane
+alone gave 10,600 cells at 1, 15,700 at 2 and 21,500 at 3 (before scan and the flow's mapping), and 1 misses the
+throughput goal (64 cycles a visibility in a lane).
 
 9 Verification plan
 ===================

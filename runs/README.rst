@@ -6,7 +6,8 @@ The table lists the runs that decided something. Each has a record beside this f
 corner with 5% derate and 28 ps uncertainty: with placement parasitics and ideal clocks up to run 06, and from run
 07 on as the sign-off command reads them (extracted parasitics, built tree, worst of both modes; hold at the worst
 corner, in ps). Hold, overflow and DRC are blank where the run did not reach routing. Area is the cell area for
-the first runs and the die area once the outline was derived.
+the first runs and the die area once the outline was derived. Run 13's top row is the flow's own timing at global route, over
+both corners in one session, since its detailed routing did not finish in the run.
 
 ===  =============================  =============  =========  ========  ====  =========  ===  ===========
 Run  Level and change               Stage reached  WNS        TNS       Hold  Overflow   DRC  Area (um2)
@@ -31,4 +32,7 @@ Run  Level and change               Stage reached  WNS        TNS       Hold  Ov
 12   kernel, free branch trimmed    GDS, sign-off  +37.7 ps   0         -0.7  0 GRT      0    die 11,918
 12   top, planned skew (3rd pass)   GDS, sign-off  -73.2 ps   -3.8 ns   -101  3 GRT      0    die 126,719
 12   top, repair at global route    GDS, sign-off  -63.6 ps   -0.35 ns  -70   3 GRT      6    die 126,719
+13   lane, clean rebuild            GDS, sign-off  +58.3 ps   0         +9.3  0 GRT      0    die 21,840
+13   kernel, hold ECO               GDS, sign-off  +37.7 ps   0         +0.9  0 GRT      0    die 11,918
+13   top, slice and tree            global route   -27.3 ps             -15   223 GRT         die 126,719
 ===  =============================  =============  =========  ========  ====  =========  ===  ===========

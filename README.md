@@ -19,41 +19,35 @@ recorded figures.
 
 ## Status
 
-Every level has been through its first full pass; the kernel through a second tree and the top through a fourth
-pass: scan chains, clock trees (with a trimmed kernel branch and planned skew at the top), hold repair, global
-and detailed routing, fill and GDS, and the sign-off command run whole at every level, with every miss listed in
-`signoff/pending`.
+The design is **not signed off**. Both partitions pass the sign-off command whole on this session's rebuild
+from a clean build folder: `SIGNOFF PASS grd_lane` (28 checks) and `SIGNOFF PASS grd_kernel` (28 checks), the
+kernel after a hold ECO on its routed database that swapped three registers from LVT to RVT (run 13). The top
+was rebuilt through its clock tree and global route with the closing pass's flow, and its detailed routing was
+still converging when this revision was committed (71 violations after 27 passes). So the top has no routed database
+and no sign-off run from this flow. Its last whole sign-off run is run 12's, made on another machine from the
+flow of commit e46a1a9, whose misses stand in `signoff/pending` with their run 12 figures. The RTL is frozen at
+commit c3a3a5d (specification, section 10).
 
-The design is **not signed off**. The lane passes the sign-off command whole (`SIGNOFF PASS grd_lane`, run 08);
-the kernel is open on one hold miss of 0.74 ps on a scan path at the fast corner (`SIGNOFF OPEN`, 26 checks
-passed, run 12); the top is open on setup (11 endpoints), hold at the `vis_data` pin registers, slew and
-capacitance of its new hold cells, port skew by 1.4 ps at the slow corner, two routing shorts, and two items
-where the command cannot serve a hierarchical top, its drop at partition pins and its well taps inside
-partitions, for which own checks stand in. Its whole run on this database ended `SIGNOFF FAIL` (22 checks
-passed, DRC among them), since the misses that were new in it had no row yet; with their rows written, a run
-of the failed groups alone (`--only`) reads every miss as open (run 12). A whole run with the new rows was not
-made in this session. The RTL is frozen at commit c3a3a5d
-(specification, section 10).
-
-The lane's figures come from commit 7997643 (runs 07 and 08); the kernel's and the top's from the flow of commit
-e46a1a9 (run 12: databases, whole sign-off runs, own checks); the testbench, coverage and mutant figures from
-`make ci` on a clean clone of commit 0fd0667, which records run 12 (15 checks passed).
+The partitions' figures come from the flow of commit 606476b for the top's placement and of 847a2b6 for the
+partitions' ECO stage (run 13: databases and whole sign-off runs of both partitions; the top through global
+route). The testbench, coverage and mutant figures come from `make ci` on a clean clone of commit a31d34d (18
+checks passed). Figures of run 12 are marked as such.
 
 The table compares the targets with what has been measured.
 
 | target | limit | measured | where |
 |---|---|---|---|
-| core clock | 943 ps at SS 0.63 V 100 C | sign-off setup slack: lane +58.3 ps, kernel +37.7 ps, top -63.6 ps (11 endpoints: `tile_tready` into the output slice's gate enables) | runs 08, 12 |
-| hold, every corner | no negative slack | lane +9.3 ps; kernel -0.74 ps at FF (one scan path); top -69.8 ps at SS (65 endpoints, all at the `vis_data` pin registers) | runs 08, 12 |
+| core clock | 943 ps at SS 0.63 V 100 C | sign-off setup slack: lane +58.3 ps, kernel +37.7 ps (run 13); top at global route, flow timing over both corners: -27.3 ps (run 13); top signed-off figure -63.6 ps (run 12) | runs 12, 13 |
+| hold, every corner | no negative slack | lane +9.3 ps, kernel +0.88 ps at FF after the ECO (run 13); top at global route -15.5 ps (run 13); top signed-off figure -69.8 ps at SS (run 12) | runs 12, 13 |
 | throughput, four lanes busy | at most 8.0 cycles per visibility | 8.00 (`bench_cycles_per_vis`) | sign-off bench |
-| placed cells | about 114,000 | top 22,196 + 4 x 21,316 + kernel 39,052 = 146,512 standard cells without fill and taps, 29% over the plan: hold cells and the kernel's size | runs 08, 12 |
-| start utilization | 50% per partition | final: lane 51.0%, kernel 55.2% (cells, taps and macros over the core) | runs 08, 12 |
-| outline | about 1.6 : 1 | 451.3 x 280.8 um (1.61 : 1): lanes 163.08 x 133.92 um, kernel 88.99 x 133.92 um | runs 05, 08 |
-| channels | at most 12 um | 12.07 and 12.01 um (vertical), 12.12 um (centre): each 0.01 to 0.12 um over, from rounding to the site and row | runs 10, 12 |
-| SLVT share | at most 28% of cells | lane 24.2%, kernel 13.1%, top 0%; 17.6% in all | run 12 |
-| IR drop | at most 3% per rail, shared: 2% a partition, 1% the top | lane 1.66%, kernel 0.28%; top at macro and partition pins: own check (below; the command reads 2.25% and 2.60% from its one-node model of a partition) | runs 08, 12 |
-| DRC, LVS | clean | lane and kernel: 0 router and 0 DRC violations, LVS passed; top: two shorts to VSS at the east junction, LVS wells read untapped inside the partitions by the command, tapped by the own check | runs 08, 12 |
-| testbench, coverage, mutants | 90% lines and branches; 85% and 70% of mutants caught | pass at every level: lines 99.8 / 100 / 99.5%, mutants 100 and 90% (top), 100 and 90% (lane), 96.7 and 80% (kernel) | `make ci` |
+| placed cells | about 114,000 | 4 x 21,316 (lane) + 39,052 (kernel) + 20,499 (top at global route) = 144,815 standard cells without fill and taps, 27% over the plan (specification, section 8) | run 13 |
+| start utilization | 50% per partition, within one point | lane 49.9%, kernel 49.9% (stitched netlist, placed, before the tree; cells and macros over the core) | run 13 |
+| outline | about 1.6 : 1 | 451.3 x 280.8 um (1.61 : 1): lanes 163.08 x 133.92 um, kernel 88.99 x 133.92 um | runs 05, 13 |
+| channels | at most 12.00 um | 11.88 um, all four (floorplan step and check) | run 13 |
+| SLVT share | at most 28% of cells | lane 24.2%, kernel 13.1%, top 0% | run 13 |
+| IR drop | at most 3% per rail, shared: 2% a partition, 1% the top | lane 1.66%, kernel 0.28%; top: own check 0.76% (run 11), the command's one-node model 2.25% and 2.60% (run 12) | runs 11 to 13 |
+| DRC, LVS | clean | lane and kernel: 0 router and 0 DRC violations, LVS passed (run 13); top: not routed in run 13 | run 13 |
+| testbench, coverage, mutants | 90% lines and branches; 85% and 70% of mutants caught | pass at every level: lines 99.8 / 100 / 99.5%; mutants 100 and 90% (top), 100 and 90% (lane), 96.7 and 90% (kernel, control logic 18/20) | `make ci`, run 06 |
 
 ## Building
 
@@ -64,7 +58,9 @@ The flow runs OpenROAD-flow-scripts (in `$FLOW_HOME`) on the ASAP7 kit, driven b
 |---|---|
 | `make final-grd_lane`, `make final-grd_kernel` | a partition from synthesis through scan stitching, clock tree, routing and fill to GDS |
 | `make abstract-grd_lane`, `make abstract-grd_kernel` | the routed partition's LEF and Liberty views, one session a corner |
+| `make eco-grd_lane`, `make eco-grd_kernel` | the hold ECO on the routed partition (`flow/lib/hold_eco.py`, report `5_4_hold_eco.rpt`); `make final-LEVEL` runs it |
 | `make final-gyantse_grd` | the top to GDS with the partitions as hard macros (after their views) |
+| `make handoff`, `make handoff-docs` | the hand-off files of every level under `build/handoff/VARIANT/` (GDS, LEF, Liberty a corner, netlist, SPEF, SDC a mode) and the generated pin and port budget documents |
 | `make signoff` | every level from a clean checkout to GDS, then `scripts/signoff.sh`: the sign-off command whole at every level and the own checks |
 | `make pictures`, `make final_pictures` | the placement and routed-layout pictures in `doc/images/` |
 | `tb/run_bench.sh` | the twelve testbench runs in Verilator |
@@ -80,55 +76,66 @@ so the base must be placed first. Its sign-off configurations are `signoff/LEVEL
 Required tools: the machine's `signoff` command (the project's sign-off), OpenROAD and OpenSTA, Yosys with
 `read_slang`, Verilator 5, Icarus Verilog, KLayout, Python 3 with NumPy.
 
-Own checks, each shown to fail on a bad input (runs 09 to 11), run again on run 12's databases:
+Own checks, each shown to fail on a bad input (runs 09 to 11 and 13):
 
 | script | checks | state |
 |---|---|---|
-| `scripts/check_scan_shift.py --level LEVEL` | traces every chain of the final netlist and shifts longest + 64 random bits through all of them | pass on the final netlists: lane 4 x 612, kernel 1,361 to 1,362, top 24 chains (83 to 1,362 flops, 1,426 shift cycles); fails on a broken chain (runs 10 to 12) |
+| `scripts/check_scan_shift.py --level LEVEL` | traces every chain of the final netlist and shifts longest + 64 random bits through all of them | pass on run 13's final netlists: lane 4 x 612 flops, kernel 1,361 to 1,362 (1,426 shift cycles); top 24 chains passed in run 12; fails on a broken chain (run 10) |
 | `scripts/check_four_state.sh` | Icarus run of the RTL with X kept; no control output unknown after reset | pass, in CI with its failure when reset is skipped |
-| `scripts/flat_timing.sh` | the assembled design, each level's netlist and SPEF, both modes at WC and BC, inter-partition paths and `iss_hold` | ran on the final netlists and SPEF; func at WC: setup -107.1 ps (41 endpoints), hold -129.7 ps (port references taken over every register); `iss_hold` setup +34.4, +95.5, +26.3 and +47.3 ps into lanes 0 to 3, hold +370.1 ps or more (run 12) |
-| `scripts/figures.sh` | utilization, channels, clock latency and skew, SLVT share, cell counts | ran on the final databases: SLVT 17.6% in all, clock insertion mean 248.8 ps (lane), 402.7 ps (kernel), 745.1 ps (top), channels 12.07 / 12.01 um (x) and 12.12 um (y) (run 12) |
-| `scripts/check_macro_ir.py` | the top's static drop at macro and partition pins, each macro's current spread along its pin shapes over the top's wiring, M7 pins as sources | pass: worst 0.76% at the FIFO macro, partitions at most 0.28%; fails on scaled current, a tighter limit and a database without a lane's V6 vias; its point model reproduces the command's figures within 8% (runs 09, 11) |
+| `scripts/check_floorplan.tcl` | placement and floorplan targets of a level: utilization against the revision's rule, macro orientation, pin edges and windows, and at the top five partitions with four channels of at most 12.00 um | pass on the lane's placement and the top's floorplan in CI; fails on a macro turned R90 and on a channel of 12.01 um (CI) |
+| `scripts/flat_timing.sh` | the assembled design, each level's netlist and SPEF, both modes at WC and BC, inter-partition paths, `iss_hold` and each partition interface; port budgets from the top's own registers, as in the top's sign-off run | not run in run 13 (no routed top); run 12 read func WC setup -107.1 ps and hold -129.7 ps with the reference then taken over every register |
+| `scripts/figures.sh` | start utilization against the revision's rule, channels, clock arrival by sink class, hold cells per level, SLVT share, cell counts | partitions in run 13: start utilization 49.9% (lane and kernel), hold cells 1,854 a lane and 4,006 in the kernel; the top's sink classes need its routed database |
+| `scripts/check_macro_ir.py` | the top's static drop at macro and partition pins, each macro's current spread along its pin shapes over the top's wiring, M7 pins as sources | pass: worst 0.76% at the FIFO macro, partitions at most 0.28%; fails on scaled current, a tighter limit and a database without a lane's V6 vias (runs 09, 11) |
 | `scripts/check_partition_wells.py` | every n-well of the partitions and the top, in the merged GDS, reaches a tap cell | pass; fails when a cell's taps are deleted (runs 09, 11) |
+| `scripts/compare_pins.py` | the west, east and south pins of the two revisions' tops keep name, layer and shape, the north pins their order | pass on the two revisions' floorplans; fails on a moved pin (run 13); not run on final databases |
 
-`make ci` (about 7 minutes on a clean clone, 15 checks) runs `signoff run --only lock,design,bench,coverage,mutants`
-at every level (coverage stays in CI), the four-state check and its failure without reset, the lane through
-global placement with its placement checks, the floorplan target check and its failure on a database with a macro
-turned R90, and `signoff run --early` on the lane's and kernel's stitched placements and on the top's netlist. It
-ends with a count of passed and failed checks.
+`make ci` (about 10 minutes on a clean clone, 18 checks) runs `signoff run --only lock,design,bench,coverage,mutants`
+at every level (coverage stays in CI), the reference model's tests, the four-state check and its failure without
+reset, the lane through global placement with its placement checks, the floorplan target check and its failure
+on a database with a macro turned R90, the top's floorplan with its check and the check's failure on a channel
+of 12.01 um, and `signoff run --early` on the lane's and kernel's stitched placements and on the top's netlist.
+It ends with a count of passed and failed checks.
 
 ## Closed and open
 
 Closed:
-- Specification, interface and review documents; bit-exact reference model and generated cases.
+- Specification, interface, integration and review documents; bit-exact reference model and generated cases.
 - RTL of every level at full size, `POINTS` = 2; all twelve testbench runs pass; RTL frozen at c3a3a5d.
-- Testbench, coverage (kept in CI) and mutant bars pass at every level; survivors are answered or argued
-  unreachable (run 06). Two kernel survivors (`running`) stay listed there.
+- Testbench, coverage (kept in CI) and mutant bars pass at every level. The two kernel survivors on `running`
+  were shown reachable and are now caught by the `tables` case (run 06); the eight survivors left are argued
+  unreachable there.
 - Scan: 24 chains stitched by location (4 per lane, 4 in the kernel, 3 top core, 1 top APB), synchronizer first
-  stages left out, each chain buffered at its ports; the shift simulation passes through all 24 chains of the
-  assembled final netlists (run 12).
-- First full pass at every level, with the sign-off command run whole at each and every miss listed: lane PASS
-  (run 08), kernel OPEN and top OPEN (run 12).
-- Kernel port-register clock skew: passes at every corner after two delay buffers came out of its ungated branch
-  (run 12).
-- Top: the FIFO entries' setup and hold against the arbiter and the lanes, and `iss_hold` in flat timing, met
-  with planned skew at the partitions', the FIFO macro's and the clock gates' clock pins and hold cells at the
-  partitions' output pins; clock slew passes; the repair at global route runs (run 12). Crossings and
-  constraints pass; no net above M7 (run 11).
+  stages left out; the shift simulation passes through the partitions' chains of run 13 and all 24 chains of run
+  12's assembled netlists.
+- `grd_lane` and `grd_kernel`: `SIGNOFF PASS` on a rebuild from a clean build folder, the kernel after its hold
+  ECO (run 13).
+- Floorplan: the top's channels are 11.88 um, rounded down to the site and row and checked at 12.00 um; start
+  utilization 49.9% in both partitions against 50%; the narrowed partitions place at 52.1% and 52.3% against
+  at most 56% (run 13).
+- Top flow, judged at the tree and at global route (run 13): the output slice's enable and output paths left the
+  worst list once its registers, their pin buffers and inverters and the enable logic were moved beside the
+  `tile_` pins and each slice gate drove its registers directly; LVT tree buffers and M5 clock parasitics; the
+  clock latency plan (specification, section 7.6).
+- Flows for the narrowed revision (`REVISION=narrowed`, from the base's stitched netlist, with its sign-off
+  configurations and the pin comparison) and for the hand-off (`make handoff`), each tested on partitions and
+  floorplans.
 
 Open:
-- `grd_kernel`: hold -0.74 ps at FF on one scan path (`u_chirp.bin_bits[0]` to `table_data_q[0]/SI`); a repair
-  margin of 25 ps ran out of buffers, so an ECO on the routed kernel is the next step.
-- Top, rows in `signoff/pending` (run 12): setup -63.6 ps on 11 endpoints, `tile_tready` into the output slice's
-  gate enables, and output setup -32.0 ps on one `tile_tdata` pin; hold -69.8 ps at the `vis_data` pin registers
-  (65 endpoints), whose window is shorter than the derate on the tree; 143 slew and 5 capacitance misses from the
-  new hold cells, which stand at the partitions' pins and drive their whole nets; port skew 48.6 ps against
-  47.2 ps at SS; two shorts to VSS at the east junction (R9).
-- Tool items at the top, each with an own check standing in, tried again with sign-off 1.6d: the command's drop
-  figure (`tool:` row; `scripts/check_macro_ir.py`) and its LVS wells item (`tool:` row;
-  `scripts/check_partition_wells.py`).
-- R10's check of `POINTS` against the count after the first tree is not made: at 146,512 cells every level is
-  over its first count, and `POINTS` stays at 2.
-- The narrowed revision and the hand-off views.
-- The kernel is 39,100 cells against the planned 26,000; with hold cells every level is above its first count
-  (R10 in the review table).
+- Top: detailed routing of run 13 was still converging when this revision was committed (71 violations after 27
+  passes) after a global route with 223 overflowing edges at the east junction, against 3 in run 12; the cause
+  lies in capacity-0 gcells at the east lanes' west edges, whose place against the gcell grid moved with the
+  11.88 um channels. No sign-off run of this flow's top exists. The rows of `signoff/pending` for the top keep
+  run 12's figures: setup -63.6 ps (`tile_tready` to the slice gates), output setup -32.0 ps, hold -69.8 ps at
+  the `vis_data` pin registers, 143 slew and 5 capacitance misses from the block hold cells, port skew 48.6 ps,
+  two shorts to VSS at the east junction. At run 13's tree the `vis_data` pin registers still had no window:
+  -47.5 ps setup at SS on some bits and -23.0 ps hold at FF on others; threshold swaps on a copy of that
+  database took the setup to -20.9 ps and left six bits with no window.
+- Tool items at the top, each with an own check standing in: the command's drop figure (`tool:` row;
+  `scripts/check_macro_ir.py`) and its LVS wells item (`tool:` row; `scripts/check_partition_wells.py`).
+- Clock latency: the kernel's own insertion (414 to 436 ps behind one ICGx1) sets the top's registers near
+  700 ps, which puts about 35 ps of derate into every window between levels; the kernel's gate and root buffer
+  and a direct trunk to its pin are the next steps (specification, section 7.6).
+- Flat timing with the top's own port reference, figures by sink class on the assembled design, and the review's
+  cell count (R10) against a routed top.
+- Narrowed revision past placement, hand-off views of the top, `make signoff` over both revisions, release 1.0.
+- No limit was found to misstate the requirements.
