@@ -28,8 +28,8 @@ and no sign-off run from this flow. Its last whole sign-off run is run 12's, mad
 flow of commit e46a1a9, whose misses stand in `signoff/pending` with their run 12 figures. The RTL is frozen at
 commit c3a3a5d (specification, section 10).
 
-The partitions' figures come from the flow of commit 606476b for the top's placement and of 847a2b6 for the
-partitions' ECO stage (run 13: databases and whole sign-off runs of both partitions; the top through global
+The partitions' figures come from the flow of commit 847a2b6 (run 13: databases, the kernel's hold ECO and
+whole sign-off runs of both partitions), the top's from the flow of commit d3bf95c (run 13, through global
 route). The testbench, coverage and mutant figures come from `make ci` on a clean clone of commit a31d34d (18
 checks passed). Figures of run 12 are marked as such.
 
