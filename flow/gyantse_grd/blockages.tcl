@@ -41,6 +41,26 @@ set soft [odb::dbBlockage_create $block {*}[grd_rect_dbu $junction]]
 $soft setSoft
 puts [format "GRD: soft placement blockage %.2f %.2f %.2f %.2f um" {*}$junction]
 
+# The global placer keeps out of the east channel and the centre channel
+# east of it, which carry the drain and tile streams. Run
+# 13 placed 715 um2 of top cells there (28 to 30% of their area: drain FIFO
+# entries, their hold cells and muxes) while the top region held 12%; global
+# route then overflowed on 223 horizontal gcell edges at x 270 to 290 um, y
+# 120 to 170 um, where u_lane1's drain pins, the 256-bit tile stream and those
+# cells' own nets meet, and detailed routing took M6 wires into u_lane1. The
+# drain FIFO's home is the top region and the east strip. The blockages are
+# soft: hard ones left the repair's wire buffers on the 163 um of the centre
+# channel with no legal site in reach (DPL-0036 in detailed placement), and
+# repair and legalisation may still place cells there.
+set route_only [list \
+  [list [lindex [dict get $geometry top_region] 2] 0.0 [dict get $geometry east_x] $die_h] \
+  [list [dict get $geometry east_x] [dict get $geometry channel_y0] \
+        [dict get $geometry strip_x] [dict get $geometry north_y]]]
+foreach rect $route_only {
+  [odb::dbBlockage_create $block {*}[grd_rect_dbu $rect]] setSoft
+  puts [format "GRD: soft placement blockage on the channel %.2f %.2f %.2f %.2f um" {*}$rect]
+}
+
 # ----------------------------------------------------------------------------
 # Routing obstructions
 # ----------------------------------------------------------------------------
