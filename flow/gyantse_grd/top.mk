@@ -81,12 +81,27 @@ GRD_TOP_GRT_INPUTS   = $(GRD_TOP_STAGES)/cts.hash \
                        $(addprefix $(GRD_TOP_FLOW)/,global_route.tcl grt_hold.tcl port_hold.tcl)
 GRD_TOP_ROUTE_INPUTS = $(GRD_TOP_STAGES)/grt.hash \
                        $(GRD_TOP_FLOW)/detail_route.tcl
-GRD_TOP_FINAL_INPUTS = $(GRD_TOP_STAGES)/route.hash $(GRD_TOP_PARTITION_GDS)
+GRD_TOP_SIGNOFF      = $(GRD_TOP_ROOT)/signoff/gyantse_grd$(addprefix _,$(GRD_TOP_DERIVED)).toml
+GRD_TOP_ECO_INPUTS   = $(GRD_TOP_STAGES)/route.hash $(GRD_TOP_SIGNOFF) \
+                       $(addprefix $(GRD_TOP_ROOT)/flow/lib/,hold_eco.py hold_eco.tcl) \
+                       $(wildcard $(GRD_TOP_ROOT)/constraints/gyantse_grd_*.sdc)
+GRD_TOP_FINAL_INPUTS = $(GRD_TOP_STAGES)/eco.hash $(GRD_TOP_PARTITION_GDS)
 GRD_TOP_REPORT_INPUTS = $(GRD_TOP_STAGES)/place.hash \
                        $(GRD_TOP_FLOW)/report.tcl $(GRD_TOP_ROOT)/flow/lib/render_png.py
 
+# Hold slack (ps) that the routed-top ECO leaves; sign-off times the top
+# itself, so no flat-timing allowance is added. The ECO also takes setup
+# misses one threshold faster where hold keeps that margin: the flow's own
+# repair judges both corners in one session, which read the vis_ pin
+# registers' paths about 50 ps better than sign-off's one corner at a time.
+GRD_TOP_ECO_MARGIN   ?= 2
+
 # Settings that do not live in a file but change the result
-GRD_TOP_KEY          = $(GRD_TOP_VARIANT) $(GRD_TOP_LANE_VIEWS) $(GRD_TOP_KERNEL_VIEWS) $(GRD_TOP_SDC)
+GRD_TOP_KEY          = $(GRD_TOP_VARIANT) $(GRD_TOP_LANE_VIEWS) $(GRD_TOP_KERNEL_VIEWS) $(GRD_TOP_SDC) \
+                       $(GRD_TOP_ECO_MARGIN)
+
+# A variable of the top's ORFS configuration, read by the recipe's shell
+GRD_TOP_VALUE        = $$($(GRD_TOP_ORFS) print-$(1) | sed -n 's/^$(1): //p')
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -130,7 +145,10 @@ $(GRD_TOP_STAGES)/grt.hash: grd-top-force | $(GRD_TOP_STAGES)/cts.done
 $(GRD_TOP_STAGES)/route.hash: grd-top-force | $(GRD_TOP_STAGES)/grt.done
 	$(call grd_top_hash,route,$(GRD_TOP_ROUTE_INPUTS))
 
-$(GRD_TOP_STAGES)/final.hash: grd-top-force | $(GRD_TOP_STAGES)/route.done
+$(GRD_TOP_STAGES)/eco.hash: grd-top-force | $(GRD_TOP_STAGES)/route.done
+	$(call grd_top_hash,eco,$(GRD_TOP_ECO_INPUTS))
+
+$(GRD_TOP_STAGES)/final.hash: grd-top-force | $(GRD_TOP_STAGES)/eco.done
 	$(call grd_top_hash,final,$(GRD_TOP_FINAL_INPUTS))
 
 # ----------------------------------------------------------------------------
@@ -186,7 +204,21 @@ $(GRD_TOP_STAGES)/route.done: $(GRD_TOP_STAGES)/grt.done $(GRD_TOP_STAGES)/route
 	$(GRD_TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
-$(GRD_TOP_STAGES)/final.done: $(GRD_TOP_STAGES)/route.done $(GRD_TOP_STAGES)/final.hash
+# Hold ECO on the routed top, as for the partitions: 5_3_fillcell.odb in,
+# 5_route.odb out, an exact copy when nothing is under the margin.
+$(GRD_TOP_STAGES)/eco.done: $(GRD_TOP_STAGES)/route.done $(GRD_TOP_STAGES)/eco.hash
+	python3 $(GRD_TOP_ROOT)/flow/lib/hold_eco.py \
+	  --config $(GRD_TOP_SIGNOFF) --root $(GRD_TOP_ROOT) \
+	  --platform $(FLOW_HOME)/platforms/asap7 \
+	  --input $(GRD_TOP_RESULTS)/5_3_fillcell.odb --output $(GRD_TOP_RESULTS)/5_route.odb \
+	  --libs-slow "$(call GRD_TOP_VALUE,SLOW_LIB_FILES)" --libs-fast "$(call GRD_TOP_VALUE,FAST_LIB_FILES)" \
+	  --signal-layers $(call GRD_TOP_VALUE,MIN_ROUTING_LAYER)-$(call GRD_TOP_VALUE,MAX_ROUTING_LAYER) \
+	  --clock-layers $(call GRD_TOP_VALUE,MIN_CLK_ROUTING_LAYER)-$(call GRD_TOP_VALUE,MAX_ROUTING_LAYER) \
+	  --margin $(GRD_TOP_ECO_MARGIN) --setup --jobs 4 \
+	  --work $(GRD_TOP_WORK)/eco/$(GRD_TOP_VARIANT) --report $(GRD_TOP_REPORTS)/5_4_hold_eco.rpt
+	touch $@
+
+$(GRD_TOP_STAGES)/final.done: $(GRD_TOP_STAGES)/eco.done $(GRD_TOP_STAGES)/final.hash
 	$(GRD_TOP_ORFS) do-finish
 	$(GRD_TOP_ORFS) do-gds
 	touch $@
@@ -195,13 +227,14 @@ $(GRD_TOP_STAGES)/final.done: $(GRD_TOP_STAGES)/route.done $(GRD_TOP_STAGES)/fin
 # Targets
 # ----------------------------------------------------------------------------
 .PHONY: synth-gyantse_grd floorplan-gyantse_grd place-gyantse_grd cts-gyantse_grd grt-gyantse_grd
-.PHONY: route-gyantse_grd final-gyantse_grd clean-gyantse_grd
+.PHONY: route-gyantse_grd eco-gyantse_grd final-gyantse_grd clean-gyantse_grd
 synth-gyantse_grd: $(GRD_TOP_STAGES)/synth.done
 floorplan-gyantse_grd: $(GRD_TOP_STAGES)/floorplan.done
 place-gyantse_grd: $(GRD_TOP_STAGES)/report.done
 cts-gyantse_grd: $(GRD_TOP_STAGES)/cts.done
 grt-gyantse_grd: $(GRD_TOP_STAGES)/grt.done
 route-gyantse_grd: $(GRD_TOP_STAGES)/route.done
+eco-gyantse_grd: $(GRD_TOP_STAGES)/eco.done
 final-gyantse_grd: $(GRD_TOP_STAGES)/final.done
 
 clean-gyantse_grd:
