@@ -19,3 +19,16 @@ export CORE_AREA             = 0.540 1.080 162.540 127.170
 # the scan swap before the floorplan nor the stitch after placement runs.
 export PRE_FLOORPLAN_TCL     =
 export PRE_RESIZE_TCL        =
+
+# -----------------------------------------------------------------------------
+# Global route
+# -----------------------------------------------------------------------------
+# With the strip under the banks down from 14.8 to 9.2 um, the first global
+# route of this revision ended with 72 gcell edges over by one track (at the
+# cache-bank boundary between x 70 and 93 um, and under banks 5 and 6), and
+# the stock step stops there (GRT-0116). Detailed routing clears single-track
+# overflow; its result is judged by sign-off's DRC. The incremental routes
+# after repair take -allow_congestion too (the top's wrapper).
+export GLOBAL_ROUTE_ARGS     = -congestion_iterations 50 -congestion_report_iter_step 10 -allow_congestion -verbose
+export PRE_GLOBAL_ROUTE_TCL  = $(PARTITION_DIR)/../gyantse_grd/global_route.tcl
+export SKIP_INCREMENTAL_REPAIR = 0
