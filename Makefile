@@ -321,13 +321,20 @@ final_pictures: final-grd_lane final-grd_kernel final-gyantse_grd
 	  cp build/$$level/reports/asap7/$$level/$(VARIANT)/final_all.webp.png doc/images/$${level}_final.png || exit 1; \
 	done
 
-# Every level from the committed files to GDS, then the whole sign-off runs
-# and the project's own checks. The top reads the partitions' final views,
-# so it is made after them.
-.PHONY: signoff
-signoff: abstract-grd_lane abstract-grd_kernel
+# Every level of both revisions from the committed files to GDS, ECO stages
+# included, then the whole sign-off runs and the project's own checks. The
+# top reads the partitions' final views, so it is made after them; the
+# narrowed revision starts from the base's stitched netlists.
+.PHONY: signoff build-base build-narrowed
+build-base: abstract-grd_lane abstract-grd_kernel
 	$(MAKE) --no-print-directory final-gyantse_grd
-	scripts/signoff.sh
+
+build-narrowed: build-base
+	$(MAKE) --no-print-directory REVISION=narrowed abstract-grd_lane abstract-grd_kernel
+	$(MAKE) --no-print-directory REVISION=narrowed final-gyantse_grd
+
+signoff: build-base build-narrowed
+	REVISIONS="base narrowed" scripts/signoff.sh
 
 # Checks of every landing: function at each level, the lane through global
 # placement, floorplan targets and early sign-off.

@@ -20,9 +20,11 @@ DEFAULT_LIMITS    = "signoff/gyantse_grd.limits.toml"
 DEFAULT_INSTANCES = "build/signoff/gyantse_grd/power/instances.tsv"
 DEFAULT_SCRATCH   = "build/macro_ir"
 PARTITION_REPORTS = {
-    "grd_lane":   "build/signoff/grd_lane/report.json",
-    "grd_kernel": "build/signoff/grd_kernel/report.json",
+    "grd_lane":   "build/signoff/grd_lane{suffix}/report.json",
+    "grd_kernel": "build/signoff/grd_kernel{suffix}/report.json",
 }
+# Sign-off folders of a derived revision carry its name (gyantse_grd-narrowed)
+REPORT_SUFFIX     = ""
 NETS              = ("VDD", "VSS")
 SOURCE_LAYER      = "M7"
 SET_RC            = "setRC.tcl"
@@ -249,7 +251,7 @@ def inside(rect, outer):
 def macro_powers(geometry, limits, instances_path):
     partition_mw = {}
     for master, report in PARTITION_REPORTS.items():
-        path = project_path(report)
+        path = project_path(report.format(suffix=REPORT_SUFFIX))
         try:
             with open(path) as handle:
                 partition_mw[master] = float(json.load(handle)["figures"]["power_mw"])
@@ -741,9 +743,11 @@ def parse_arguments():
     parser = argparse.ArgumentParser(
         description="Static drop of the top's own supply wiring at macro and partition pins.",
         usage="%(prog)s [options]\n       %(prog)s --macro u_lane0 --scale-current 5")
-    parser.add_argument("--odb", default=DEFAULT_ODB)
+    parser.add_argument("--revision", choices=("base", "narrowed"), default="base",
+                        help="revision whose final database and sign-off reports are read by default")
+    parser.add_argument("--odb", default=None, help="default: the revision's final top database")
     parser.add_argument("--limits", default=DEFAULT_LIMITS)
-    parser.add_argument("--instances", default=DEFAULT_INSTANCES)
+    parser.add_argument("--instances", default=None, help="default: the revision's sign-off power table")
     parser.add_argument("--platform", default=None, help="platform directory (default $FLOW_HOME/platforms/asap7)")
     parser.add_argument("--scratch", default=DEFAULT_SCRATCH)
     parser.add_argument("--margin-pitches", type=float, default=MARGIN_PITCHES,
@@ -764,6 +768,16 @@ def main():
         raise CheckError("--segment must be in (0, 1] um")
     if arguments.scale_current <= 0:
         raise CheckError("--scale-current must be positive")
+
+    global REPORT_SUFFIX
+    derived = arguments.revision != "base"
+    REPORT_SUFFIX = "-" + arguments.revision if derived else ""
+    if arguments.odb is None:
+        arguments.odb = DEFAULT_ODB.replace("/base/", f"/{arguments.revision}/")
+    if arguments.instances is None:
+        arguments.instances = DEFAULT_INSTANCES.replace("/gyantse_grd/", f"/gyantse_grd{REPORT_SUFFIX}/")
+    if derived and arguments.scratch == DEFAULT_SCRATCH:
+        arguments.scratch = f"{DEFAULT_SCRATCH}_{arguments.revision}"
 
     platform = arguments.platform
     if platform is None:

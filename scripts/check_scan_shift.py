@@ -38,12 +38,12 @@ class CheckError(Exception):
     pass
 
 
-def final_netlist(level):
-    return os.path.join("build", level, "results", "asap7", level, "base", "6_final.v")
+def final_netlist(level, revision="base"):
+    return os.path.join("build", level, "results", "asap7", level, revision, "6_final.v")
 
 
-def default_netlists(level):
-    return [final_netlist(name) for name in [level] + PARTITIONS.get(level, [])]
+def default_netlists(level, revision="base"):
+    return [final_netlist(name, revision) for name in [level] + PARTITIONS.get(level, [])]
 
 
 def run(command, log_path, timeout):
@@ -403,7 +403,9 @@ def main():
     parser = argparse.ArgumentParser(description="Trace the scan chains of a netlist and simulate a shift through them.")
     parser.add_argument("--level", required=True, choices=sorted(CHAINS))
     parser.add_argument("--netlist", action="append", help="netlist file; repeat for the partitions of the top")
-    parser.add_argument("--out", help="work folder under build/ (default build/scan_sim/LEVEL)")
+    parser.add_argument("--revision", choices=("base", "narrowed"), default="base",
+                        help="revision whose final netlists are read when no --netlist is given")
+    parser.add_argument("--out", help="work folder under build/ (default build/scan_sim/LEVEL, LEVEL_REVISION for a derived revision)")
     parser.add_argument("--simulator", choices=("verilator", "icarus"), default="verilator")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--seed", type=int, default=1)
@@ -416,8 +418,9 @@ def main():
     paths = [os.path.abspath(path) for path in arguments.netlist or []]
     work = os.path.abspath(arguments.out) if arguments.out else None
     os.chdir(ROOT)
-    paths = [os.path.relpath(path) for path in paths] or default_netlists(arguments.level)
-    work = os.path.relpath(work) if work else os.path.join("build", "scan_sim", arguments.level)
+    paths = [os.path.relpath(path) for path in paths] or default_netlists(arguments.level, arguments.revision)
+    work = os.path.relpath(work) if work else os.path.join(
+        "build", "scan_sim", arguments.level + ("" if arguments.revision == "base" else "_" + arguments.revision))
     if not os.path.realpath(work).startswith(os.path.realpath("build") + os.sep):
         print("scan_shift %s: work folder %s is not under build/" % (arguments.level, work))
         print("scan_shift %s: FAIL" % arguments.level)

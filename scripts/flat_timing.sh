@@ -13,14 +13,15 @@ require_met=0
 modes="func shift"
 corners="WC BC"
 build=$root/build
-out=$root/build/flat_timing
+revision=base
+out=
 threads=4
 
 usage() {
   cat <<EOF
 usage: scripts/flat_timing.sh [--netlists-from final|place] [--placement-parasitics] [--ideal-clocks]
                               [--modes "func shift"] [--corners "WC BC"] [--require-met]
-                              [--build DIR] [--out DIR] [--threads N]
+                              [--revision base|narrowed] [--build DIR] [--out DIR] [--threads N]
 EOF
   exit 2
 }
@@ -38,12 +39,19 @@ while [ $# -gt 0 ]; do
     --modes)                modes=${2:-}; shift 2 ;;
     --corners)              corners=${2:-}; shift 2 ;;
     --require-met)          require_met=1; shift ;;
+    --revision)             revision=${2:-}; shift 2 ;;
     --build)                build=$(realpath -m "${2:-}"); shift 2 ;;
     --out)                  out=$(realpath -m "${2:-}"); shift 2 ;;
     --threads)              threads=${2:-}; shift 2 ;;
     *)                      usage ;;
   esac
 done
+
+case $revision in
+  base)     [ -n "$out" ] || out=$root/build/flat_timing ;;
+  narrowed) [ -n "$out" ] || out=$root/build/flat_timing_narrowed ;;
+  *)        fail "unknown revision $revision" ;;
+esac
 
 case $netlists_from in
   final) stage=6_final ;;
@@ -101,7 +109,7 @@ declare -A netlist spef
 if [ "$netlists_from" = final ]; then
   parasitics=extracted
   for level in $levels; do
-    results=$build/$level/results/asap7/$level/base
+    results=$build/$level/results/asap7/$level/$revision
     netlist[$level]=$results/6_final.v
     spef[$level]=$results/6_final.spef
     [ -f "${netlist[$level]}" ] || fail "missing netlist ${netlist[$level]}"
@@ -113,7 +121,7 @@ else
   echo "NOTE: netlists from 3_place.odb, parasitics from placement wire estimates (not extracted)"
   pids=""
   for level in $levels; do
-    odb=$build/$level/results/asap7/$level/base/3_place.odb
+    odb=$build/$level/results/asap7/$level/$revision/3_place.odb
     [ -f "$odb" ] || fail "missing database $odb"
     netlist[$level]=$out/place/$level.v
     spef[$level]=$out/place/$level.spef
