@@ -79,6 +79,93 @@ report_clock_skew
 repair_design_helper
 estimate_parasitics -placement
 
+# tile_tready feeds the slice gates' enable logic beside its pin and the FIFO
+# read logic in the top region. The repair buffered the net at the loads'
+# centre, so the path to the enable went 150 um west to a buffer and back
+# (-60 ps at the gates' ENA at the tree, run 14). Loads within reach of the
+# pin are taken off the far buffers and driven by the buffer at the pin.
+proc grd_local_port_loads {port_name reach} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set bterm [$block findBTerm $port_name]
+  if {$bterm eq "NULL"} {
+    error "GRD: no port $port_name"
+  }
+  set box  [$bterm getBBox]
+  set px   [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set py   [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set near [$bterm getNet]
+  # The buffer that the port drives alone, beside the pin, drives the locals
+  set loads [$near getITerms]
+  if {[llength $loads] == 1} {
+    set inst [[lindex $loads 0] getInst]
+    lassign [$inst getLocation] ix iy
+    if {[string match BUF* [[$inst getMaster] getName]] \
+          && hypot($ix / double($dbu) - $px, $iy / double($dbu) - $py) <= $reach} {
+      foreach term [$inst getITerms] {
+        if {[$term isOutputSignal]} {
+          set near [$term getNet]
+        }
+      }
+    }
+  }
+  set moved 0
+  set nets [list $near]
+  set seen [dict create]
+  while {[llength $nets]} {
+    set net  [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach term [$net getITerms] {
+      if {![$term isInputSignal]} continue
+      set inst [$term getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend nets [$out getNet]
+          }
+        }
+        continue
+      }
+      if {$net eq $near || [$inst isDoNotTouch]} continue
+      lassign [$inst getLocation] ix iy
+      if {hypot($ix / double($dbu) - $px, $iy / double($dbu) - $py) > $reach} continue
+      $term disconnect
+      $term connect $near
+      incr moved
+    }
+  }
+  # Buffers left without loads go, from the leaves up
+  set removed 0
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach name [dict keys $seen] {
+      set net [$block findNet $name]
+      if {$net eq "NULL" || $net eq $near} continue
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} continue
+      set inst [$driver getInst]
+      if {![string match BUF* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
+      set used 0
+      foreach term [$net getITerms] {
+        if {[$term isInputSignal]} { set used 1 }
+      }
+      if {$used || [llength [$net getBTerms]]} continue
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      dict unset seen $name
+      incr removed
+      set changed 1
+    }
+  }
+  puts "GRD: $moved loads of $port_name within $reach um moved to [$near getName], $removed idle buffers removed"
+  return $moved
+}
+grd_local_port_loads tile_tready 30.0
+estimate_parasitics -placement
+
 # The top's registers sit behind 700 ps of tree, balanced to the kernel's
 # insertion, and about 2,500 endpoints missed hold by up to 112 ps: the HB
 # delay cells, which the platform's dont-use list bars, take the repair
@@ -104,3 +191,6 @@ if {$result != 0} {
 check_placement -verbose
 report_worst_slack -max
 report_worst_slack -min
+
+# The stock repair at global route must not meet kept hold cells
+grd_release_hold_cells

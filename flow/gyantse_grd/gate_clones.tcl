@@ -126,3 +126,59 @@ set result [catch { detailed_placement } message]
 if {$result != 0} {
   error "GRD: legalising the gate clones failed: $message"
 }
+
+# ----------------------------------------------------------------------------
+# One trunk for the top's own sinks
+# ----------------------------------------------------------------------------
+# The tree builder balances the partitions' clock pins (with the insertion
+# of their own trees) against the top's sinks, and put a separate delay chain
+# of 20 to 25 buffers ahead of the register tree, of the output slice's gates
+# and of the FIFO entries' gates. Paths between top registers, and the port
+# paths counted from a register near the mean, then share only the clock pin:
+# 5% derate on both sides of about 830 ps of tree. A buffer ahead of every
+# top sink makes the balancing delay one chain that all of them share.
+set clk_net [$block findNet clk]
+if {$clk_net eq "NULL"} {
+  error "GRD: no clk net"
+}
+set trunk_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+set trunk     [odb::dbInst_create $block $trunk_master grd_top_trunk]
+set trunk_net [odb::dbNet_create $block grd_top_clk]
+$trunk_net setSigType CLOCK
+set moved 0
+foreach term [$clk_net getITerms] {
+  if {![$term isInputSignal]} continue
+  set master [[$term getInst] getMaster]
+  if {[$master isBlock] && [$master getName] in {grd_lane grd_kernel}} continue
+  $term disconnect
+  $term connect $trunk_net
+  incr moved
+}
+foreach term [$trunk getITerms] {
+  set type [[$term getMTerm] getSigType]
+  if {$type eq "POWER" || $type eq "GROUND"} continue
+  if {[$term isOutputSignal]} {
+    $term connect $trunk_net
+  } else {
+    $term connect $clk_net
+  }
+}
+# At the centre of the top region, under the kernel's column, which holds
+# most of the top's sinks
+set kernel_box ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "grd_kernel"} {
+    set kernel_box [$inst getBBox]
+  }
+}
+if {$kernel_box eq ""} {
+  error "GRD: no kernel instance for the trunk's place"
+}
+$trunk setLocation [expr {([$kernel_box xMin] + [$kernel_box xMax]) / 2}] [expr {[$kernel_box yMin] / 2}]
+$trunk setPlacementStatus PLACED
+global_connect
+set result [catch { detailed_placement } message]
+if {$result != 0} {
+  error "GRD: legalising the trunk buffer failed: $message"
+}
+puts "GRD: $moved top clock sinks moved behind grd_top_trunk"

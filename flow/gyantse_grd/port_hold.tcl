@@ -25,6 +25,8 @@ proc grd_port_hold_fix {margin rounds cell_name setup_floor} {
     foreach candidate $candidates {
       lassign $candidate start end slack
       if {![sta::Pin_is_top_level_port $start]} continue
+      # A path from an input to an output port has no register to delay
+      if {[sta::Pin_is_top_level_port $end]} continue
       if {[get_property $end slack_max] < $setup_floor} continue
       lappend endpoints $end
     }
@@ -108,7 +110,9 @@ proc grd_block_hold_fix {margin rounds cell_name big_cell big_deficit setup_floo
     foreach item $chosen {
       lassign $item pin slack
       set term    [sta::sta_to_db_pin $pin]
+      if {$term eq "NULL" || $term eq ""} continue
       set old_net [$term getNet]
+      if {$old_net eq "NULL"} continue
       set loads   {}
       foreach load [$old_net getITerms] {
         if {$load ne $term && [$load isInputSignal]} {
@@ -186,4 +190,22 @@ proc grd_block_hold_fix {margin rounds cell_name big_cell big_deficit setup_floo
     puts "GRD: block hold round $round, [llength $chosen] delay cells"
   }
   return $added
+}
+
+
+# Hold cells of these procedures carry dont-touch while later rounds run. The
+# stock repair at the next stage must not meet them: with every load of a
+# driver kept, its hold repair stops (RSZ-3009, insert_buffer on a vis_ input
+# buffer whose only load was a kept delay cell, run 14). Released, the repair
+# may resize or remove them, and the next stage's own rounds run again.
+proc grd_release_hold_cells {} {
+  set released 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^(port_hold|block_hold)_} [$inst getName]] && [$inst isDoNotTouch]} {
+      $inst setDoNotTouch 0
+      incr released
+    }
+  }
+  puts "GRD: dont-touch released on $released hold cells"
+  return $released
 }

@@ -112,3 +112,97 @@ $gate setLocation [expr {$column_x + round(2.0 * $dbu)}] $ready_y
 $gate setPlacementStatus PLACED
 puts "GRD: $moved output slice registers and $followers cells to their pins moved beside their pins,\
   [$enable_driver getName] ([[$enable_driver getMaster] getName]) beside tile_tready"
+
+# ----------------------------------------------------------------------------
+# Input pin registers beside their vis_ pins
+# ----------------------------------------------------------------------------
+# Left to the placer, the 65 registers that take the vis_ pins spread over
+# 160 um of the centre channel toward the FIFO logic (run 14), on five clock
+# leaves, one of them 160 um from its parent (133 ps at the slow corner, mostly
+# wire, which scales less between corners than the cells of the reference's
+# branch). Bits then missed setup at the slow corner and hold at the fast one
+# at once. Each register moves beside its pin, so that every bit has the
+# same short path from its pin and the registers share one compact leaf; their
+# outputs have a whole cycle to the FIFO logic.
+set column_in [expr {round(3.0 * $dbu)}]
+set moved_in 0
+foreach bterm [$block getBTerms] {
+  if {![string match vis_* [$bterm getName]] || [$bterm getIoType] ne "INPUT"} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL"} continue
+  lassign [$bterm getFirstPinLocation] found pin_x pin_y
+  if {!$found} {
+    error "GRD: port [$bterm getName] has no placed pin"
+  }
+  # The port's buffers (the input buffer and any that the placement's repair
+  # added), then its register
+  set buffers {}
+  set registers {}
+  set nets [list $net]
+  for {set depth 0} {$depth < 4 && [llength $nets]} {incr depth} {
+    set next {}
+    foreach hop $nets {
+      foreach load [$hop getITerms] {
+        if {![$load isInputSignal]} continue
+        set cell [$load getInst]
+        set master [[$cell getMaster] getName]
+        if {[regexp {^(SDF|DFF)} $master]} {
+          lappend registers $cell
+        } elseif {[string match BUF* $master]} {
+          lappend buffers $cell
+          foreach out [$cell getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+              lappend next [$out getNet]
+            }
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  if {[llength $registers] == 1} {
+    foreach buffer $buffers {
+      $buffer setLocation [expr {round(1.0 * $dbu)}] $pin_y
+      $buffer setPlacementStatus PLACED
+    }
+    set cell [lindex $registers 0]
+    $cell setLocation $column_in $pin_y
+    $cell setPlacementStatus PLACED
+    incr moved_in
+  }
+}
+
+# pin_valid has a synchronous reset, so vis_valid reaches it through a gate:
+# the gate and its register go beside that pin too.
+set valid_pin [$block findBTerm vis_valid]
+lassign [$valid_pin getFirstPinLocation] found valid_x valid_y
+set valid_nets [list [$valid_pin getNet]]
+foreach load [[$valid_pin getNet] getITerms] {
+  if {[string match BUF* [[[$load getInst] getMaster] getName]]} {
+    foreach out [[$load getInst] getITerms] {
+      if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+        lappend valid_nets [$out getNet]
+      }
+    }
+  }
+}
+foreach load [concat {*}[lmap valid_net $valid_nets {$valid_net getITerms}]] {
+  set cell [$load getInst]
+  if {[regexp {^(SDF|DFF|BUF)} [[$cell getMaster] getName]] || ![$load isInputSignal]} continue
+  foreach out [$cell getITerms] {
+    if {![$out isOutputSignal] || [$out getNet] eq "NULL"} continue
+    foreach sink [[$out getNet] getITerms] {
+      set register [$sink getInst]
+      if {![string match u_input.pin_valid* [$register getName]]} continue
+      $register setLocation $column_in $valid_y
+      $register setPlacementStatus PLACED
+      $cell setLocation [expr {$column_in + round(2.0 * $dbu)}] $valid_y
+      $cell setPlacementStatus PLACED
+      incr moved_in
+    }
+  }
+}
+if {$moved_in != 65} {
+  error "GRD: the vis_ pins have 65 input registers, $moved_in were moved"
+}
+puts "GRD: $moved_in input registers moved beside their vis_ pins"
