@@ -66,6 +66,12 @@ estimate_parasitics -placement
 # clock pins (skew.tcl), legalised before the repair sees it.
 source [file join [file dirname [info script]] skew.tcl]
 grd_skew::run
+
+# The vis_ pin registers' leaf at the mean (vis_leaf.tcl)
+source [file join [file dirname [info script]] vis_leaf.tcl]
+grd_vis_leaf_at_mean 5.0 60.0
+estimate_parasitics -placement
+
 set result [catch { detailed_placement } message]
 if {$result != 0} {
   error "detailed placement after the planned skew failed: $message"

@@ -23,8 +23,15 @@ global_route -start_incremental
 # read +66 ps of setup against -10 ps of hold at the slow corner, and a floor
 # of 60 ps stopped the delay cells short. Routing took another 15 ps of hold
 # in the fourth pass, so they get 20 ps of margin down to 30 ps of setup.
-puts "GRD: [grd_port_hold_fix 20 8 HB1xp67_ASAP7_75t_R 30] delay cells at input-pin registers (global route)"
-puts "GRD: [grd_block_hold_fix $block_margin 6 HB1xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R 40 60] delay cells at partition outputs (global route)"
+# The hook runs inside the stock step's procedure, which reports an error
+# without its place: the trace is printed first.
+if {[catch {
+  puts "GRD: [grd_port_hold_fix 20 8 HB1xp67_ASAP7_75t_R 30] delay cells at input-pin registers (global route)"
+  puts "GRD: [grd_block_hold_fix $block_margin 6 HB1xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R 40 60] delay cells at partition outputs (global route)"
+} message]} {
+  puts "GRD: hold cells at global route failed: $::errorInfo"
+  error $message
+}
 set result [catch { detailed_placement } message]
 if {$result != 0} {
   error "detailed placement after the hold cells failed: $message"

@@ -2,6 +2,20 @@
 # port_hold.tcl : delay cells for hold misses from input pins
 # ============================================================================
 
+# A free instance name PREFIX_N, counting on in the caller's variable. The
+# rounds after the tree and at global route both start at round 1, and a
+# name that exists makes dbInst_create return NULL.
+proc grd_hold_name {prefix counter} {
+  upvar 1 $counter count
+  set block [ord::get_db_block]
+  while {1} {
+    set name "${prefix}_[incr count]"
+    if {[$block findInst $name] eq "NULL" && [$block findNet "net_$name"] eq "NULL"} {
+      return $name
+    }
+  }
+}
+
 # repair_timing inserts nothing on the hold misses from the vis_data pins
 # to their pin registers, which stand at the late end of the tree. Each such
 # register input gets one delay cell per round beside its register, while its
@@ -14,6 +28,7 @@ proc grd_port_hold_fix {margin rounds cell_name setup_floor} {
     error "GRD: no master $cell_name"
   }
   set added 0
+  set serial 0
   for {set round 1} {$round <= $rounds} {incr round} {
     # A timing query frees the path ends of the one before, so the paths
     # are read out before the setup slacks are asked for.
@@ -37,7 +52,8 @@ proc grd_port_hold_fix {margin rounds cell_name setup_floor} {
       set term     [sta::sta_to_db_pin $end]
       set register [$term getInst]
       set old_net  [$term getNet]
-      set name     "port_hold_${round}_[incr added]"
+      set name     [grd_hold_name port_hold_${round} serial]
+      incr added
       set delay    [odb::dbInst_create $block $master $name]
       set new_net  [odb::dbNet_create $block "net_$name"]
       foreach pin [$delay getITerms] {
@@ -79,6 +95,7 @@ proc grd_block_hold_fix {margin rounds cell_name big_cell big_deficit setup_floo
     }
   }
   set added 0
+  set serial 0
   for {set round 1} {$round <= $rounds} {incr round} {
     # Block output pins on failing paths, with their worst hold slack
     set pins [dict create]
@@ -122,7 +139,8 @@ proc grd_block_hold_fix {margin rounds cell_name big_cell big_deficit setup_floo
       if {[llength $loads] == 0 || [llength [$old_net getBTerms]] > 0} continue
       set deficit [expr {$margin - $slack}]
       set master  [[ord::get_db] findMaster [expr {$deficit > $big_deficit ? $big_cell : $cell_name}]]
-      set name    "block_hold_${round}_[incr added]"
+      set name    [grd_hold_name block_hold_${round} serial]
+      incr added
       set delay   [odb::dbInst_create $block $master $name]
       set new_net [odb::dbNet_create $block "net_$name"]
       foreach pin [$delay getITerms] {

@@ -119,12 +119,15 @@ puts "GRD: $moved output slice registers and $followers cells to their pins move
 # Left to the placer, the 65 registers that take the vis_ pins spread over
 # 160 um of the centre channel toward the FIFO logic (run 14), on five clock
 # leaves, one of them 160 um from its parent (133 ps at the slow corner, mostly
-# wire, which scales less between corners than the cells of the reference's
-# branch). Bits then missed setup at the slow corner and hold at the fast one
-# at once. Each register moves beside its pin, so that every bit has the
-# same short path from its pin and the registers share one compact leaf; their
-# outputs have a whole cycle to the FIFO logic.
-set column_in [expr {round(3.0 * $dbu)}]
+# wire). Bits then missed setup at the slow corner and hold at the fast one
+# at once. Moved beside their pins, on one leaf at the far end of the
+# register tree, they came 47 ps after the mean arrival. They stand together
+# 25 um west of the west channel instead, near the register tree, and their
+# pins' buffers stay at the pins: each bit has the same path of about 135 um,
+# whose wire delay changes little between corners and so buys hold at the
+# fast corner for little setup at the slow one. The vis_credit register joins
+# them, with its output buffers at its pin.
+set column_in [expr {round(([dict get $geometry centre_x] - [dict get $geometry channel_x] - 25.0) * $dbu)}]
 set moved_in 0
 foreach bterm [$block getBTerms] {
   if {![string match vis_* [$bterm getName]] || [$bterm getIoType] ne "INPUT"} continue
@@ -205,4 +208,35 @@ foreach load [concat {*}[lmap valid_net $valid_nets {$valid_net getITerms}]] {
 if {$moved_in != 65} {
   error "GRD: the vis_ pins have 65 input registers, $moved_in were moved"
 }
-puts "GRD: $moved_in input registers moved beside their vis_ pins"
+
+# Output registers of the vis_ pins, back through their buffers and inverter
+set moved_out 0
+foreach bterm [$block getBTerms] {
+  if {![string match vis_* [$bterm getName]] || [$bterm getIoType] ne "OUTPUT"} continue
+  lassign [$bterm getFirstPinLocation] found pin_x pin_y
+  set net [$bterm getNet]
+  set chain {}
+  for {set depth 0} {$depth < 5 && $net ne "NULL"} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    if {[regexp {^(SDF|DFF)} $master]} {
+      $cell setLocation $column_in $pin_y
+      $cell setPlacementStatus PLACED
+      foreach buffer $chain {
+        $buffer setLocation [expr {round(1.0 * $dbu)}] $pin_y
+        $buffer setPlacementStatus PLACED
+      }
+      incr moved_out
+      break
+    }
+    if {![regexp {^(BUF|INV)} $master]} break
+    lappend chain $cell
+    set net [[$cell findITerm A] getNet]
+  }
+}
+if {$moved_out != 1} {
+  error "GRD: vis_credit's register was not found behind its pin"
+}
+puts "GRD: $moved_in input registers and $moved_out output register of the vis_ pins moved to x [expr {$column_in / double($dbu)}] um"

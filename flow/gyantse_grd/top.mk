@@ -76,7 +76,7 @@ GRD_TOP_FLOOR_INPUTS = $(GRD_TOP_STAGES)/synth.hash \
 GRD_TOP_PLACE_INPUTS = $(GRD_TOP_STAGES)/floorplan.hash $(GRD_TOP_FLOW)/slice.tcl \
                        $(addprefix $(GRD_TOP_ROOT)/flow/lib/,stitch_hook.tcl stitch.tcl scan.tcl)
 GRD_TOP_CTS_INPUTS   = $(GRD_TOP_STAGES)/place.hash \
-                       $(addprefix $(GRD_TOP_FLOW)/,gate_clones.tcl clock.tcl skew.tcl port_hold.tcl parasitics.tcl)
+                       $(addprefix $(GRD_TOP_FLOW)/,gate_clones.tcl clock.tcl skew.tcl vis_leaf.tcl port_hold.tcl parasitics.tcl)
 GRD_TOP_GRT_INPUTS   = $(GRD_TOP_STAGES)/cts.hash \
                        $(addprefix $(GRD_TOP_FLOW)/,global_route.tcl grt_hold.tcl port_hold.tcl)
 GRD_TOP_ROUTE_INPUTS = $(GRD_TOP_STAGES)/grt.hash \
@@ -95,10 +95,13 @@ GRD_TOP_REPORT_INPUTS = $(GRD_TOP_STAGES)/place.hash \
 # repair judges both corners in one session, which read the vis_ pin
 # registers' paths about 50 ps better than sign-off's one corner at a time.
 GRD_TOP_ECO_MARGIN   ?= 2
+# Swap rounds a direction: a timing session of the top takes about five
+# minutes, four of them a round.
+GRD_TOP_ECO_ROUNDS   ?= 3
 
 # Settings that do not live in a file but change the result
 GRD_TOP_KEY          = $(GRD_TOP_VARIANT) $(GRD_TOP_LANE_VIEWS) $(GRD_TOP_KERNEL_VIEWS) $(GRD_TOP_SDC) \
-                       $(GRD_TOP_ECO_MARGIN)
+                       $(GRD_TOP_ECO_MARGIN) $(GRD_TOP_ECO_ROUNDS)
 
 # A variable of the top's ORFS configuration, read by the recipe's shell
 GRD_TOP_VALUE        = $$($(GRD_TOP_ORFS) print-$(1) | sed -n 's/^$(1): //p')
@@ -214,7 +217,7 @@ $(GRD_TOP_STAGES)/eco.done: $(GRD_TOP_STAGES)/route.done $(GRD_TOP_STAGES)/eco.h
 	  --libs-slow "$(call GRD_TOP_VALUE,SLOW_LIB_FILES)" --libs-fast "$(call GRD_TOP_VALUE,FAST_LIB_FILES)" \
 	  --signal-layers $(call GRD_TOP_VALUE,MIN_ROUTING_LAYER)-$(call GRD_TOP_VALUE,MAX_ROUTING_LAYER) \
 	  --clock-layers $(call GRD_TOP_VALUE,MIN_CLK_ROUTING_LAYER)-$(call GRD_TOP_VALUE,MAX_ROUTING_LAYER) \
-	  --margin $(GRD_TOP_ECO_MARGIN) --setup --jobs 4 \
+	  --margin $(GRD_TOP_ECO_MARGIN) --setup --rounds $(GRD_TOP_ECO_ROUNDS) --jobs 4 \
 	  --work $(GRD_TOP_WORK)/eco/$(GRD_TOP_VARIANT) --report $(GRD_TOP_REPORTS)/5_4_hold_eco.rpt
 	touch $@
 
