@@ -14,6 +14,21 @@ grd_kernel,setup_slack_ns,0.037669
 grd_kernel,synth_cells,34923
 grd_kernel,timed_endpoints,23054
 grd_kernel,wire_length_um,160651
+grd_kernel-narrowed,bench_cycles_per_vis,8
+grd_kernel-narrowed,bench_cycles_per_vis_random_order,23.28
+grd_kernel-narrowed,bench_cycles_per_vis_tile_sorted,32.14
+grd_kernel-narrowed,cell_area_um2,5723.57
+grd_kernel-narrowed,core_area_um2,11084.8
+grd_kernel-narrowed,die_area_um2,11413.2
+grd_kernel-narrowed,excepted_endpoints,8
+grd_kernel-narrowed,exceptions,4
+grd_kernel-narrowed,hold_slack_ns,0.001783
+grd_kernel-narrowed,period_ns,0.943
+grd_kernel-narrowed,power_mw,7.89388
+grd_kernel-narrowed,setup_slack_ns,0.032126
+grd_kernel-narrowed,synth_cells,34119
+grd_kernel-narrowed,timed_endpoints,23054
+grd_kernel-narrowed,wire_length_um,177447
 grd_lane,bench_cycles_per_vis,8
 grd_lane,bench_cycles_per_vis_random_order,23.28
 grd_lane,bench_cycles_per_vis_tile_sorted,32.14
