@@ -141,6 +141,7 @@ define partition_rules
 $(call stamps,$(1))/floorplan.key: $(call stamps,$(1))/synth.done FORCE
 	$$(call write_key,$$@,$(call stamps,$(1))/synth.key $(ROOT)/flow/$(1)/floorplan.mk \
 	  $$(addprefix $(ROOT)/flow/$(1)/,setup.tcl pins.tcl macros.tcl tapcell.tcl pdn.tcl) \
+	  $(if $(filter-out base,$(REVISION)),$(wildcard $(ROOT)/flow/$(1)/$(REVISION)_macros.tcl)) \
 	  $$(addprefix $(ROOT)/flow/lib/,scan.tcl macros.tcl pins.tcl pdn.tcl))
 
 $(call stamps,$(1))/floorplan.done: $(call stamps,$(1))/floorplan.key
