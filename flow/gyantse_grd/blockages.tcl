@@ -52,7 +52,14 @@ puts [format "GRD: soft placement blockage %.2f %.2f %.2f %.2f um" {*}$junction]
 # soft: hard ones left the repair's wire buffers on the 163 um of the centre
 # channel with no legal site in reach (DPL-0036 in detailed placement), and
 # repair and legalisation may still place cells there.
+#
+# The west channel beside the kernel is kept clear the same way: with 1,500
+# top cells placed there (the APB read multiplexers among them), nets from
+# the top region to them went through the kernel's west edge, and detailed
+# routing held at about 40 violations there and at the APB pins (run 14).
 set route_only [list \
+  [list [expr {[dict get $geometry centre_x] - [dict get $geometry channel_x]}] [dict get $geometry north_y] \
+        [dict get $geometry centre_x] $die_h] \
   [list [lindex [dict get $geometry top_region] 2] 0.0 [dict get $geometry east_x] $die_h] \
   [list [dict get $geometry east_x] [dict get $geometry channel_y0] \
         [dict get $geometry strip_x] [dict get $geometry north_y]]]

@@ -18,18 +18,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ----------------------------------------------------------------------------
 set rail_width    0.018
 set rail_pitch    [lindex [grd_site_size] 1]
-set m5_width      0.12
-set m5_spacing    0.072
-set m5_pitch      5.4
-set m5_offset     0.3
-set m6_width      0.288
-set m6_spacing    0.096
-set m6_pitch      5.4
-set m6_offset     0.513
-set m7_width      0.544
-set m7_spacing    0.48
-set m7_pitch      10.8
-set m7_offset     2.0
+# M5 to M7 come from straps.tcl, which the pin placement reads too.
+source [file join [file dirname [info script]] straps.tcl]
+foreach layer {M5 M6 M7} {
+  set name [string tolower $layer]
+  foreach key {width spacing pitch offset} {
+    set ${name}_$key [grd_strap $layer $key]
+  }
+}
 
 # pdngen's default V6 arrays stand 34 nm apart where the deck wants 45.
 set v6_cut_pitch  {0.08 0.08}

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] geometry.tcl]
+source [file join [file dirname [info script]] straps.tcl]
 
 # ----------------------------------------------------------------------------
 # Port groups
@@ -68,10 +69,27 @@ proc grd_tracks {layer_name edge low high} {
   }
   set dbu [grd_dbu]
   set coordinates [expr {$edge in {west east} ? [$grid getGridY] : [$grid getGridX]}]
+  # A pin's route leaves it along the layer's direction, so a track that runs
+  # into a strap of the same layer has no way out: run 14 left M7 pins of the
+  # APB group and M6 pins of vis_ against the straps, 20 of its last
+  # detailed-routing violations. Tracks within clearance of a strap are left out.
+  set core   [[ord::get_db_block] getCoreArea]
+  set origin [expr {($edge in {west east} ? [$core yMin] : [$core xMin]) / double($dbu)}]
+  set clearance [expr {[$layer getSpacing] / double($dbu) + [$layer getWidth] / 2.0 / $dbu + 0.1}]
+  set spans [grd_strap_spans $layer_name $origin $low $high]
   set found {}
   foreach value $coordinates {
     set um [expr {$value / double($dbu)}]
-    if {$um >= $low && $um <= $high} {
+    if {$um < $low || $um > $high} continue
+    set clear 1
+    foreach span $spans {
+      lassign $span span_low span_high
+      if {$um > $span_low - $clearance && $um < $span_high + $clearance} {
+        set clear 0
+        break
+      }
+    }
+    if {$clear} {
       lappend found $um
     }
   }

@@ -71,7 +71,7 @@ GRD_TOP_BASE_NETLIST = $(GRD_TOP_BASE_RESULTS)/3_3_place_gp.odb \
 GRD_TOP_SYNTH_INPUTS = $(GRD_TOP_SETUP) $(if $(GRD_TOP_DERIVED),$(GRD_TOP_BASE_NETLIST),$(GRD_TOP_RTL)) \
                        $(GRD_TOP_SDC) $(GRD_TOP_VIEWS)
 GRD_TOP_FLOOR_INPUTS = $(GRD_TOP_STAGES)/synth.hash \
-                       $(addprefix $(GRD_TOP_FLOW)/,geometry.tcl die.tcl pins.tcl floorplan.tcl pdn.tcl blockages.tcl fastroute.tcl) \
+                       $(addprefix $(GRD_TOP_FLOW)/,geometry.tcl die.tcl pins.tcl straps.tcl floorplan.tcl pdn.tcl blockages.tcl fastroute.tcl) \
                        $(GRD_TOP_ROOT)/flow/lib/scan.tcl
 GRD_TOP_PLACE_INPUTS = $(GRD_TOP_STAGES)/floorplan.hash $(GRD_TOP_FLOW)/slice.tcl \
                        $(addprefix $(GRD_TOP_ROOT)/flow/lib/,stitch_hook.tcl stitch.tcl scan.tcl)
