@@ -37,10 +37,3 @@ export GLOBAL_ROUTE_ARGS     = -congestion_iterations 10 -congestion_report_iter
 export SKIP_ANTENNA_REPAIR   = 1
 export PRE_GLOBAL_ROUTE_TCL  = $(PARTITION_DIR)/../gyantse_grd/global_route.tcl
 export SKIP_INCREMENTAL_REPAIR = 0
-
-# -----------------------------------------------------------------------------
-# Macro seams
-# -----------------------------------------------------------------------------
-# The base's macro arrangement, with the bank-cache seams closed to routing
-# (narrowed_macros.tcl).
-export MACRO_PLACEMENT_TCL   = $(PARTITION_DIR)/narrowed_macros.tcl
