@@ -2,6 +2,17 @@
 # port_hold.tcl : delay cells for hold misses from input pins
 # ============================================================================
 
+# Supply pins of a cell made here. global_connect leaves dont-touch cells
+# alone, and these cells carry dont-touch, so run 14's sign-off found 1,748
+# supply pins of hold cells on no net.
+proc grd_supply_connect {pin type} {
+  set net [[ord::get_db_block] findNet [expr {$type eq "POWER" ? "VDD" : "VSS"}]]
+  if {$net eq "NULL"} {
+    error "GRD: no supply net for [[$pin getMTerm] getName]"
+  }
+  $pin connect $net
+}
+
 # A free instance name PREFIX_N, counting on in the caller's variable. The
 # rounds after the tree and at global route both start at round 1, and a
 # name that exists makes dbInst_create return NULL.
@@ -58,7 +69,10 @@ proc grd_port_hold_fix {margin rounds cell_name setup_floor} {
       set new_net  [odb::dbNet_create $block "net_$name"]
       foreach pin [$delay getITerms] {
         set type [[$pin getMTerm] getSigType]
-        if {$type eq "POWER" || $type eq "GROUND"} continue
+        if {$type eq "POWER" || $type eq "GROUND"} {
+          grd_supply_connect $pin $type
+          continue
+        }
         if {[$pin isOutputSignal]} {
           $pin connect $new_net
         } else {
@@ -145,7 +159,10 @@ proc grd_block_hold_fix {margin rounds cell_name big_cell big_deficit setup_floo
       set new_net [odb::dbNet_create $block "net_$name"]
       foreach pin [$delay getITerms] {
         set type [[$pin getMTerm] getSigType]
-        if {$type eq "POWER" || $type eq "GROUND"} continue
+        if {$type eq "POWER" || $type eq "GROUND"} {
+          grd_supply_connect $pin $type
+          continue
+        }
         if {[$pin isOutputSignal]} {
           $pin connect $new_net
         } else {
@@ -185,7 +202,10 @@ proc grd_block_hold_fix {margin rounds cell_name big_cell big_deficit setup_floo
         set drive_net [odb::dbNet_create $block "net_${name}_drive"]
         foreach pin [$drive getITerms] {
           set type [[$pin getMTerm] getSigType]
-          if {$type eq "POWER" || $type eq "GROUND"} continue
+          if {$type eq "POWER" || $type eq "GROUND"} {
+          grd_supply_connect $pin $type
+          continue
+        }
           if {[$pin isOutputSignal]} {
             $pin connect $drive_net
           } else {
