@@ -47,16 +47,16 @@ grd_lane,wire_length_um,211103
 gyantse_grd,bench_cycles_per_vis,8
 gyantse_grd,bench_cycles_per_vis_random_order,23.28
 gyantse_grd,bench_cycles_per_vis_tile_sorted,32.14
-gyantse_grd,cell_area_um2,3272.07
+gyantse_grd,cell_area_um2,3086.82
 gyantse_grd,core_area_um2,126475
 gyantse_grd,die_area_um2,126719
 gyantse_grd,excepted_endpoints,508
 gyantse_grd,exceptions,18
-gyantse_grd,hold_slack_ns,-0.069793
+gyantse_grd,hold_slack_ns,-0.040796
 gyantse_grd,max_delays_ns,10.943
 gyantse_grd,period_ns,0.943
-gyantse_grd,power_mw,384.01
-gyantse_grd,setup_slack_ns,-0.063623
+gyantse_grd,power_mw,383.483
+gyantse_grd,setup_slack_ns,-0.00981
 gyantse_grd,synth_cells,15279
-gyantse_grd,timed_endpoints,18458
-gyantse_grd,wire_length_um,334800
+gyantse_grd,timed_endpoints,18462
+gyantse_grd,wire_length_um,340933
