@@ -7,7 +7,8 @@ corner with 5% derate and 28 ps uncertainty: with placement parasitics and ideal
 07 on as the sign-off command reads them (extracted parasitics, built tree, worst of both modes; hold at the worst
 corner, in ps). Hold, overflow and DRC are blank where the run did not reach routing. Area is the cell area for
 the first runs and the die area once the outline was derived. Run 13's top row is the flow's own timing at global route, over
-both corners in one session, since its detailed routing did not finish in the run.
+both corners in one session, since its detailed routing did not finish in the run. Run 14's first top row is the
+tree's estimate read one corner at a time (pin registers beside their pins); its second is the whole sign-off run.
 
 ===  =============================  =============  =========  ========  ====  =========  ===  ===========
 Run  Level and change               Stage reached  WNS        TNS       Hold  Overflow   DRC  Area (um2)
@@ -35,4 +36,8 @@ Run  Level and change               Stage reached  WNS        TNS       Hold  Ov
 13   lane, clean rebuild            GDS, sign-off  +58.3 ps   0         +9.3  0 GRT      0    die 21,840
 13   kernel, hold ECO               GDS, sign-off  +37.7 ps   0         +0.9  0 GRT      0    die 11,918
 13   top, slice and tree            global route   -27.3 ps             -15   223 GRT         die 126,719
+14   top, trunk and channels        tree           -69.0 ps             -38                   die 126,719
+14   top, pins off the straps       GDS, sign-off  -9.8 ps    -9.8 ps   -41   2 GRT      1    die 126,719
+14   kernel, narrowed               GDS, sign-off  +32.1 ps   0         +1.8  0 GRT      0    die 11,413
+14   lane, narrowed                 detailed rte                              72 GRT     14   die 20,915
 ===  =============================  =============  =========  ========  ====  =========  ===  ===========
