@@ -80,28 +80,37 @@ named as in Gyantse-GRD specification, section 9.2.
 |       |                                            |           |                                      |                        | with no capacity at the east   |
 |       |                                            |           |                                      |                        | lanes' west edges; detailed    |
 |       |                                            |           |                                      |                        | routing did not finish in the  |
-|       |                                            |           |                                      |                        | run; open                      |
+|       |                                            |           |                                      |                        | run. Run 14: the cause was top |
+|       |                                            |           |                                      |                        | cells in the channels (715 um2 |
+|       |                                            |           |                                      |                        | east, 1,500 cells west); with  |
+|       |                                            |           |                                      |                        | the channels kept from the     |
+|       |                                            |           |                                      |                        | global placer and pins off the |
+|       |                                            |           |                                      |                        | straps' tracks, 2 edges.       |
+|       |                                            |           |                                      |                        | Detailed routing: one M6       |
+|       |                                            |           |                                      |                        | short at u_lane0's edge after  |
+|       |                                            |           |                                      |                        | 45 passes (run 14); open with  |
+|       |                                            |           |                                      |                        | that short (signoff/pending)   |
 +-------+--------------------------------------------+-----------+--------------------------------------+------------------------+--------------------------------+
 | R10   | About 4,900 macro inputs need 50 ps of     | medium    | Write masks tied high, macro clocks  | clock tree and hold    | Measured, over the count: hold |
 |       | hold at every corner. At five buffers      |           | on the register tree, a first count  | repair of every level  | cells 1,854 a lane and 4,006   |
-|       | each, 25,000 to 35,000 cells appear after  |           | that allows for the buffers, and     | (runs 07 to 09, 11, 13)| in the kernel, 2,251 after the |
-|       | the clock tree, beyond what ``POINTS`` can |           | ``POINTS`` checked against the count |                        | tree at the top plus 113 at    |
-|       | absorb.                                    |           | after the first clock tree.          |                        | the input pin registers, 408   |
-|       |                                            |           |                                      |                        | at partition outputs (run 13); |
-|       |                                            |           |                                      |                        | 144,815 cells in all against   |
-|       |                                            |           |                                      |                        | about 114,000, the kernel      |
-|       |                                            |           |                                      |                        | 39,052 from its datapath.      |
-|       |                                            |           |                                      |                        | POINTS = 1 misses throughput,  |
-|       |                                            |           |                                      |                        | so 2 stays and the planned     |
-|       |                                            |           |                                      |                        | size is corrected to about     |
-|       |                                            |           |                                      |                        | 145,000 (specification,        |
+|       | each, 25,000 to 35,000 cells appear after  |           | that allows for the buffers, and     | (runs 07 to 09, 11, 13)| in the kernel (run 13), 2,165  |
+|       | the clock tree, beyond what ``POINTS`` can |           | ``POINTS`` checked against the count |                        | after the tree at the top plus |
+|       | absorb.                                    |           | after the first clock tree.          |                        | 7 at the input pin registers   |
+|       |                                            |           |                                      |                        | and 867 at partition outputs   |
+|       |                                            |           |                                      |                        | (run 14); 144,742 cells in all |
+|       |                                            |           |                                      |                        | against about 114,000, the     |
+|       |                                            |           |                                      |                        | kernel 39,052 from its         |
+|       |                                            |           |                                      |                        | datapath. POINTS = 1 misses    |
+|       |                                            |           |                                      |                        | throughput, so 2 stays and the |
+|       |                                            |           |                                      |                        | planned size is corrected to   |
+|       |                                            |           |                                      |                        | about 145,000 (specification,  |
 |       |                                            |           |                                      |                        | section 8); closed with the    |
-|       |                                            |           |                                      |                        | top counted at global route    |
-|       |                                            |           |                                      |                        | (run 13). Macro clocks kept    |
-|       |                                            |           |                                      |                        | the tree builder's balanced    |
-|       |                                            |           |                                      |                        | branch: on register leaves     |
-|       |                                            |           |                                      |                        | they came 40 to 200 ps late    |
-|       |                                            |           |                                      |                        | (runs 07 to 09)                |
+|       |                                            |           |                                      |                        | top's final database (run 14). |
+|       |                                            |           |                                      |                        | Macro clocks kept the tree     |
+|       |                                            |           |                                      |                        | builder's balanced branch: on  |
+|       |                                            |           |                                      |                        | register leaves they came 40   |
+|       |                                            |           |                                      |                        | to 200 ps late (runs 07 to 09) |
+|       |                                            |           |                                      |                        |                                |
 +-------+--------------------------------------------+-----------+--------------------------------------+------------------------+--------------------------------+
 | S1    | ``ENABLE`` is cleared with 20 visibilities | high      | Table writes are accepted only while | ``tables``             | Pass                           |
 |       | still in the FIFO, and the tables are      |           | ``ENABLE`` = 0 and ``IDLE`` = 1. An  |                        |                                |

@@ -476,7 +476,11 @@ east strip             x 438.9 to 451.3  output register slice, ``tile_`` pins
 Only M7 runs over the partitions at the top level, and it is vertical, so every horizontal top-level route
 uses a channel. The top's logic therefore sits where all four lanes meet. The east junction, where lane 1's buses,
 the kernel's east broadcast and the centre channel cross (x 250 to 278 um, y 124 to 164 um), is kept clear of
-the global placer, so that its tracks serve those buses. Lanes 0 and 1 take the broadcast
+the global placer, so that its tracks serve those buses, and so are the east vertical channel and the centre
+channel east of it, which carry lane 1's drain and the 256-bit tile stream: the drain FIFO's entries stand in
+the top region. Left to the placer, 715 um2 of cells stood there (28 to 30% of their area), and global route
+overflowed on 223 gcell edges at the east junction; kept clear, 9 (run 14). Repair and legalisation may still
+place cells in these soft blockages. Lanes 0 and 1 take the broadcast
 straight from the kernel's side edges, across the vertical channels, so the broadcast adds no vertical demand
 there.
 
@@ -531,6 +535,11 @@ lane signals (495 pins)         lane inner edge    east edge of the R0 view, sou
 ``kbc_west_*``, ``kbc_east_*``  kernel west, east  toward ``u_lane0`` and ``u_lane1``
 other kernel signals            kernel south       toward the top region, on M5
 ==============================  =================  ============================================================
+
+A top pin's route leaves it along its layer's direction, so no top pin stands on a track within clearance of a
+strap of its own layer (M5 and M7 on the north and south edges, M6 on the west and east edges). The pin
+placement reads the strap plan that the grid uses (``flow/gyantse_grd/straps.tcl``); the same plan gives both
+revisions the same west, east and south pins.
 
 6.6 Layers and power grid
 -------------------------
@@ -643,8 +652,9 @@ its partition for the top's wires, repeaters and any skew between the two regist
 partition pin moves all of that partition's registers against the top's, and is chosen from the worst slacks
 into and out of the partition.
 
-The insertion of each level at SS, as the closing pass (run 13) built it, is given in the next table. The top
-figures are the tree's estimate on the placement, and the partitions' come from their final timing views.
+The insertion of each level at SS, as run 14 built it, is given in the next table. The top figures are the
+tree's estimate on the placement, read one corner at a time as sign-off reads them, and the partitions' come
+from their final timing views.
 
 ==========  =========================  ===========================================================================
 Level       Insertion at SS            Cause
@@ -652,17 +662,25 @@ Level       Insertion at SS            Cause
 lane        264 to 277 ps              its own tree from the pin
 kernel      414 to 436 ps              one ICGx1 gate ahead of the whole kernel (80 ps), a BUFx24 root behind
                                        the pin's BUFx4 driver (94 ps), two delay buffers and four levels
-top         T = 692 ps (mean)          the kernel's insertion plus the 296 ps that the top takes to its pin
+top         T = 640 ps (mean)          the kernel's pin at 311 ps plus its insertion, less the planned skew
 ==========  =========================  ===========================================================================
 
-T is set by the kernel: the top's trunk reaches its pin 230 to 300 ps after the ``clk`` pin, and 430 ps follow
-inside it, so the tree builder puts chains of delay buffers ahead of the top's own registers to meet it. With 5% on-chip
-variation on about 700 ps of tree, about 35 ps of every window between levels and of every port budget goes to
-derate. The top's tree now uses LVT buffers of x4 to x16 and M5 wire parasitics (the platform's estimate of
-51 ohm/um had made it buffer every few tens of microns), and its clock gates are ICGx4 LVT. The next steps
-are the kernel's own gate and root buffer, which would take about 150 ps off T, and a trunk from the ``clk`` pin
-straight up the centre column to the kernel's pin, which the tree builder routes through the sinks' centroid
-east of the column.
+T is set by the kernel: 311 ps to its pin and about 430 ps inside it. Run 13's tree put a separate chain of
+20 to 25 delay buffers ahead of each kind of top sink (the register tree, the output slice's gates, the FIFO
+entries' gates), so that paths between top registers, and every port path counted from a register near T,
+shared only the ``clk`` pin, with 5% derate on both sides of about 830 ps. One buffer now stands ahead of
+every top sink (``grd_top_trunk`` at the centre of the top region, ``flow/gyantse_grd/gate_clones.tcl``), so the
+delay that balances the top against the partitions is one chain that all top sinks share; T fell from 827 to
+640 ps at the tree. Port budgets still carry the derate of the whole tree: the reference register's arrival and
+the port register's arrival are two paths to OpenSTA, with no pessimism removed between them. The next steps
+remain the kernel's own gate and root buffer, which would take about 150 ps off T.
+
+The ``vis_`` pin registers are the tightest port class: 330 ps inside for setup at SS and no hold budget at FF,
+with derate on both clock paths. They stand together 25 um west of the west channel with their pins' buffers at
+the pins, so that every bit has the same 135 um of wire, whose delay changes little between corners, and their
+leaf is brought to about 5 ps before T (``flow/gyantse_grd/slice.tcl``, ``vis_leaf.tcl``). The closing pass had
+them beside the pins, 47 ps after T, and spread over 160 um before that; the routed ECO stage then sets their
+hold and setup one corner at a time.
 
 Each level's tree is built by the flow's tree builder, which takes a partition's clock pin, a macro's clock pin
 and a clock gate's clock pin as leaves at the arrival of the registers beside them. What lies below them comes
@@ -673,6 +691,8 @@ on top. The steps after the tree are these:
 * Top, output slice placement: after global placement its 266 gated registers, each with the buffers and the
   inverter to its pin, move into the east strip beside their pins, and the gates' enable logic goes beside
   ``tile_tready`` (``flow/gyantse_grd/slice.tcl``). ``tile_tvalid`` stays with the FIFO logic that it feeds.
+* Top, ``tile_tready``: loads within 30 um of its pin (the gates' enable logic) are driven by the buffer at the
+  pin; the repair had buffered the net at its loads' centre, 150 um west, and back (``flow/gyantse_grd/clock.tcl``).
 * Top, output slice: each of its clock gates drives its 6 um stretch of registers (about 24) directly, and the
   tree builder's buffers below the gates are taken out, so the enable from ``tile_tready`` is captured one gate
   delay ahead of its registers rather than about 130 ps (``flow/gyantse_grd/clock.tcl``).
@@ -688,22 +708,25 @@ loads lie more than 15 um apart, or number more than two, a BUFx4 beside the del
 ``vis_`` pin registers take delay cells until they hold 20 ps of hold margin or reach 30 ps of setup
 (``flow/gyantse_grd/port_hold.tcl``, ``grt_hold.tcl``). The electrical repair runs after these steps at the tree.
 At global route it stopped on the parasitics after the incremental route (EST-0104), so there the driving
-buffers alone serve.
+buffers alone serve. The flow times both corners in one session, which picks one reference register for both,
+while sign-off picks one a corner; on the ``vis_`` paths the two readings differed by up to 40 ps. The routed
+top's ECO stage (``flow/lib/hold_eco.py``, as for the partitions) therefore times each mode and corner alone,
+as sign-off does, and sets the last hold delay cells and threshold swaps on the routed database.
 
 8 Cell count
 ============
 
 The plan's 114,000 cells rested on the first synthesis with an allowance for buffers. The table gives the
-counts of the closing pass (run 13) at each stage, standard cells without fill and taps, for ``POINTS`` = 2. The
-top's last column is its global route, since its detailed routing did not finish in that run.
+counts at each stage, standard cells without fill and taps, for ``POINTS`` = 2: the partitions from run 13 and
+the top from run 14.
 
 ===============  =========  =============  ===============  ============  ================================
 Level            Instances  Planned cells  First synthesis  Placed        Final
 ===============  =========  =============  ===============  ============  ================================
 lane             4          20,000 each    18,592 each      19,075 each   21,316 each
 kernel           1          26,000         34,923           34,119        39,052
-top (own logic)  1          8,000          15,279           17,004        20,499 (global route)
-block                       114,000        124,570          127,423       144,815
+top (own logic)  1          8,000          15,279           16,991        20,426
+block                       114,000        124,570          127,410       144,742
 ===============  =========  =============  ===============  ============  ================================
 
 The table gives where the cells beyond the first synthesis go at each level.
@@ -714,8 +737,9 @@ Level            Cells added after synthesis
 lane             scan stitching and placement repair 483, tree and hold repair after it 2,241, of
                  which 1,854 hold cells (the SRAM inputs' 50 ps of hold, section 7.5)
 kernel           hold cells 4,006, clock tree and repair; placement removed 804 cells of synthesis
-top              scan ties and placement repair 1,725; tree 399 buffers, planned skew 48, hold cells 2,251 after the tree,
-                 113 at the ``vis_`` pin registers and 408 at partition outputs (with their drivers)
+top              scan ties and placement repair 1,725; tree 308 buffers with the trunk, planned skew 60, hold cells
+                 2,165 after the tree, 7 at the ``vis_`` pin registers and 867 at partition outputs (with their
+                 drivers), final database of run 14
 ===============  ====================================================================================
 
 The kernel's size comes from its datapath: a 32-point FFT of 24-bit complex words with a multiplier after every
