@@ -133,13 +133,13 @@ shift  FF      +4,591.5 ps          +4,591.5 ps            -29.9 ps (35)       -
 
 (Hold misses in brackets are endpoints under the 2 ps margin.) It then inserted delay cells on the 33 endpoints
 left, all ``vis_`` pin registers, and routed them incrementally: the router took up the whole top again (1,338
-violations after its first pass, about 8 minutes a pass), which would not end within the session. That step
-was stopped, and the database after the swaps was finished by hand as the stage's output
+violations after its first pass, about 8 minutes a pass), which would not end within the run's time. That step
+was stopped, and the database after the swaps was finished outside the flow as the stage's output
 (``5_route.odb`` from the stage's ``pass1_round1.odb``, then ``make final-gyantse_grd``). The committed flow
 runs the whole stage, insertion included; its result is not known.
 
-Hand step: supply pins of the hold cells
-========================================
+Step outside the flow: supply pins of the hold cells
+===================================================
 
 The top's first sign-off run on this database failed ``grid``: 1,748 supply pins of hold cells on no net. The
 flow's hold cells carry dont-touch, and ``global_connect`` leaves dont-touch cells alone. On the final database the

@@ -38,7 +38,7 @@ The design is **not signed off**, and release 1.0 is not made. What stands, leve
 
 Figures come from these runs: the base partitions from the flow of commit 847a2b6 (run 13), the base top from
 the flow of commit 925fc26 (run 14), in which the ECO stage was stopped after its threshold swaps and the supply
-pins of 874 hold cells were joined to their nets by hand on the final database (the flow's fix is commit f668037),
+pins of 874 hold cells were joined to their nets outside the flow on the final database (the flow's fix is commit f668037),
 and the narrowed kernel from the flow of commit de994c2 (run 14). The testbench, coverage and mutant figures come
 from `make ci` on a clean clone of commit 7b85d5f (18 checks passed).
 
@@ -138,7 +138,7 @@ Open:
   the `vis_credit` output (-0.7 ps), two slew pins and one M6 short, as `signoff/pending` gives them with their
   causes. Three placements of the pin registers were tried (runs 13 and 14); the routed ECO stage's delay cells,
   which time each corner as sign-off does, need an incremental route of the whole top that did not finish in the
-  session. The stage ran with its threshold swaps alone.
+  run's time. The stage ran with its threshold swaps alone.
 - `tool:` rows at the top, tried again with signoff 1.6d in run 14 with the same figures: the command's drop model
   (2.25% and 2.60%; `scripts/check_macro_ir.py` stands in and passes at 0.75%) and its well tracing inside the
   partitions (3,036 n-wells; `scripts/check_partition_wells.py` stands in and passes).
