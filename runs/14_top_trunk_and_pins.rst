@@ -24,12 +24,14 @@ Soft placement blockages now keep the global placer out of both channels (``flow
 the FIFO entries stand in the top region. Hard blockages were tried first and stopped detailed placement
 (``DPL-0036``): the repair's wire buffers on the 163 um of the centre channel had no legal site within reach.
 
-==========================================  ==================  ==================
-Top, global route                           Run 13              Run 14
-==========================================  ==================  ==================
-top cells in the east channels (um2)        715                 13 (repair only)
-overflowing gcell edges, first route        223                 10
-==========================================  ==================  ==================
+==========================================  ==================  ==================  ==================
+Top, global route                           Run 13              Run 14, east only   Run 14, final
+==========================================  ==================  ==================  ==================
+top cells in the east channels (um2)        715                 115 (repair only)
+overflowing gcell edges, first route        223                 10                  2
+==========================================  ==================  ==================  ==================
+
+The final column also has the west channel kept clear and the pins off the straps' tracks (below).
 
 The top's clock: one trunk
 ==========================
