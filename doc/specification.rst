@@ -479,8 +479,9 @@ the kernel's east broadcast and the centre channel cross (x 250 to 278 um, y 124
 the global placer, so that its tracks serve those buses, and so are the east vertical channel and the centre
 channel east of it, which carry lane 1's drain and the 256-bit tile stream: the drain FIFO's entries stand in
 the top region. Left to the placer, 715 um2 of cells stood there (28 to 30% of their area), and global route
-overflowed on 223 gcell edges at the east junction; kept clear, 9 (run 14). Repair and legalisation may still
-place cells in these soft blockages. Lanes 0 and 1 take the broadcast
+overflowed on 223 gcell edges at the east junction; kept clear, 10 (run 14). The west channel beside the kernel
+is kept clear the same way; with it and the pins off the straps' tracks (section 6.5), 2. Repair and
+legalisation may still place cells in these soft blockages. Lanes 0 and 1 take the broadcast
 straight from the kernel's side edges, across the vertical channels, so the broadcast adds no vertical demand
 there.
 
