@@ -663,16 +663,17 @@ Level       Insertion at SS            Cause
 lane        264 to 277 ps              its own tree from the pin
 kernel      414 to 436 ps              one ICGx1 gate ahead of the whole kernel (80 ps), a BUFx24 root behind
                                        the pin's BUFx4 driver (94 ps), two delay buffers and four levels
-top         T = 640 ps (mean)          the kernel's pin at 311 ps plus its insertion, less the planned skew
+top         T = 655 ps (mean)          the kernel's pin at 292 ps plus its insertion, less the planned skew;
+                                       573 ps on the routed top, extracted, without derate
 ==========  =========================  ===========================================================================
 
-T is set by the kernel: 311 ps to its pin and about 430 ps inside it. Run 13's tree put a separate chain of
+T is set by the kernel: about 290 ps to its pin and about 430 ps inside it. Run 13's tree put a separate chain of
 20 to 25 delay buffers ahead of each kind of top sink (the register tree, the output slice's gates, the FIFO
 entries' gates), so that paths between top registers, and every port path counted from a register near T,
 shared only the ``clk`` pin, with 5% derate on both sides of about 830 ps. One buffer now stands ahead of
 every top sink (``grd_top_trunk`` at the centre of the top region, ``flow/gyantse_grd/gate_clones.tcl``), so the
 delay that balances the top against the partitions is one chain that all top sinks share; T fell from 827 to
-640 ps at the tree. Port budgets still carry the derate of the whole tree: the reference register's arrival and
+640 to 655 ps at the tree in the runs that followed. Port budgets still carry the derate of the whole tree: the reference register's arrival and
 the port register's arrival are two paths to OpenSTA, with no pessimism removed between them. The next steps
 remain the kernel's own gate and root buffer, which would take about 150 ps off T.
 

@@ -127,7 +127,7 @@ Closed:
   straps' tracks; global route ends with 2 overflowing gcell edges (223 in run 13) and detailed routing with
   one violation, an M6 short at `u_lane0`'s edge (run 14).
 - Top clock: one trunk buffer ahead of every top sink makes the balancing delay one shared chain (mean arrival
-  827 -> 640 ps at SS at the tree), `tile_tready`'s local loads are driven from its pin buffer, the `vis_` pin
+  827 -> 640 to 655 ps at SS at the tree), `tile_tready`'s local loads are driven from its pin buffer, the `vis_` pin
   registers stand together near the register tree (specification, section 7.6); the routed top has an ECO stage
   timed one corner at a time as sign-off times it (run 14).
 - Flows for the narrowed revision (`REVISION=narrowed`, from the base's stitched netlist), its sign-off
