@@ -40,7 +40,7 @@ Figures come from these runs: the base partitions from the flow of commit 847a2b
 the flow of commit 925fc26 (run 14), in which the ECO stage was stopped after its threshold swaps and the supply
 pins of 874 hold cells were joined to their nets outside the flow on the final database (the flow's fix is commit f668037),
 and the narrowed kernel from the flow of commit de994c2 (run 14). The testbench, coverage and mutant figures come
-from `make ci` on a clean clone of commit 7b85d5f (18 checks passed).
+from `make ci` on a clean clone of commit e7a7d71 (18 checks passed).
 
 The table compares the targets with what has been measured.
 
