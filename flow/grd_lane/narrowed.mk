@@ -37,3 +37,8 @@ export GLOBAL_ROUTE_ARGS     = -congestion_iterations 10 -congestion_report_iter
 export SKIP_ANTENNA_REPAIR   = 1
 export PRE_GLOBAL_ROUTE_TCL  = $(PARTITION_DIR)/../gyantse_grd/global_route.tcl
 export SKIP_INCREMENTAL_REPAIR = 0
+
+# -----------------------------------------------------------------------------
+# Macros
+# -----------------------------------------------------------------------------
+export MACRO_PLACEMENT_TCL   = $(PARTITION_DIR)/narrowed_macros.tcl
