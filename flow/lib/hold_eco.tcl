@@ -627,6 +627,36 @@ if {[info exists ::env(ECO_SETUP_TARGET)] && $::env(ECO_ROLE) eq "slow"} {
   }
 }
 
+# Slew over the limit at the slow corner, as a late entry whose one cell is
+# the driver, so that a faster flavour, which drives harder, is proposed for
+# it like a setup swap and tried the same way (the narrowed lane's route left
+# three pins up to 7 ps over 320 ps).
+if {[info exists ::env(ECO_SETUP_TARGET)] && $::env(ECO_ROLE) eq "slow"} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -digits 3
+  set text [sta::redirect_string_end]
+  set seen {}
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+) \(VIOLATED\)} $line -> name limit slew slack]} continue
+    if {$name in $seen} continue
+    lappend seen $name
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} continue
+    set driver ""
+    foreach candidate [get_pins -quiet -of_objects [get_nets -of_objects $pin]] {
+      if {[get_property $candidate direction] eq "output"} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} continue
+    set cell [get_cells -of_objects $driver]
+    puts $report "LATE\tslew:$name\t[format %.3f $slack]\t$name\t0"
+    # A register may drive the net: its flavour is tried too, with the hold
+    # and setup checks of every trial
+    puts $report "LATE_CELL\tslew:$name\t[get_full_name $cell]\t[master_of $cell]\t10.000\t0\t0"
+  }
+}
+
 # Cells by threshold, fillers, taps and decaps left out
 if {[info exists ::env(ECO_CENSUS)] && $::env(ECO_CENSUS) eq "1"} {
   set total 0
