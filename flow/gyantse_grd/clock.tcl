@@ -180,12 +180,13 @@ unset_dont_use [get_lib_cells */HB*]
 repair_timing_helper -max_buffer_percent 50
 
 source [file join [file dirname [info script]] port_hold.tcl]
-# The vis_ pin registers' window is narrow: at the tree the closing pass
-# read +66 ps of setup against -10 ps of hold at the slow corner, and a floor
-# of 60 ps stopped the delay cells short. Routing took another 15 ps of hold
-# in the fourth pass, so they get 20 ps of margin down to 30 ps of setup.
+# Input pins other than vis_ get delay cells with 20 ps of margin while
+# their setup slack stays over 30 ps; the vis_ pins, whose window is narrow,
+# get theirs from grd_vis_window.
 puts "GRD: [grd_port_hold_fix 20 8 HB1xp67_ASAP7_75t_R 30] delay cells at input-pin registers"
 puts "GRD: [grd_block_hold_fix $::env(HOLD_SLACK_MARGIN) 6 HB1xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R 40 60] delay cells at partition outputs"
+# The vis_ pins' window, timed as sign-off times it (port_hold.tcl)
+grd_vis_window 25.0 4 0
 
 # Electrical repair after the hold cells, which keep their place
 repair_design_helper

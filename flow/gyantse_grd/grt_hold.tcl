@@ -19,14 +19,13 @@ set block_margin 40
 # inside the pair (EST-0005), so new nets count without wire until it ends.
 estimate_parasitics -global_routing
 global_route -start_incremental
-# The vis_ pin registers' window is narrow: at the tree the closing pass
-# read +66 ps of setup against -10 ps of hold at the slow corner, and a floor
-# of 60 ps stopped the delay cells short. Routing took another 15 ps of hold
-# in the fourth pass, so they get 20 ps of margin down to 30 ps of setup.
+# Input pins other than vis_ get delay cells with 20 ps of margin while
+# their setup slack stays over 30 ps; the vis_ pins, whose window is narrow,
+# get theirs from grd_vis_window.
 # The hook runs inside the stock step's procedure, which reports an error
 # without its place: the trace is printed first.
 if {[catch {
-  puts "GRD: [grd_port_hold_fix 20 8 HB1xp67_ASAP7_75t_R 30] delay cells at input-pin registers (global route)"
+  puts "GRD: [grd_port_hold_fix 20 8 HB1xp67_ASAP7_75t_R 30] delay cells at input-pin registers other than vis_ (global route)"
   puts "GRD: [grd_block_hold_fix $block_margin 6 HB1xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R 40 60] delay cells at partition outputs (global route)"
 } message]} {
   puts "GRD: hold cells at global route failed: $::errorInfo"
@@ -38,6 +37,27 @@ if {$result != 0} {
 }
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_grd_hold.rpt
 estimate_parasitics -global_routing
+
+# Slew: one round of stronger drivers on the nets near the limit, routed,
+# before the vis_ window, which times the drivers it ends with
+if {[catch {
+  global_route -start_incremental
+  if {[grd_slew_fix 250.0] > 0 && [catch { detailed_placement } message]} {
+    error "detailed placement after the slew repair failed: $message"
+  }
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_slew_fix.rpt
+  estimate_parasitics -global_routing
+} message]} {
+  puts "GRD: slew repair at global route failed: $::errorInfo"
+  error $message
+}
+
+# The vis_ pins' window on the global route, timed as sign-off times it,
+# each round legalized and routed before it is timed (port_hold.tcl)
+if {[catch { grd_vis_window 25.0 4 1 } message]} {
+  puts "GRD: vis window at global route failed: $::errorInfo"
+  error $message
+}
 
 # No electrical repair follows here: after the incremental route, which ends
 # with congestion, repair_design stopped on the parasitics (EST-0104). A hold

@@ -51,6 +51,8 @@ proc grd_port_hold_fix {margin rounds cell_name setup_floor} {
     foreach candidate $candidates {
       lassign $candidate start end slack
       if {![sta::Pin_is_top_level_port $start]} continue
+      # The vis_ pins have their own window (grd_vis_window)
+      if {[string match vis_* [get_full_name $start]]} continue
       # A path from an input to an output port has no register to delay
       if {[sta::Pin_is_top_level_port $end]} continue
       if {[get_property $end slack_max] < $setup_floor} continue
@@ -239,11 +241,409 @@ proc grd_block_hold_fix {margin rounds cell_name big_cell big_deficit setup_floo
 proc grd_release_hold_cells {} {
   set released 0
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[regexp {^(port_hold|block_hold)_} [$inst getName]] && [$inst isDoNotTouch]} {
+    if {[regexp {^(port_hold|block_hold|vis_hold)_} [$inst getName]] && [$inst isDoNotTouch]} {
       $inst setDoNotTouch 0
       incr released
     }
   }
   puts "GRD: dont-touch released on $released hold cells"
   return $released
+}
+
+# ----------------------------------------------------------------------------
+# The vis_ pin window, timed as sign-off times it
+# ----------------------------------------------------------------------------
+# The vis_ budgets leave a narrow window at the pin registers: setup at the
+# slow corner plus hold at the fast one came to 40 to 57 ps a bit after the
+# tree in run 15 (the 330 ps inside the period less uncertainty, setup and
+# hold time, derate on both clock paths, and the part of each cell's delay
+# that grows from the fast corner to the slow one). Run 14 missed it at both
+# ends: the flow's rounds read both corners in one session, where the ports'
+# reference register is the one nearest the mean at both corners, while
+# sign-off reads one corner a session and takes the register nearest that
+# corner's mean. Here each vis_ path's slacks are shifted by the difference
+# between the two references' arrivals at each corner (checked against
+# sign-off's own figures on run 14's final data: within 1 ps on all 65
+# inputs at both corners), and each register input under the target gets
+# the delay cell size that gives it the best worst slack, each size tried
+# and timed; cells go in or come out where no size is enough.
+
+# The reference register of the ports in this session: the reference pin of
+# vis_valid's input delay, as the session's constraints hold it.
+proc grd_session_reference {} {
+  set file [file join $::env(OBJECTS_DIR) grd_reference.sdc]
+  write_sdc -no_timestamp $file
+  set stream [open $file]
+  set text [read $stream]
+  close $stream
+  file delete $file
+  if {![regexp {set_input_delay \S+ -clock \[get_clocks \{clk\}\] -min -add_delay -reference_pin \[get_pins \{([^\}]+)\}\] \[get_ports \{vis_valid\}\]} $text -> pin]} {
+    error "GRD: vis_valid has no input delay with a reference pin in this session"
+  }
+  return [get_pins $pin]
+}
+
+# Early and late arrival (ps) of clk's rising edge at a register clock pin,
+# at one corner
+proc grd_ref_arrival {pin corner side} {
+  set vertex [lindex [$pin vertices] 0]
+  set found [::clock_arrival::edges $vertex rise $side]
+  set key [list clk $corner rise]
+  if {![dict exists $found $key]} {
+    error "GRD: no $side arrival of clk at [get_full_name $pin] at corner $corner"
+  }
+  return [sta::time_sta_ui [dict get $found $key]]
+}
+
+# {corner {early late}}: how much later sign-off's reference register is
+# clocked than this session's, at each corner
+proc grd_reference_shift {} {
+  if {[info commands ::clock_arrival::measure] eq ""} {
+    source /opt/signoff/sdc.tcl
+  }
+  set session [grd_session_reference]
+  lassign [::clock_arrival::measure clk] name pins means
+  set shift [dict create]
+  dict for {corner mean} $means {
+    set best ""
+    set best_off 0
+    dict for {pin corners} $pins {
+      set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+      if {![dict exists $rising clk $corner]} continue
+      set off [expr {abs([dict get $rising clk $corner] - $mean)}]
+      if {$best eq "" || $off < $best_off} {
+        set best $pin
+        set best_off $off
+      }
+    }
+    if {$best eq ""} {
+      error "GRD: no register for the reference at corner $corner"
+    }
+    set early [expr {[grd_ref_arrival $best $corner min] - [grd_ref_arrival $session $corner min]}]
+    set late  [expr {[grd_ref_arrival $best $corner max] - [grd_ref_arrival $session $corner max]}]
+    puts [format "GRD: corner %s: sign-off reference %s, %.1f ps early / %.1f ps late against %s" \
+      $corner [get_full_name $best] $early $late [get_full_name $session]]
+    dict set shift $corner [list $early $late]
+  }
+  return $shift
+}
+
+# {endpoint {corner {setup hold}}} for the vis_ input paths, in ps, as
+# sign-off reads them
+proc grd_vis_slacks {shift} {
+  set ports [get_ports {vis_valid vis_data[*]}]
+  set slacks [dict create]
+  dict for {corner offsets} $shift {
+    lassign $offsets early late
+    foreach {side index adjust} [list max 0 [expr {-$late}] min 1 $early] {
+      foreach path [find_timing_paths -from $ports -path_delay $side -corner $corner \
+                      -group_path_count 1000 -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max 1e6] {
+        set end [get_full_name [get_property $path endpoint]]
+        if {![dict exists $slacks $end $corner]} {
+          dict set slacks $end $corner {{} {}}
+        }
+        set pair [dict get $slacks $end $corner]
+        lset pair $index [expr {[get_property $path slack] + $adjust}]
+        dict set slacks $end $corner $pair
+      }
+    }
+  }
+  if {[dict size $slacks] != 65} {
+    error "GRD: [dict size $slacks] vis_ input endpoints timed, 65 expected"
+  }
+  return $slacks
+}
+
+# The worst of setup and hold over the corners, and its parts
+proc grd_vis_worst {corners} {
+  set setup 1e9
+  set hold  1e9
+  dict for {corner pair} $corners {
+    lassign $pair s h
+    if {$s eq "" || $h eq ""} {
+      error "GRD: a vis_ endpoint lacks a setup or hold path at corner $corner"
+    }
+    set setup [expr {min($setup, $s)}]
+    set hold  [expr {min($hold, $h)}]
+  }
+  return [list $setup $hold]
+}
+
+# Worst setup and hold of one vis_ register input over the corners, as
+# sign-off reads them
+proc grd_vis_endpoint {shift pin} {
+  set ports [get_ports {vis_valid vis_data[*]}]
+  set setup 1e9
+  set hold  1e9
+  dict for {corner offsets} $shift {
+    lassign $offsets early late
+    foreach {side adjust} [list max [expr {-$late}] min $early] {
+      set paths [find_timing_paths -from $ports -to $pin -path_delay $side -corner $corner \
+                   -group_path_count 1 -endpoint_path_count 1]
+      if {[llength $paths] != 1} {
+        error "GRD: no $side path to [get_full_name $pin] at corner $corner"
+      }
+      set slack [expr {[get_property [lindex $paths 0] slack] + $adjust}]
+      if {$side eq "max"} {
+        set setup [expr {min($setup, $slack)}]
+      } else {
+        set hold [expr {min($hold, $slack)}]
+      }
+    }
+  }
+  return [list $setup $hold]
+}
+
+# The delay cell in front of a register input that this flow put there, or ""
+proc grd_vis_delay_cell {term} {
+  set net [$term getNet]
+  if {$net eq "NULL"} { return "" }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} { return "" }
+  set inst [$driver getInst]
+  if {![regexp {^(grd_vis_delay_|vis_hold_)} [$inst getName]]} { return "" }
+  return $inst
+}
+
+# Another master for a cell; a swap drops the estimated parasitics of the
+# cell's nets, which are estimated again
+proc grd_vis_swap {cell name} {
+  $cell swapMaster [[ord::get_db] findMaster $name]
+  foreach terminal {A Y} {
+    est::estimate_parasitic_net [get_nets -of_objects [get_pins "[$cell getName]/$terminal"]]
+  }
+}
+
+# Delay cells from the fastest to the slowest
+set ::grd_vis_masters {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R
+                       HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# One round. Each vis_ register input under target ps takes, for the delay
+# cell in front of it, the master that gives it the best worst slack, each
+# tried and timed; where the slowest still leaves hold short another cell
+# goes in front, where the fastest still leaves setup short the cell comes
+# out. Returns the number of cells added or taken out.
+proc grd_vis_window_round {shift target round} {
+  set block [ord::get_db_block]
+  set slacks [grd_vis_slacks $shift]
+  set swapped 0
+  set added 0
+  set removed 0
+  set worst 1e9
+  set serial 0
+  dict for {end corners} $slacks {
+    lassign [grd_vis_worst $corners] setup hold
+    set worst [expr {min($worst, $setup, $hold)}]
+    if {min($setup, $hold) >= $target} continue
+    set pin  [get_pins $end]
+    set term [sta::sta_to_db_pin $pin]
+    set cell [grd_vis_delay_cell $term]
+    set best_master ""
+    if {$cell ne ""} {
+      set kept [$cell isDoNotTouch]
+      $cell setDoNotTouch 0
+      set original [[$cell getMaster] getName]
+      set best_score -1e9
+      foreach name $::grd_vis_masters {
+        grd_vis_swap $cell $name
+        lassign [grd_vis_endpoint $shift $pin] s h
+        if {min($s, $h) > $best_score + 0.5} {
+          set best_score [expr {min($s, $h)}]
+          set best_master $name
+          set best_pair [list $s $h]
+        }
+      }
+      grd_vis_swap $cell $best_master
+      $cell setDoNotTouch $kept
+      if {$best_master ne $original} {
+        incr swapped
+      }
+      lassign $best_pair setup hold
+    }
+    if {min($setup, $hold) >= $target} continue
+    if {$hold < $setup && ($cell eq "" || $best_master eq [lindex $::grd_vis_masters end])} {
+      # Hold short with the slowest cell: one more in front of the register
+      set old_net [$term getNet]
+      # The register may sit on the kept wire itself, its delay cell taken
+      # out in an earlier round
+      set kept_net [$old_net isDoNotTouch]
+      $old_net setDoNotTouch 0
+      set name    [grd_hold_name vis_hold_$round serial]
+      set delay   [odb::dbInst_create $block [[ord::get_db] findMaster HB1xp67_ASAP7_75t_R] $name]
+      set new_net [odb::dbNet_create $block "net_$name"]
+      foreach iterm [$delay getITerms] {
+        set type [[$iterm getMTerm] getSigType]
+        if {$type eq "POWER" || $type eq "GROUND"} {
+          grd_supply_connect $iterm $type
+          continue
+        }
+        if {[$iterm isOutputSignal]} {
+          $iterm connect $new_net
+        } else {
+          $iterm connect $old_net
+        }
+      }
+      $term disconnect
+      $term connect $new_net
+      $old_net setDoNotTouch $kept_net
+      $delay setLocation {*}[[$term getInst] getLocation]
+      $delay setPlacementStatus PLACED
+      incr added
+    } elseif {$setup < $hold && $cell ne "" && $best_master eq [lindex $::grd_vis_masters 0]} {
+      # Setup short with the fastest cell: the cell comes out
+      set input_net  [[$cell findITerm A] getNet]
+      set output_net [$term getNet]
+      set kept_net [$input_net isDoNotTouch]
+      $input_net setDoNotTouch 0
+      $term disconnect
+      $term connect $input_net
+      $cell setDoNotTouch 0
+      odb::dbInst_destroy $cell
+      odb::dbNet_destroy $output_net
+      $input_net setDoNotTouch $kept_net
+      incr removed
+    }
+  }
+  puts [format "GRD: vis window round %d: worst %.1f ps as sign-off reads it before it; %d delay cells of another size, %d in, %d out" \
+    $round $worst $swapped $added $removed]
+  return [expr {$swapped + $added + $removed}]
+}
+
+# The window's figures, one line an endpoint
+proc grd_vis_window_report {shift} {
+  set slacks [grd_vis_slacks $shift]
+  set worst_setup 1e9
+  set worst_hold 1e9
+  foreach end [lsort -dictionary [dict keys $slacks]] {
+    set line [format "GRD: vis window %-34s" $end]
+    dict for {corner pair} [dict get $slacks $end] {
+      lassign $pair s h
+      append line [format "  %s setup %7.1f hold %7.1f" $corner $s $h]
+    }
+    lassign [grd_vis_worst [dict get $slacks $end]] s h
+    set worst_setup [expr {min($worst_setup, $s)}]
+    set worst_hold [expr {min($worst_hold, $h)}]
+    puts $line
+  }
+  puts [format "GRD: vis window worst setup %.1f ps, worst hold %.1f ps (sign-off's reference)" $worst_setup $worst_hold]
+}
+
+# Rounds on the placement's estimate (after the tree) or on the global
+# route (route 1), each after legalization and, at global route, an
+# incremental route of the changed nets.
+proc grd_vis_window {target rounds route} {
+  set shift [grd_reference_shift]
+  for {set round 1} {$round <= $rounds} {incr round} {
+    if {$route} {
+      global_route -start_incremental
+    }
+    set edits [grd_vis_window_round $shift $target $round]
+    if {$edits > 0 && [catch { detailed_placement } message]} {
+      error "GRD: detailed placement after the vis window round failed: $message"
+    }
+    if {$route} {
+      global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_vis_window.rpt
+      estimate_parasitics -global_routing
+    } else {
+      estimate_parasitics -placement
+    }
+    if {$edits == 0} break
+  }
+  grd_vis_window_report $shift
+}
+
+# ----------------------------------------------------------------------------
+# Slew after the hold cells
+# ----------------------------------------------------------------------------
+# No electrical repair can run after the global route's incremental routes
+# (EST-0104), and run 14 left two pins over the 320 ps limit after routing
+# (491 and 367 ps, on wires from the FIFO read logic to the east strip). Each
+# net with a load over threshold ps on the global route's estimate gets a
+# stronger driver: a buffer or delay cell becomes BUFx6f, any other driver
+# gets a BUFx6f beside it that drives the net's loads.
+proc grd_slew_fix {threshold} {
+  set block  [ord::get_db_block]
+  set strong [[ord::get_db] findMaster BUFx6f_ASAP7_75t_R]
+  if {$strong eq "NULL"} {
+    error "GRD: no master BUFx6f_ASAP7_75t_R"
+  }
+  set nets [dict create]
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+      if {$pin eq ""} continue
+      set slew [get_property $pin slew_max]
+      if {$slew ne "" && $slew > $threshold} {
+        if {![dict exists $nets [$net getName]] || [dict get $nets [$net getName]] < $slew} {
+          dict set nets [$net getName] $slew
+        }
+      }
+    }
+  }
+  set swapped 0
+  set inserted 0
+  dict for {name slew} $nets {
+    set net [$block findNet $name]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      puts [format "GRD: slew %.0f ps on %s, driven by a pin: left" $slew $name]
+      continue
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|HB)} $master] && $master ne "BUFx6f_ASAP7_75t_R" && ![[$inst getMaster] isBlock]} {
+      set kept [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      $inst swapMaster $strong
+      $inst setDoNotTouch $kept
+      incr swapped
+      puts [format "GRD: slew %.0f ps on %s: %s from %s to BUFx6f" $slew $name [$inst getName] $master]
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    if {[$net isDoNotTouch]} {
+      puts [format "GRD: slew %.0f ps on %s, a kept net: left" $slew $name]
+      continue
+    }
+    if {[llength [$net getBTerms]] > 0 || [llength $loads] == 0} {
+      puts [format "GRD: slew %.0f ps on %s, which reaches a pin: left" $slew $name]
+      continue
+    }
+    set buffer_name [grd_hold_name slew_drive serial_slew]
+    set buffer [odb::dbInst_create $block $strong $buffer_name]
+    set new_net [odb::dbNet_create $block "net_$buffer_name"]
+    foreach pin [$buffer getITerms] {
+      set type [[$pin getMTerm] getSigType]
+      if {$type eq "POWER" || $type eq "GROUND"} {
+        grd_supply_connect $pin $type
+        continue
+      }
+      if {[$pin isOutputSignal]} {
+        $pin connect $new_net
+      } else {
+        $pin connect $net
+      }
+    }
+    foreach load $loads {
+      set load_inst [$load getInst]
+      set kept [$load_inst isDoNotTouch]
+      $load_inst setDoNotTouch 0
+      $load disconnect
+      $load connect $new_net
+      $load_inst setDoNotTouch $kept
+    }
+    lassign [$driver getAvgXY] found x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr inserted
+    puts [format "GRD: slew %.0f ps on %s: BUFx6f %s beside driver %s" $slew $name $buffer_name [$inst getName]]
+  }
+  puts "GRD: slew repair: [dict size $nets] nets over $threshold ps, $swapped drivers made stronger, $inserted buffers"
+  return [expr {$swapped + $inserted}]
 }

@@ -151,8 +151,12 @@ foreach bterm [$block getBTerms] {
         set master [[$cell getMaster] getName]
         if {[regexp {^(SDF|DFF)} $master]} {
           lappend registers $cell
-        } elseif {[string match BUF* $master]} {
-          lappend buffers $cell
+        } elseif {[regexp {^(BUF|HB)} $master]} {
+          # Only the pin's own buffer stands at the pin; a derived revision's
+          # netlist already holds the path's other cells (below)
+          if {$depth == 0} {
+            lappend buffers $cell
+          }
           foreach out [$cell getITerms] {
             if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
               lappend next [$out getNet]
@@ -180,21 +184,36 @@ foreach bterm [$block getBTerms] {
 set valid_pin [$block findBTerm vis_valid]
 lassign [$valid_pin getFirstPinLocation] found valid_x valid_y
 set valid_nets [list [$valid_pin getNet]]
-foreach load [[$valid_pin getNet] getITerms] {
-  if {[string match BUF* [[[$load getInst] getMaster] getName]]} {
-    foreach out [[$load getInst] getITerms] {
-      if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-        lappend valid_nets [$out getNet]
+set hops [list [$valid_pin getNet]]
+for {set depth 0} {$depth < 3} {incr depth} {
+  set next {}
+  foreach hop $hops {
+    foreach load [$hop getITerms] {
+      if {![$load isInputSignal] || ![string match BUF* [[[$load getInst] getMaster] getName]]} continue
+      foreach out [[$load getInst] getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend next [$out getNet]
+        }
       }
     }
   }
+  lappend valid_nets {*}$next
+  set hops $next
 }
 foreach load [concat {*}[lmap valid_net $valid_nets {$valid_net getITerms}]] {
   set cell [$load getInst]
   if {[regexp {^(SDF|DFF|BUF)} [[$cell getMaster] getName]] || ![$load isInputSignal]} continue
   foreach out [$cell getITerms] {
     if {![$out isOutputSignal] || [$out getNet] eq "NULL"} continue
-    foreach sink [[$out getNet] getITerms] {
+    # In a derived revision's netlist the path's delay cell stands between
+    set sinks [[$out getNet] getITerms]
+    foreach sink $sinks {
+      if {[$sink isInputSignal] && [string match grd_vis_delay_* [[$sink getInst] getName]]} {
+        lappend sinks {*}[[[[$sink getInst] findITerm Y] getNet] getITerms]
+      }
+    }
+    foreach sink $sinks {
+      if {![$sink isInputSignal]} continue
       set register [$sink getInst]
       if {![string match u_input.pin_valid* [$register getName]]} continue
       $register setLocation $column_in $valid_y
@@ -240,3 +259,189 @@ if {$moved_out != 1} {
   error "GRD: vis_credit's register was not found behind its pin"
 }
 puts "GRD: $moved_in input registers and $moved_out output register of the vis_ pins moved to x [expr {$column_in / double($dbu)}] um"
+
+# ----------------------------------------------------------------------------
+# One path a bit for the vis_ pins
+# ----------------------------------------------------------------------------
+# The placement's repair buffered each bit's 135 um wire in its own way: in
+# run 15's first global route some bits had a BUFx2 at the pin driving the
+# whole wire, others two repeaters, others a hold buffer at the pin, and
+# their data delays spread over 60 ps of a window of about 80 ps. The window
+# that counts is setup at the slow corner plus hold at the fast one, and a
+# cell's delay grows about 2.3 times from the fast corner to the slow one
+# while a wire's hardly changes: with a BUFx6f halfway, the window came down
+# to 26 to 48 ps after the tree. Each bit now gets the same path: a BUFx6f
+# at the pin driving the whole wire, and a delay cell beside its register;
+# the wire and these cells carry dont-touch, so that no repair rebuilds
+# them. The delay cells that a late or early clock leaf still needs go in
+# front of the register, on the short net, after the tree and at global
+# route (grd_vis_window in port_hold.tcl). vis_credit's register drives its
+# wire through a BUFx6f beside it and one halfway, for setup.
+proc grd_vis_new_cell {master_name name x y} {
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "GRD: no master $master_name"
+  }
+  set inst [odb::dbInst_create $block $master $name]
+  if {$inst eq "NULL"} {
+    error "GRD: instance $name could not be made"
+  }
+  foreach pin [$inst getITerms] {
+    set type [[$pin getMTerm] getSigType]
+    if {$type eq "POWER" || $type eq "GROUND"} {
+      $pin connect [$block findNet [expr {$type eq "POWER" ? "VDD" : "VSS"}]]
+    }
+  }
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# A buffer-like cell between a net's driver and the given load; returns the
+# new net that the cell drives.
+proc grd_vis_insert {load master_name name x y} {
+  set block [ord::get_db_block]
+  set net   [$load getNet]
+  set cell  [grd_vis_new_cell $master_name $name $x $y]
+  set new_net [odb::dbNet_create $block "net_$name"]
+  [$cell findITerm A] connect $net
+  [$cell findITerm Y] connect $new_net
+  $load disconnect
+  $load connect $new_net
+  $cell setDoNotTouch 1
+  return $new_net
+}
+
+proc grd_vis_signal_loads {net} {
+  return [lmap term [$net getITerms] { expr {[$term isInputSignal] ? $term : [continue]} }]
+}
+
+# The register input that a load leads to, through pin_valid's gate and the
+# path's delay cells; the gate, if any, in the caller's variable.
+proc grd_vis_register_input {load gate_name} {
+  upvar 1 $gate_name gate
+  set gate ""
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set cell [$load getInst]
+    set master [[$cell getMaster] getName]
+    if {[regexp {^(SDF|DFF)} $master]} {
+      return $load
+    }
+    if {![string match grd_vis_delay_* [$cell getName]]} {
+      if {$gate ne ""} {
+        error "GRD: [$cell getName] is a second gate on a vis_ path"
+      }
+      set gate $cell
+    }
+    set loads [grd_vis_signal_loads [[$cell findITerm Y] getNet]]
+    if {[llength $loads] != 1} {
+      error "GRD: [$cell getName] drives [llength $loads] loads on a vis_ path, one expected"
+    }
+    set load [lindex $loads 0]
+  }
+  error "GRD: no register found on a vis_ path"
+}
+
+set strong [[ord::get_db] findMaster BUFx6f_ASAP7_75t_R]
+set built 0
+foreach bterm [$block getBTerms] {
+  if {![string match vis_* [$bterm getName]]} continue
+  lassign [$bterm getFirstPinLocation] found pin_x pin_y
+  set port_net [$bterm getNet]
+  set middle_x [expr {round(($column_in + 1.0 * $dbu) / 2.0)}]
+  set near_x   [expr {$column_in - round(2.0 * $dbu)}]
+  set tag [string map {[ _ ] {}} [$bterm getName]]
+  if {[$bterm getIoType] eq "INPUT"} {
+    # The pin's buffer becomes a BUFx6f; the wire from it ends at the
+    # register, or at pin_valid's gate
+    set loads [grd_vis_signal_loads $port_net]
+    if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+      error "GRD: [$bterm getName] does not reach one buffer"
+    }
+    set pin_buffer [[lindex $loads 0] getInst]
+    $pin_buffer swapMaster $strong
+    $pin_buffer setDoNotTouch 1
+    set long [[$pin_buffer findITerm Y] getNet]
+    # Buffers that the timing-driven global placement kept on the wire go
+    while {1} {
+      set loads [grd_vis_signal_loads $long]
+      if {[llength $loads] != 1} {
+        error "GRD: [$bterm getName]'s buffer drives [llength $loads] loads, one expected"
+      }
+      set end [lindex $loads 0]
+      set cell [$end getInst]
+      if {![regexp {^(BUF|HB)} [[$cell getMaster] getName]] || [string match grd_vis_* [$cell getName]]} break
+      set out_net [[$cell findITerm Y] getNet]
+      foreach term [grd_vis_signal_loads $out_net] {
+        $term disconnect
+        $term connect $long
+      }
+      odb::dbInst_destroy $cell
+      odb::dbNet_destroy $out_net
+    }
+    set input [grd_vis_register_input $end gate]
+    # The delay cell beside the register; a derived revision's netlist, the
+    # base's, already holds it, and dont-touch, which the netlist does not
+    # carry, is set again
+    set delay [$block findInst grd_vis_delay_$tag]
+    if {$delay eq "NULL"} {
+      grd_vis_insert $input HB1xp67_ASAP7_75t_R grd_vis_delay_$tag $near_x $pin_y
+    } else {
+      $delay setLocation $near_x $pin_y
+      $delay setDoNotTouch 1
+    }
+    # Kept last: a term cannot leave a kept net. pin_valid's gate is kept
+    # too: the repair at global route swapped its inputs, which a kept net
+    # refuses (ODB-0372, run 15).
+    $long setDoNotTouch 1
+    # The port's net too: with its one load kept, the repair's hold buffer
+    # there failed (RSZ-3009 on vis_data[59], run 15)
+    $port_net setDoNotTouch 1
+    if {$gate ne ""} {
+      $gate setDoNotTouch 1
+    }
+    incr built
+  } else {
+    # vis_credit: from its register's output through two BUFx6f to the
+    # inverter and buffer at the pin; the register's other loads stay
+    set net $port_net
+    set register ""
+    set toward ""
+    for {set depth 0} {$depth < 6} {incr depth} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} break
+      set cell [$driver getInst]
+      if {[regexp {^(SDF|DFF)} [[$cell getMaster] getName]]} {
+        set register $cell
+        break
+      }
+      set toward [$cell findITerm A]
+      set net [$toward getNet]
+    }
+    if {$register eq "" || $toward eq ""} {
+      error "GRD: [$bterm getName] has no register behind it"
+    }
+    set drive [$block findInst grd_vis_drive_$tag]
+    set half  [$block findInst grd_vis_half_$tag]
+    if {$drive eq "NULL"} {
+      set near [grd_vis_insert $toward BUFx6f_ASAP7_75t_R grd_vis_drive_$tag $near_x $pin_y]
+      set far  [grd_vis_insert [lindex [grd_vis_signal_loads $near] 0] BUFx6f_ASAP7_75t_R grd_vis_half_$tag \
+        $middle_x $pin_y]
+    } else {
+      $drive setLocation $near_x $pin_y
+      $half setLocation $middle_x $pin_y
+      $drive setDoNotTouch 1
+      $half setDoNotTouch 1
+      set near [[$drive findITerm Y] getNet]
+      set far  [[$half findITerm Y] getNet]
+    }
+    $near setDoNotTouch 1
+    $far setDoNotTouch 1
+    incr built
+  }
+}
+if {$built != 66} {
+  error "GRD: $built vis_ paths built, 66 expected"
+}
+puts "GRD: 66 vis_ paths: BUFx6f at each input pin, a delay cell at each input register, two BUFx6f on vis_credit's wire"
