@@ -44,6 +44,21 @@ grd_lane,setup_slack_ns,0.058288
 grd_lane,synth_cells,18592
 grd_lane,timed_endpoints,12724
 grd_lane,wire_length_um,211103
+grd_lane-narrowed,bench_cycles_per_vis,8
+grd_lane-narrowed,bench_cycles_per_vis_random_order,23.28
+grd_lane-narrowed,bench_cycles_per_vis_tile_sorted,32.14
+grd_lane-narrowed,cell_area_um2,3119.19
+grd_lane-narrowed,core_area_um2,20426.6
+grd_lane-narrowed,die_area_um2,20915
+grd_lane-narrowed,excepted_endpoints,8
+grd_lane-narrowed,exceptions,6
+grd_lane-narrowed,hold_slack_ns,0.008598
+grd_lane-narrowed,period_ns,0.943
+grd_lane-narrowed,power_mw,90.9646
+grd_lane-narrowed,setup_slack_ns,0.015655
+grd_lane-narrowed,synth_cells,19058
+grd_lane-narrowed,timed_endpoints,12724
+grd_lane-narrowed,wire_length_um,239735
 gyantse_grd,bench_cycles_per_vis,8
 gyantse_grd,bench_cycles_per_vis_random_order,23.28
 gyantse_grd,bench_cycles_per_vis_tile_sorted,32.14
