@@ -40,4 +40,6 @@ Run  Level and change               Stage reached  WNS        TNS       Hold  Ov
 14   top, pins off the straps       GDS, sign-off  -9.8 ps    -9.8 ps   -41   2 GRT      1    die 126,719
 14   kernel, narrowed               GDS, sign-off  +32.1 ps   0         +1.8  0 GRT      0    die 11,413
 14   lane, narrowed                 detailed rte                              72 GRT     14   die 20,915
+15   top, one path a pin bit        tree           +13.6 ps                                      die 126,719
+15   lane, narrowed bank row        GDS, sign-off  +15.7 ps   0         +8.6  61 GRT     0    die 20,915
 ===  =============================  =============  =========  ========  ====  =========  ===  ===========

@@ -32,14 +32,21 @@ The design is **not signed off**, and release 1.0 is not made. What stands, leve
   one M6 short at `u_lane0`'s edge, and the two `tool:` rows (the command's drop model and its well tracing), each
   listed in `signoff/pending` with its cause. Flat timing across the levels shows the same `vis_` misses and
   nothing else (every path between levels passes in both modes at WC and BC).
-- Narrowed revision. `grd_kernel` passes whole: `SIGNOFF PASS` (29 checks, run 14). `grd_lane` does not route
-  clean: 14 violations stay at the corner of bank 6 and cache 3, where the narrowed outline leaves 9.2 um under
-  the banks (run 14). The narrowed top was not built, so the pin comparison was not run on final databases.
+- Narrowed revision. `grd_kernel` passes whole: `SIGNOFF PASS` (29 checks, run 14). `grd_lane` passes whole:
+  `SIGNOFF PASS` (29 checks, recorded, run 15): its banks now stand on the south edge with the strip of rows
+  between banks and caches (`flow/grd_lane/narrowed_macros.tcl`), so detailed routing ends with 0 violations,
+  and its ECO stage took setup to +15.7 ps and three slew pins under the limit with 4 threshold swaps. The
+  narrowed top was not built, so the pin comparison was not run on final databases.
+- Run 15 (base top, not finished): the flow now gives every `vis_` bit one path and sizes each pin register's
+  delay cell as sign-off times it (`flow/gyantse_grd/slice.tcl`, `port_hold.tcl`); on the tree's estimate the
+  worst `vis_` slack went from -1.7 to +13.6 ps. The run was stopped at global route when the session's time
+  ran out; the figures above for the base top are still run 14's.
 
 Figures come from these runs: the base partitions from the flow of commit 847a2b6 (run 13), the base top from
 the flow of commit 925fc26 (run 14), in which the ECO stage was stopped after its threshold swaps and the supply
 pins of 874 hold cells were joined to their nets outside the flow on the final database (the flow's fix is commit f668037),
-and the narrowed kernel from the flow of commit de994c2 (run 14). The testbench, coverage and mutant figures come
+the narrowed kernel from the flow of commit de994c2 (run 14), and the narrowed lane from the flow of commit
+0940668 (run 15; detailed routing on 6 threads, its first stages built under a trial variant name and moved). The testbench, coverage and mutant figures come
 from `make ci` on a clean clone of commit e7a7d71 (18 checks passed).
 
 The table compares the targets with what has been measured.
@@ -50,7 +57,7 @@ The table compares the targets with what has been measured.
 | hold, every corner | no negative slack | lane +9.3 ps, kernel +0.88 ps at FF (run 13); top -40.8 ps at SS, -29.9 ps at FF, `vis_` pin registers only (run 14) | kernel +1.8 ps | runs 13, 14 |
 | throughput, four lanes busy | at most 8.0 cycles per visibility | 8.00 (`bench_cycles_per_vis`) | the same netlist | sign-off bench |
 | placed cells | about 114,000 | 4 x 21,316 (lane) + 39,052 (kernel) + 20,426 (top) = 144,742 standard cells without fill and taps, 27% over the plan (specification, section 8) | the same netlist | runs 13, 14 |
-| start utilization | 50% per partition within one point (base), at most 56% (narrowed) | lane 49.87%, kernel 49.90% | lane 52.1%, kernel 52.3% | runs 13, 14 |
+| start utilization | 50% per partition within one point (base), at most 56% (narrowed) | lane 49.87%, kernel 49.90% | lane 52.1% (before run 15's bank row; not measured again), kernel 52.3% | runs 13, 14 |
 | outline | about 1.6 : 1; narrowed 0.96 x 280.8 um | 451.3 x 280.8 um (1.61 : 1) | 451.3 x 269.46 um (partitions 163.08 x 128.25 and 88.99 x 128.25 um) | runs 05, 13 |
 | channels | at most 12.00 um | 11.88 um, all four | the same | runs 13, 14 |
 | clock arrival (SS, no derate) | top registers at their mean, partitions balanced to it | top registers 572.9 ps mean (spread 71.5), port registers 559 to 593 ps, lanes' registers 585 ps mean, kernel's 618 ps mean | not built | run 14 |
@@ -123,6 +130,8 @@ Closed:
   hold ECO (run 13). `grd_kernel` (narrowed): `SIGNOFF PASS`, 29 checks, from the base's stitched netlist (run 14).
 - Floorplan: channels of 11.88 um, checked at 12.00 um; start utilization 49.9% in both partitions against 50%;
   the narrowed partitions place at 52.1% and 52.3% against at most 56% (run 13).
+- `grd_lane` (narrowed): `SIGNOFF PASS`, 29 checks, recorded: banks on the south edge, detailed routing clean,
+  ECO with setup and slew swaps (run 15).
 - Top routing (review finding R9): the channels are kept from the global placer and the pins keep off the
   straps' tracks; global route ends with 2 overflowing gcell edges (223 in run 13) and detailed routing with
   one violation, an M6 short at `u_lane0`'s edge (run 14).
@@ -142,9 +151,10 @@ Open:
 - `tool:` rows at the top, tried again with signoff 1.6d in run 14 with the same figures: the command's drop model
   (2.25% and 2.60%; `scripts/check_macro_ir.py` stands in and passes at 0.75%) and its well tracing inside the
   partitions (3,036 n-wells; `scripts/check_partition_wells.py` stands in and passes).
-- Narrowed revision: the lane does not route clean at the corner of bank 6 and cache 3 (14 violations; closing
-  the seam on M1 to M4 moved them up to M4 to M6); the narrowed top, its sign-off, own checks and pin comparison
-  on final databases were not made.
+- Narrowed revision: the top, its sign-off, own checks, hand-off and the pin comparison on final databases
+  were not made. The narrowed lane is signed off (run 15).
+- Base partitions: the ECO scripts changed after run 13 (setup swaps, slew entries), so `make` reruns their ECO
+  and finishing stages; their figures are run 13's.
 - Hand-off: the base revision's views of every level are made from run 14's data (`make handoff-docs`, which
   also wrote `doc/pins_base.rst` and `doc/port_budgets.rst` with the flat slack); the narrowed revision's are not.
 - Clock latency: the kernel's own insertion (414 to 436 ps behind one ICGx1) still sets the top's mean arrival;
