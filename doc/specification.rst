@@ -513,6 +513,13 @@ lane        163.1 x 128.25  52.1%
 kernel      89.0 x 128.25   52.3%
 ==========  ==============  ===========
 
+The lane's macros are arranged differently in this revision (run 15). Under the caches, as in the base, the
+strip of rows under the banks is 8.1 um, the last bank column lies wholly under cache 3 and the cache column
+between caches 2 and 3 is closed below by banks 5 and 6, and detailed routing stopped at 14 violations at their
+corner. The banks stand on the south edge instead, with the strip between banks and caches, so that every
+column opens into it. The lane's utilization above was measured on the earlier arrangement; the new one has
+the same rows less the halo of the banks' upper edge, and was not measured again.
+
 The west, east and south pins keep their coordinates, so the base revision already keeps them out of the
 north strip. The ``vis_`` pins lie in y 134.7 to 139.9, within the part of the centre channel common to both
 revisions (y 134.2 to 140.4), and the ``tile_`` pins lie below y 269.1. North pins keep their order and move
