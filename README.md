@@ -47,7 +47,7 @@ the flow of commit 925fc26 (run 14), in which the ECO stage was stopped after it
 pins of 874 hold cells were joined to their nets outside the flow on the final database (the flow's fix is commit f668037),
 the narrowed kernel from the flow of commit de994c2 (run 14), and the narrowed lane from the flow of commit
 0940668 (run 15; detailed routing on 6 threads, its first stages built under a trial variant name and moved). The testbench, coverage and mutant figures come
-from `make ci` on a clean clone of commit e7a7d71 (18 checks passed).
+from `make ci` on a clean clone of commit 50438b3 (18 checks passed).
 
 The table compares the targets with what has been measured.
 
