@@ -191,8 +191,10 @@ $(call stamps,$(1))/cts.done: $(call stamps,$(1))/cts.key
 	$$(call timed,$(1),cts) $$(call orfs,$(1)) do-cts
 	@touch $$@
 
+# A derived revision's lane reads the shared incremental-route wrapper
 $(call stamps,$(1))/grt.key: $(call stamps,$(1))/cts.done FORCE
-	$$(call write_key,$$@,$(call stamps,$(1))/cts.key)
+	$$(call write_key,$$@,$(call stamps,$(1))/cts.key \
+	  $(if $(filter-out base,$(REVISION)),$(ROOT)/flow/lib/grt_incremental.tcl))
 
 $(call stamps,$(1))/grt.done: $(call stamps,$(1))/grt.key
 	$$(call timed,$(1),global_route) $$(call orfs,$(1)) do-5_1_grt

@@ -28,14 +28,15 @@ export PRE_RESIZE_TCL        =
 # cache-bank boundary between x 70 and 93 um, and under banks 5 and 6), and
 # the stock step stops there (GRT-0116). Detailed routing clears single-track
 # overflow; its result is judged by sign-off's DRC. The incremental routes
-# after repair take -allow_congestion too (the top's wrapper). Fifty extra
+# after repair take -allow_congestion too (the wrapper that the top uses,
+# flow/lib/grt_incremental.tcl). Fifty extra
 # iterations took 29 minutes and left 56 edges, so ten are run. The antenna
 # repair stops on the parasitics after a congested route (EST-0005); the kit
 # has no antenna rules and the base lane's repair finds nothing, so it is
 # skipped here, as at the top.
 export GLOBAL_ROUTE_ARGS     = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
 export SKIP_ANTENNA_REPAIR   = 1
-export PRE_GLOBAL_ROUTE_TCL  = $(PARTITION_DIR)/../gyantse_grd/global_route.tcl
+export PRE_GLOBAL_ROUTE_TCL  = $(PARTITION_DIR)/../lib/grt_incremental.tcl
 export SKIP_INCREMENTAL_REPAIR = 0
 
 # -----------------------------------------------------------------------------

@@ -72,6 +72,99 @@ source [file join [file dirname [info script]] vis_leaf.tcl]
 grd_vis_leaf_at_mean 5.0 60.0
 estimate_parasitics -placement
 
+# The APB clock's leaves. pclk's registers lie spread over the top region,
+# and in run 16's narrowed top one leaf buffer (clkbuf_3_5_0_pclk, BUFx12f)
+# drove 9 clock pins over some 130 um of wire: 113 ps of slew at TT against
+# the 60 ps limit at 5 of them. A leaf of the named clock whose sinks span
+# more than span um (half perimeter of their box) is split in two along its
+# longer side: a copy of its buffer, on the same input net, drives the far
+# half, and each buffer stands at its half's centre. Both halves keep the
+# leaf's depth, so the split moves their arrival by the wire it saves.
+proc grd_clock_leaf_split {clock span} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set split 0
+  foreach inst [$block getInsts] {
+    if {![string match "clkbuf_*_$clock" [$inst getName]]} continue
+    set out ""
+    set in  ""
+    foreach term [$inst getITerms] {
+      if {[$term isOutputSignal]} { set out [$term getNet] }
+      if {[$term isInputSignal]}  { set in  [$term getNet] }
+    }
+    if {$out eq "" || $out eq "NULL" || $in eq "" || $in eq "NULL"} continue
+    set sinks {}
+    set leaf 1
+    foreach term [$out getITerms] {
+      if {![$term isInputSignal]} continue
+      set master [[$term getInst] getMaster]
+      if {[string match BUF* [$master getName]] || [string match INV* [$master getName]]} {
+        set leaf 0
+        break
+      }
+      lassign [$term getAvgXY] found x y
+      lappend sinks [list $term $x $y]
+    }
+    if {!$leaf || [llength $sinks] < 4} continue
+    set xs [lmap s $sinks {lindex $s 1}]
+    set ys [lmap s $sinks {lindex $s 2}]
+    set w [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / double($dbu)}]
+    set h [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+    if {$w + $h <= $span} continue
+    set axis [expr {$w >= $h ? 1 : 2}]
+    set sorted [lsort -real -index $axis $sinks]
+    set half [expr {[llength $sorted] / 2}]
+    set near [lrange $sorted 0 [expr {$half - 1}]]
+    set far  [lrange $sorted $half end]
+    set name "[$inst getName]_split"
+    set copy [odb::dbInst_create $block [$inst getMaster] $name]
+    set net  [odb::dbNet_create $block "net_$name"]
+    $net setSigType CLOCK
+    if {[$out getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule [$out getNonDefaultRule]
+    }
+    foreach term [$copy getITerms] {
+      set type [[$term getMTerm] getSigType]
+      if {$type eq "POWER" || $type eq "GROUND"} {
+        grd_clock_supply $term $type
+      } elseif {[$term isOutputSignal]} {
+        $term connect $net
+      } else {
+        $term connect $in
+      }
+    }
+    foreach group [list $near $far] cell [list $inst $copy] {
+      set cx 0.0
+      set cy 0.0
+      foreach sink $group {
+        set cx [expr {$cx + [lindex $sink 1]}]
+        set cy [expr {$cy + [lindex $sink 2]}]
+      }
+      set n [llength $group]
+      $cell setLocation [expr {round($cx / $n)}] [expr {round($cy / $n)}]
+      $cell setPlacementStatus PLACED
+    }
+    foreach sink $far {
+      set term [lindex $sink 0]
+      $term disconnect
+      $term connect $net
+    }
+    puts [format "GRD: %s leaf %s (%d sinks over %.0f x %.0f um) split: %d stay, %d to %s" \
+      $clock [$inst getName] [llength $sinks] $w $h [llength $near] [llength $far] $name]
+    incr split
+  }
+  return $split
+}
+proc grd_clock_supply {pin type} {
+  set net [[ord::get_db_block] findNet [expr {$type eq "POWER" ? "VDD" : "VSS"}]]
+  if {$net eq "NULL"} {
+    error "GRD: no supply net for [[$pin getMTerm] getName]"
+  }
+  $pin connect $net
+}
+puts "GRD: [grd_clock_leaf_split pclk 60.0] pclk leaves split"
+estimate_parasitics -placement
+
 set result [catch { detailed_placement } message]
 if {$result != 0} {
   error "detailed placement after the planned skew failed: $message"

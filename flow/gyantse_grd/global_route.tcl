@@ -1,26 +1,9 @@
 # ============================================================================
-# global_route.tcl : the global route step's incremental routes
+# global_route.tcl : the top's settings before the global route
 # ============================================================================
 
-# The stock step's incremental routes take no arguments from the
-# configuration and stop on the overflow (GRT-0232) that the first route was
-# allowed to keep. The repair at global route then needs -allow_congestion on
-# the route that ends each incremental pair; without the repair the pair
-# wraps no change and is not run.
-if {[info commands ::grd_stock_global_route] eq ""} {
-  rename ::global_route ::grd_stock_global_route
-  proc ::global_route {args} {
-    set incremental [expr {"-start_incremental" in $args || "-end_incremental" in $args}]
-    if {$incremental && $::env(SKIP_INCREMENTAL_REPAIR) && !$::env(RECOVER_POWER)} {
-      puts "global_route $args: skipped, nothing changed since the route"
-      return
-    }
-    if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
-      lappend args -allow_congestion
-    }
-    uplevel 1 [list ::grd_stock_global_route {*}$args]
-  }
-}
+# The incremental routes' wrapper is shared with the narrowed lane
+source [file join [file dirname [info script]] .. lib grt_incremental.tcl]
 
 # The vis_ pins' long wires (from each input pin's buffer to its register's
 # delay cell, about 130 um, and vis_credit's two wires to its pin) take the
@@ -72,3 +55,84 @@ proc grd_vis_long_nets_type {type} {
 }
 
 grd_vis_long_nets_type CLOCK
+
+# ----------------------------------------------------------------------------
+# No V6 cut just inside a partition's east or west edge
+# ----------------------------------------------------------------------------
+# The partitions' abstracts obstruct M1 to M6 inside their outlines and no
+# cut layer. In run 16 the detailed router brought drn_data[88] down from M7
+# by a V6 via 0.12 um inside u_lane0's east edge; the via's M6 pad, which
+# runs along M6's horizontal direction, lay in the lane's M6 obstruction, and
+# the short stood after 64 passes. A V6 obstruction band of band um inside
+# each partition's east and west edges, over its full height, keeps such a
+# via out; the grid's own V6 arrays onto the partitions' M6 supply pins are
+# cut out of the band with spacing um around them, so that no supply via
+# lands in an obstruction.
+source [file join [file dirname [info script]] geometry.tcl]
+proc grd_v6_edge_bands {band spacing} {
+  set block [ord::get_db_block]
+  set tech  [[ord::get_db] getTech]
+  set v6    [$tech findLayer V6]
+  if {$v6 eq "NULL"} {
+    error "GRD: no layer V6"
+  }
+  set dbu   [grd_dbu]
+  set width [expr {round($band * $dbu)}]
+  set gap   [expr {round($spacing * $dbu)}]
+  # The grid's V6 cuts, as {xlo ylo xhi yhi}
+  set cuts {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} continue
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {![$sbox isVia]} continue
+        set via [$sbox getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$sbox getTechVia]
+        }
+        # A via with a V6 cut is kept clear over its whole extent
+        foreach shape [$via getBoxes] {
+          if {[$shape getTechLayer] eq $v6} {
+            lappend cuts [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+            break
+          }
+        }
+      }
+    }
+  }
+  set made 0
+  set skipped 0
+  dict for {slot inst} [grd_partitions] {
+    set box [$inst getBBox]
+    foreach {xlo xhi} [list [$box xMin] [expr {[$box xMin] + $width}] \
+                            [expr {[$box xMax] - $width}] [$box xMax]] {
+      # The y spans of the band that no supply cut comes near
+      set blocked {}
+      foreach cut $cuts {
+        lassign $cut cx0 cy0 cx1 cy1
+        if {$cx1 + $gap <= $xlo || $cx0 - $gap >= $xhi} continue
+        if {$cy1 + $gap <= [$box yMin] || $cy0 - $gap >= [$box yMax]} continue
+        lappend blocked [list [expr {$cy0 - $gap}] [expr {$cy1 + $gap}]]
+      }
+      set y [$box yMin]
+      foreach span [lsort -integer -index 0 $blocked] {
+        lassign $span b0 b1
+        if {$b0 > $y} {
+          odb::dbObstruction_create $block $v6 $xlo $y $xhi $b0
+          incr made
+        }
+        set y [expr {max($y, $b1)}]
+        incr skipped
+      }
+      if {$y < [$box yMax]} {
+        odb::dbObstruction_create $block $v6 $xlo $y $xhi [$box yMax]
+        incr made
+      }
+    }
+  }
+  if {$made < 10} {
+    error "GRD: only $made V6 edge obstructions made on five partitions"
+  }
+  puts "GRD: $made V6 obstructions $band um inside the partitions' east and west edges, $skipped supply cuts left clear"
+}
+grd_v6_edge_bands 0.45 0.1

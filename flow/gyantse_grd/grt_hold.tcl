@@ -38,23 +38,28 @@ if {$result != 0} {
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_grd_hold.rpt
 estimate_parasitics -global_routing
 
-# Slew: one round of stronger drivers on the nets near the limit, routed,
-# before the vis_ window, which times the drivers it ends with
+# Slew: two rounds on the nets near the limit (buffers along long wires,
+# stronger drivers), each routed, before the vis_ window, which times the
+# drivers it ends with
 if {[catch {
-  global_route -start_incremental
-  if {[grd_slew_fix 250.0] > 0 && [catch { detailed_placement } message]} {
-    error "detailed placement after the slew repair failed: $message"
+  foreach round {1 2} {
+    global_route -start_incremental
+    if {[grd_slew_fix 250.0 60.0] > 0 && [catch { detailed_placement } message]} {
+      error "detailed placement after the slew repair failed: $message"
+    }
+    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_slew_fix_$round.rpt
+    estimate_parasitics -global_routing
   }
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_slew_fix.rpt
-  estimate_parasitics -global_routing
 } message]} {
   puts "GRD: slew repair at global route failed: $::errorInfo"
   error $message
 }
 
 # The vis_ pins' window on the global route, timed as sign-off times it,
-# each round legalized and routed before it is timed (port_hold.tcl)
-if {[catch { grd_vis_window 25.0 5 1 } message]} {
+# each round legalized and routed before it is timed, and centred with 12 ps
+# of setup credit for what routing gives back (port_hold.tcl); any window
+# under 35 ps is sized again
+if {[catch { grd_vis_window 35.0 5 1 12.0 } message]} {
   puts "GRD: vis window at global route failed: $::errorInfo"
   error $message
 }

@@ -527,6 +527,7 @@ proc grd_vis_window_round {shift target round structure} {
   dict for {end corners} $slacks {
     lassign [grd_vis_worst $corners] setup hold
     set worst [expr {min($worst, $setup, $hold)}]
+    set setup [expr {$setup + $::grd_vis_setup_credit}]
     set pin   [get_pins $end]
     set term  [sta::sta_to_db_pin $pin]
     set chain [grd_vis_delay_chain $term]
@@ -550,6 +551,7 @@ proc grd_vis_window_round {shift target round structure} {
           }
         }
         lassign [grd_vis_endpoint $shift $pin] s h
+        set s [expr {$s + $::grd_vis_setup_credit}]
         if {min($s, $h) > $best_score + 0.5} {
           set best_score [expr {min($s, $h)}]
           set best_set $names
@@ -634,7 +636,16 @@ proc grd_vis_window_report {shift} {
 # Rounds on the placement's estimate (after the tree) or on the global
 # route (route 1), each after legalization and, at global route, an
 # incremental route of the changed nets.
-proc grd_vis_window {target rounds route} {
+# Setup credit (ps): each window is scored as min(setup + credit, hold), so
+# that it is centred on what routing is expected to leave. Run 16 compared
+# the global route's figures of the 65 vis_ register inputs with the routed
+# sign-off figures: routed setup at SS came out 15.2 ps better on average
+# (sd 14.3) and hold at FF 3.1 ps better (sd 11.4), and the three bits that
+# missed hold after routing (-2.7 ps at most) kept 65 to 78 ps of setup. At
+# the tree (placement estimate) no credit is given.
+set ::grd_vis_setup_credit 0.0
+proc grd_vis_window {target rounds route {credit 0.0}} {
+  set ::grd_vis_setup_credit $credit
   set shift [grd_reference_shift]
   for {set round 1} {$round <= $rounds} {incr round} {
     if {$route} {
@@ -662,14 +673,75 @@ proc grd_vis_window {target rounds route} {
 # No electrical repair can run after the global route's incremental routes
 # (EST-0104), and run 14 left two pins over the 320 ps limit after routing
 # (491 and 367 ps, on wires from the FIFO read logic to the east strip). Each
-# net with a load over threshold ps on the global route's estimate gets a
-# stronger driver: a buffer or delay cell becomes BUFx6f, any other driver
-# gets a BUFx6f beside it that drives the net's loads.
-proc grd_slew_fix {threshold} {
+# net with a load over threshold ps on the global route's estimate is
+# repaired at its cause:
+# - a net whose farthest load lies more than reach um from its driver gets
+#   a BUFx6f along the wire, half way from the driver to its loads' centre
+#   and outside the partitions and macros, which drives the loads. Run 16's
+#   narrowed top ended with 462 ps at u_drain.tile_tdata[243]/D on a 220 um
+#   two-pin wire from a BUFx6f: a stronger driver, or a buffer beside it,
+#   does not shorten the wire.
+# - otherwise a buffer or delay cell weaker than BUFx6f becomes a BUFx6f of
+#   its own threshold (run 16 swapped a BUFx6f LVT for the slower RVT one),
+#   and any other driver gets a BUFx6f beside it that drives the net's loads.
+# A net that a strong buffer already drives from near is left, and printed.
+proc grd_slew_buffer {net loads master x y prefix} {
   set block  [ord::get_db_block]
-  set strong [[ord::get_db] findMaster BUFx6f_ASAP7_75t_R]
-  if {$strong eq "NULL"} {
-    error "GRD: no master BUFx6f_ASAP7_75t_R"
+  set name   [grd_hold_name $prefix serial_slew]
+  set buffer [odb::dbInst_create $block $master $name]
+  set new_net [odb::dbNet_create $block "net_$name"]
+  foreach pin [$buffer getITerms] {
+    set type [[$pin getMTerm] getSigType]
+    if {$type eq "POWER" || $type eq "GROUND"} {
+      grd_supply_connect $pin $type
+      continue
+    }
+    if {[$pin isOutputSignal]} {
+      $pin connect $new_net
+    } else {
+      $pin connect $net
+    }
+  }
+  foreach load $loads {
+    set load_inst [$load getInst]
+    set kept [$load_inst isDoNotTouch]
+    $load_inst setDoNotTouch 0
+    $load disconnect
+    $load connect $new_net
+    $load_inst setDoNotTouch $kept
+  }
+  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+  $buffer setPlacementStatus PLACED
+  return $name
+}
+
+# Whether a point (dbu) lies inside a macro or partition, with halo um
+proc grd_slew_blocked {x y halo} {
+  set dbu [[ord::get_db] getDbuPerMicron]
+  set h [expr {$halo * $dbu}]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {$x > [$box xMin] - $h && $x < [$box xMax] + $h && $y > [$box yMin] - $h && $y < [$box yMax] + $h} {
+      return 1
+    }
+  }
+  set die [[ord::get_db_block] getCoreArea]
+  if {$x < [$die xMin] + $h || $x > [$die xMax] - $h || $y < [$die yMin] + $h || $y > [$die yMax] - $h} {
+    return 1
+  }
+  return 0
+}
+
+# Strength order of the buffers that the repair leaves as they are
+set ::grd_slew_strong {BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+
+proc grd_slew_fix {threshold reach} {
+  set block  [ord::get_db_block]
+  set dbu    [$block getDbUnitsPerMicron]
+  set along  [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+  if {$along eq "NULL"} {
+    error "GRD: no master BUFx6f_ASAP7_75t_L"
   }
   set nets [dict create]
   foreach inst [$block getInsts] {
@@ -689,65 +761,92 @@ proc grd_slew_fix {threshold} {
   }
   set swapped 0
   set inserted 0
+  set along_count 0
+  set left 0
   dict for {name slew} $nets {
     set net [$block findNet $name]
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
       puts [format "GRD: slew %.0f ps on %s, driven by a pin: left" $slew $name]
+      incr left
       continue
     }
-    set inst [$driver getInst]
+    set inst   [$driver getInst]
     set master [[$inst getMaster] getName]
-    if {[regexp {^(BUF|HB)} $master] && $master ne "BUFx6f_ASAP7_75t_R" && ![[$inst getMaster] isBlock]} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    lassign [$driver getAvgXY] found dx dy
+    set far 0.0
+    foreach load $loads {
+      lassign [$load getAvgXY] found lx ly
+      set far [expr {max($far, (abs($lx - $dx) + abs($ly - $dy)) / double($dbu))}]
+    }
+    set kept_net [expr {[$net isDoNotTouch] || [llength [$net getBTerms]] > 0 || [llength $loads] == 0}]
+    if {!$kept_net && $far > $reach} {
+      # Loads within half the reach stay on the driver
+      set far_loads {}
+      set cx 0.0
+      set cy 0.0
+      foreach load $loads {
+        lassign [$load getAvgXY] found lx ly
+        if {(abs($lx - $dx) + abs($ly - $dy)) / double($dbu) <= $reach / 2.0} continue
+        lappend far_loads $load
+        set cx [expr {$cx + $lx}]
+        set cy [expr {$cy + $ly}]
+      }
+      set cx [expr {$cx / [llength $far_loads]}]
+      set cy [expr {$cy / [llength $far_loads]}]
+      set spot ""
+      foreach fraction {0.5 0.6 0.4 0.7 0.3 0.8 0.2} {
+        set x [expr {$dx + $fraction * ($cx - $dx)}]
+        set y [expr {$dy + $fraction * ($cy - $dy)}]
+        if {![grd_slew_blocked $x $y 2.0]} {
+          set spot [list $x $y $fraction]
+          break
+        }
+      }
+      if {$spot ne ""} {
+        lassign $spot x y fraction
+        set buffer [grd_slew_buffer $net $far_loads $along $x $y slew_along]
+        incr along_count
+        puts [format "GRD: slew %.0f ps on %s (farthest load %.0f um from %s): BUFx6f %s at %.1f of the way to %d loads, (%.1f, %.1f) um" \
+          $slew $name $far [$inst getName] $buffer $fraction [llength $far_loads] [expr {$x / $dbu}] [expr {$y / $dbu}]]
+        continue
+      }
+      puts [format "GRD: slew %.0f ps on %s: no free spot along its %.0f um" $slew $name $far]
+    }
+    set strength ""
+    regexp {^(BUFx\d+f?|HB\dxp67)_ASAP7_75t_([LRS]L?)} $master -> strength flavour
+    if {$strength ne "" && $strength ni $::grd_slew_strong && ![[$inst getMaster] isBlock]} {
+      set flavour_name [expr {$flavour eq "SL" ? "SL" : $flavour}]
+      set strong [[ord::get_db] findMaster BUFx6f_ASAP7_75t_$flavour_name]
+      if {$strong eq "NULL"} {
+        error "GRD: no master BUFx6f_ASAP7_75t_$flavour_name"
+      }
       set kept [$inst isDoNotTouch]
       $inst setDoNotTouch 0
       $inst swapMaster $strong
       $inst setDoNotTouch $kept
       incr swapped
-      puts [format "GRD: slew %.0f ps on %s: %s from %s to BUFx6f" $slew $name [$inst getName] $master]
+      puts [format "GRD: slew %.0f ps on %s: %s from %s to %s" $slew $name [$inst getName] $master [$strong getName]]
       continue
     }
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} { lappend loads $iterm }
-    }
-    if {[$net isDoNotTouch]} {
-      puts [format "GRD: slew %.0f ps on %s, a kept net: left" $slew $name]
+    if {$kept_net} {
+      puts [format "GRD: slew %.0f ps on %s, a kept net or one that reaches a pin: left" $slew $name]
+      incr left
       continue
     }
-    if {[llength [$net getBTerms]] > 0 || [llength $loads] == 0} {
-      puts [format "GRD: slew %.0f ps on %s, which reaches a pin: left" $slew $name]
+    if {$strength ne ""} {
+      puts [format "GRD: slew %.0f ps on %s, driven by %s from %.0f um: left" $slew $name $master $far]
+      incr left
       continue
     }
-    set buffer_name [grd_hold_name slew_drive serial_slew]
-    set buffer [odb::dbInst_create $block $strong $buffer_name]
-    set new_net [odb::dbNet_create $block "net_$buffer_name"]
-    foreach pin [$buffer getITerms] {
-      set type [[$pin getMTerm] getSigType]
-      if {$type eq "POWER" || $type eq "GROUND"} {
-        grd_supply_connect $pin $type
-        continue
-      }
-      if {[$pin isOutputSignal]} {
-        $pin connect $new_net
-      } else {
-        $pin connect $net
-      }
-    }
-    foreach load $loads {
-      set load_inst [$load getInst]
-      set kept [$load_inst isDoNotTouch]
-      $load_inst setDoNotTouch 0
-      $load disconnect
-      $load connect $new_net
-      $load_inst setDoNotTouch $kept
-    }
-    lassign [$driver getAvgXY] found x y
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
+    set buffer [grd_slew_buffer $net $loads $along $dx $dy slew_drive]
     incr inserted
-    puts [format "GRD: slew %.0f ps on %s: BUFx6f %s beside driver %s" $slew $name $buffer_name [$inst getName]]
+    puts [format "GRD: slew %.0f ps on %s: BUFx6f %s beside driver %s" $slew $name $buffer [$inst getName]]
   }
-  puts "GRD: slew repair: [dict size $nets] nets over $threshold ps, $swapped drivers made stronger, $inserted buffers"
-  return [expr {$swapped + $inserted}]
+  puts "GRD: slew repair: [dict size $nets] nets over $threshold ps, $along_count buffers along the wire, $swapped drivers made stronger, $inserted buffers beside their drivers, $left left"
+  return [expr {$swapped + $inserted + $along_count}]
 }
