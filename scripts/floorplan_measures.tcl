@@ -145,8 +145,9 @@ proc channel_over {width dbu} {
 # Hold cells
 # ----------------------------------------------------------------------------
 # The stock repair names its buffers hold<N>; the top's own fixes name theirs
-# port_hold_<round>_<N> at input-pin registers and block_hold_<round>_<N> at
-# partition outputs, where a block_hold_<round>_<N>_drive buffer may follow
+# port_hold_<round>_<N> at input-pin registers (counted with them, the
+# macro_hold_<round>_<N> cells at the FIFO macro's inputs) and
+# block_hold_<round>_<N> at partition outputs, where a block_hold_<round>_<N>_drive buffer may follow
 # to drive the loads. The drivers add no delay and stay out of the total. HB
 # masters are counted apart, since the partitions' stock repair uses buffers
 # and the top's uses HB delay cells.
@@ -157,7 +158,7 @@ proc hold_cell_counts {block} {
     set leaf [lindex [split $name /] end]
     if {[regexp {^hold[0-9]+$} $leaf]} {
       dict incr counts hold_repair
-    } elseif {[regexp {^port_hold_[0-9]+_[0-9]+$} $leaf]} {
+    } elseif {[regexp {^(port|macro)_hold_[0-9]+_[0-9]+$} $leaf]} {
       dict incr counts hold_port
     } elseif {[regexp {^block_hold_[0-9]+_[0-9]+$} $leaf]} {
       dict incr counts hold_block

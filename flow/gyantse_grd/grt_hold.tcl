@@ -27,6 +27,7 @@ global_route -start_incremental
 if {[catch {
   puts "GRD: [grd_port_hold_fix 20 8 HB1xp67_ASAP7_75t_R 30] delay cells at input-pin registers other than vis_ (global route)"
   puts "GRD: [grd_block_hold_fix $block_margin 6 HB1xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R 40 60] delay cells at partition outputs (global route)"
+  puts "GRD: [grd_macro_hold_fix 20 3 HB1xp67_ASAP7_75t_R 40 fakeregfile*] delay cells at FIFO macro inputs (global route)"
 } message]} {
   puts "GRD: hold cells at global route failed: $::errorInfo"
   error $message

@@ -233,6 +233,65 @@ proc grd_block_hold_fix {margin rounds cell_name big_cell big_deficit setup_floo
 }
 
 
+# Hold misses into the FIFO macro's inputs. In run 16's narrowed top the
+# stock repair at global route left u_input.push_data[34] into wdata_in[34]
+# with its 10 ps margin, and routing took 12 ps of it (-2.4 ps at FF); the
+# routed ECO only swaps thresholds, and the launching register was RVT
+# already. Each macro input under margin ps of hold slack gets a delay cell
+# beside its pin per round, while the pin keeps setup_floor ps of setup.
+proc grd_macro_hold_fix {margin rounds cell_name setup_floor pattern} {
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell_name]
+  if {$master eq "NULL"} {
+    error "GRD: no master $cell_name"
+  }
+  set added 0
+  set serial 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set ends {}
+    foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 5000 -endpoint_path_count 1] {
+      lappend ends [get_property $path endpoint]
+    }
+    set chosen {}
+    foreach end $ends {
+      if {[sta::Pin_is_top_level_port $end]} continue
+      set term [sta::sta_to_db_pin $end]
+      if {$term eq "NULL" || $term eq ""} continue
+      set inst [$term getInst]
+      if {![[$inst getMaster] isBlock] || ![string match $pattern [[$inst getMaster] getName]]} continue
+      if {[get_property $end slack_max] < $setup_floor} continue
+      lappend chosen $term
+    }
+    if {[llength $chosen] == 0} break
+    foreach term $chosen {
+      set old_net [$term getNet]
+      if {$old_net eq "NULL"} continue
+      set name    [grd_hold_name macro_hold_${round} serial]
+      set delay   [odb::dbInst_create $block $master $name]
+      set new_net [odb::dbNet_create $block "net_$name"]
+      foreach pin [$delay getITerms] {
+        set type [[$pin getMTerm] getSigType]
+        if {$type eq "POWER" || $type eq "GROUND"} {
+          grd_supply_connect $pin $type
+        } elseif {[$pin isOutputSignal]} {
+          $pin connect $new_net
+        } else {
+          $pin connect $old_net
+        }
+      }
+      $term disconnect
+      $term connect $new_net
+      lassign [$term getAvgXY] found x y
+      $delay setLocation $x $y
+      $delay setPlacementStatus PLACED
+      $delay setDoNotTouch 1
+      incr added
+    }
+    puts "GRD: macro hold round $round, [llength $chosen] delay cells"
+  }
+  return $added
+}
+
 # Hold cells of these procedures carry dont-touch while later rounds run. The
 # stock repair at the next stage must not meet them: with every load of a
 # driver kept, its hold repair stops (RSZ-3009, insert_buffer on a vis_ input
@@ -241,7 +300,7 @@ proc grd_block_hold_fix {margin rounds cell_name big_cell big_deficit setup_floo
 proc grd_release_hold_cells {} {
   set released 0
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[regexp {^(port_hold|block_hold|vis_hold)_} [$inst getName]] && [$inst isDoNotTouch]} {
+    if {[regexp {^(port_hold|block_hold|vis_hold|macro_hold)_} [$inst getName]] && [$inst isDoNotTouch]} {
       $inst setDoNotTouch 0
       incr released
     }
