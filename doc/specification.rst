@@ -733,6 +733,33 @@ while sign-off picks one a corner; on the ``vis_`` paths the two readings differ
 top's ECO stage (``flow/lib/hold_eco.py``, as for the partitions) therefore times each mode and corner alone,
 as sign-off does, and sets the last hold delay cells and threshold swaps on the routed database.
 
+Four steps answer the misses that run 16's routed tops left:
+
+* ``vis_`` windows. Each bit's delay cells are scored at global route as the smaller of its setup plus 12 ps
+  and its hold, and every bit under 35 ps is sized again. Run 16 compared the 65 register inputs' global-route
+  figures with their routed sign-off figures: routed setup at SS came out 15.2 ps better on average (standard
+  deviation 14.3 ps) and hold at FF 3.1 ps better (11.4 ps), and the three bits that missed hold by up to 2.7 ps
+  kept 65 to 78 ps of setup. The 12 ps credit centres each window on what routing gives back
+  (``flow/gyantse_grd/port_hold.tcl``, ``grt_hold.tcl``).
+* Slew after global route. A net with a pin over 250 ps on the global route's parasitics whose farthest load
+  lies more than 60 um from its driver gets a BUFx6f half way to its far loads' centre, outside the partitions
+  and the macro, which drives those loads; a weaker buffer or delay cell elsewhere becomes a BUFx6f of its own
+  threshold. Two rounds run, each routed. Run 16's narrowed top had left 462 ps at ``u_drain.tile_tdata[243]/D``
+  on a 220 um wire from a BUFx6f, which the step had changed from LVT to RVT (``port_hold.tcl``).
+* FIFO macro inputs. Each input under 20 ps of hold slack at global route gets a delay cell beside its pin
+  while it keeps 40 ps of setup: in run 16's narrowed top routing took 12 ps of the stock repair's 10 ps margin
+  at ``wdata_in[34]``, and the routed ECO only swaps thresholds (``port_hold.tcl``, ``grt_hold.tcl``).
+* ``pclk`` leaves. A leaf of the APB clock whose sinks span more than 60 um (half perimeter) is split in two
+  along its longer side after the tree, each half driven by a copy of the leaf buffer at its centre: one leaf of
+  run 16's narrowed top drove 9 clock pins over about 130 um of wire, with 113 ps of slew at TT against 60 ps
+  (``flow/gyantse_grd/clock.tcl``).
+
+Routing at the partitions' edges: the partitions' abstracts obstruct M1 to M6 inside their outlines and no cut
+layer, and in run 16 the router brought ``drn_data[88]`` down from M7 by a V6 via 0.12 um inside ``u_lane0``'s
+east edge, whose M6 pad lay in the lane's M6 obstruction (one short after 64 passes). Before the global route a
+V6 obstruction 0.45 um wide lines the inside of every partition's east and west edges over its full height, cut
+back 0.1 um around the grid's own V6 arrays (``flow/gyantse_grd/global_route.tcl``).
+
 8 Cell count
 ============
 
