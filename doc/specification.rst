@@ -756,9 +756,10 @@ Four steps answer the misses that run 16's routed tops left:
 
 Routing at the partitions' edges: the partitions' abstracts obstruct M1 to M6 inside their outlines and no cut
 layer, and in run 16 the router brought ``drn_data[88]`` down from M7 by a V6 via 0.12 um inside ``u_lane0``'s
-east edge, whose M6 pad lay in the lane's M6 obstruction (one short after 64 passes). Before the global route a
-V6 obstruction 0.45 um wide lines the inside of every partition's east and west edges over its full height, cut
-back 0.1 um around the grid's own V6 arrays (``flow/gyantse_grd/global_route.tcl``).
+east edge, whose M6 pad lay in the lane's M6 obstruction (one short after 64 passes). The top's own obstructions
+over the partitions leave a rim of 0.6 um inside each outline open on every layer, so that edge pins stay
+reachable. Before the global route a V6 obstruction over that rim lines every partition's east and west edges
+over its full height, cut back 0.1 um around the grid's own V6 arrays (``flow/gyantse_grd/global_route.tcl``).
 
 8 Cell count
 ============

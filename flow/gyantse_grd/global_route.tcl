@@ -63,9 +63,12 @@ grd_vis_long_nets_type CLOCK
 # cut layer. In run 16 the detailed router brought drn_data[88] down from M7
 # by a V6 via 0.12 um inside u_lane0's east edge; the via's M6 pad, which
 # runs along M6's horizontal direction, lay in the lane's M6 obstruction, and
-# the short stood after 64 passes. A V6 obstruction band of band um inside
-# each partition's east and west edges, over its full height, keeps such a
-# via out; the grid's own V6 arrays onto the partitions' M6 supply pins are
+# the short stood after 64 passes. blockages.tcl obstructs V1 to V6 over
+# each partition only from route_keepout (0.6 um) inside its outline, so
+# that edge pins stay reachable; a V6 obstruction band over that rim on the
+# east and west edges, over the full height, keeps such a via out (V6 is
+# never needed inside the outline: the partitions' pins are reached from
+# beside them); the grid's own V6 arrays onto the partitions' M6 supply pins are
 # cut out of the band with spacing um around them, so that no supply via
 # lands in an obstruction.
 source [file join [file dirname [info script]] geometry.tcl]
@@ -135,4 +138,4 @@ proc grd_v6_edge_bands {band spacing} {
   }
   puts "GRD: $made V6 obstructions $band um inside the partitions' east and west edges, $skipped supply cuts left clear"
 }
-grd_v6_edge_bands 0.45 0.1
+grd_v6_edge_bands [grd_plan route_keepout] 0.1
