@@ -7,9 +7,9 @@ grd_kernel,core_area_um2,11583.3
 grd_kernel,die_area_um2,11917.8
 grd_kernel,excepted_endpoints,8
 grd_kernel,exceptions,4
-grd_kernel,hold_slack_ns,-0.00074
+grd_kernel,hold_slack_ns,0.000881
 grd_kernel,period_ns,0.943
-grd_kernel,power_mw,7.84758
+grd_kernel,power_mw,7.84756
 grd_kernel,setup_slack_ns,0.037669
 grd_kernel,synth_cells,34923
 grd_kernel,timed_endpoints,23054
@@ -24,7 +24,7 @@ grd_kernel-narrowed,excepted_endpoints,8
 grd_kernel-narrowed,exceptions,4
 grd_kernel-narrowed,hold_slack_ns,0.001783
 grd_kernel-narrowed,period_ns,0.943
-grd_kernel-narrowed,power_mw,7.89388
+grd_kernel-narrowed,power_mw,7.8939
 grd_kernel-narrowed,setup_slack_ns,0.032126
 grd_kernel-narrowed,synth_cells,34119
 grd_kernel-narrowed,timed_endpoints,23054

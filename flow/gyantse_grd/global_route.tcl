@@ -139,3 +139,68 @@ proc grd_v6_edge_bands {band spacing} {
   puts "GRD: $made V6 obstructions $band um inside the partitions' east and west edges, $skipped supply cuts left clear"
 }
 grd_v6_edge_bands [grd_plan route_keepout] 0.1
+
+# The V6 band alone did not do it: in run 17 the router still ran
+# drn_data[88] down M7 at x 162.96 um, 0.12 um inside u_lane0's east edge,
+# jogged to it on M6 from its pin's M5 at 163.40 um, and left the same M6
+# short and a cut short with the band (2 violations after 64 passes). The
+# router takes an obstruction when its guide leaves no other way, and M7
+# along the rim is the only layer that lets a net run there. An M7
+# obstruction over the same rim of the east and west edges takes that track
+# away, so the net's M7 run stays outside the partition, where M6 is free.
+# The grid's M7 straps are cut out of the band with spacing um beside them.
+proc grd_m7_edge_bands {band spacing} {
+  set block [ord::get_db_block]
+  set m7    [[[ord::get_db] getTech] findLayer M7]
+  if {$m7 eq "NULL"} {
+    error "GRD: no layer M7"
+  }
+  set dbu   [grd_dbu]
+  set width [expr {round($band * $dbu)}]
+  set gap   [expr {round($spacing * $dbu)}]
+  set straps {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} continue
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox isVia] || [$sbox getTechLayer] ne $m7} continue
+        lappend straps [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+      }
+    }
+  }
+  set made 0
+  set clear 0
+  dict for {slot inst} [grd_partitions] {
+    set box [$inst getBBox]
+    foreach {xlo xhi} [list [$box xMin] [expr {[$box xMin] + $width}] \
+                            [expr {[$box xMax] - $width}] [$box xMax]] {
+      # x spans of the band that no strap over the partition comes near
+      set taken {}
+      foreach strap $straps {
+        lassign $strap sx0 sy0 sx1 sy1
+        if {$sx1 + $gap <= $xlo || $sx0 - $gap >= $xhi} continue
+        if {$sy1 <= [$box yMin] || $sy0 >= [$box yMax]} continue
+        lappend taken [list [expr {$sx0 - $gap}] [expr {$sx1 + $gap}]]
+      }
+      set x $xlo
+      foreach span [lsort -integer -index 0 $taken] {
+        lassign $span t0 t1
+        if {$t0 > $x} {
+          odb::dbObstruction_create $block $m7 $x [$box yMin] [expr {min($t0, $xhi)}] [$box yMax]
+          incr made
+        }
+        set x [expr {max($x, $t1)}]
+        incr clear
+      }
+      if {$x < $xhi} {
+        odb::dbObstruction_create $block $m7 $x [$box yMin] $xhi [$box yMax]
+        incr made
+      }
+    }
+  }
+  if {$made < 5} {
+    error "GRD: only $made M7 edge obstructions made on five partitions"
+  }
+  puts "GRD: $made M7 obstructions over the rim of the partitions' east and west edges, $clear straps kept clear"
+}
+grd_m7_edge_bands [grd_plan route_keepout] 0.1
