@@ -759,7 +759,12 @@ layer, and in run 16 the router brought ``drn_data[88]`` down from M7 by a V6 vi
 east edge, whose M6 pad lay in the lane's M6 obstruction (one short after 64 passes). The top's own obstructions
 over the partitions leave a rim of 0.6 um inside each outline open on every layer, so that edge pins stay
 reachable. Before the global route a V6 obstruction over that rim lines every partition's east and west edges
-over its full height, cut back 0.1 um around the grid's own V6 arrays (``flow/gyantse_grd/global_route.tcl``).
+over its full height, cut back 0.1 um around the grid's own V6 arrays, and an M7 obstruction over the same rim,
+cut back 0.1 um beside the grid's M7 straps (``flow/gyantse_grd/global_route.tcl``). The V6 band alone was not
+enough in run 17: the router still ran the net down an M7 track 0.12 um inside the lane's edge and jogged to it
+on M6 through the obstruction, which it takes where its guide leaves no other way; with the M7 band the base
+top routed with no violation. At the kernel's south-west corner of the narrowed top two nets still drop from M7
+1.4 um inside the kernel (run 17, ``signoff/pending``).
 
 8 Cell count
 ============
