@@ -8,7 +8,8 @@ corner with 5% derate and 28 ps uncertainty: with placement parasitics and ideal
 corner, in ps). Hold, overflow and DRC are blank where the run did not reach routing. Area is the cell area for
 the first runs and the die area once the outline was derived. Run 13's top row is the flow's own timing at global route, over
 both corners in one session, since its detailed routing did not finish in the run. Run 14's first top row is the
-tree's estimate read one corner at a time (pin registers beside their pins); its second is the whole sign-off run. Run 16's first
+tree's estimate read one corner at a time (pin registers beside their pins); its second is the whole sign-off run. Run 17's first top row is the
+routed ECO's own figures (its sign-off run failed only on a stale pending row). Run 16's first
 top row is the flow's own two-corner timing at global route; the partitions' row gives the kernel's figures
 (the lane's are run 13's, +58.3 ps and +9.3 ps).
 
@@ -48,4 +49,8 @@ Run  Level and change               Stage reached  WNS        TNS       Hold  Ov
 16   top, swaps and clock ECO       GDS, sign-off  +1.3 ps    0         -2.7  0 GRT      1    die 126,719
 16   lane, kernel, swaps-only ECO   GDS, sign-off  +37.7 ps   0         +0.9  0 GRT      0    as run 13
 16   top, narrowed                  GDS, sign-off  -1.4 ps    0         -2.4  1 GRT      0    die 121,601
+17   lane, kernel, empty build      GDS, sign-off  +37.7 ps   0         +0.9  0 GRT      0    as run 13
+17   top, V6 band (first pass)      GDS, sign-off  +5.0 ps    0         +1.9  0 GRT      2    die 126,719
+17   top, V6 and M7 bands           GDS, sign-off  +5.2 ps    0         +4.0  0 GRT      0    die 126,719
+17   top, narrowed, both bands      GDS, sign-off  -8.4 ps    -15.6 ps  -0.3  7 GRT      8    die 121,601
 ===  =============================  =============  =========  ========  ====  =========  ===  ===========

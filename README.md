@@ -9,7 +9,7 @@ caches. Each lane multiplies the visibility by 64 taps, two cells a cycle, and a
 drains as 256 beats of 256 bits on an AXI4-Stream port. The block is hardened in three levels: four `grd_lane`
 instances, one `grd_kernel` and the top `gyantse_grd`, with 51 SRAM macros.
 
-![Routed top (run 14): lanes at the corners, kernel north centre, the top logic in the top region south of it and in the east strip](doc/images/gyantse_grd_final.png)
+![Routed base top (run 17): lanes at the corners, kernel north centre, the top logic in the top region south of it and in the east strip](doc/images/gyantse_grd_final.png)
 
 The routed partitions: `doc/images/grd_lane_final.png`, `doc/images/grd_kernel_final.png`.
 
@@ -19,54 +19,58 @@ recorded figures.
 
 ## Status
 
-The design is **not signed off**, and release 1.0 is not made. What stands, level by level (run 16, flow of
-commit a49e52b; the record is `runs/16_vis_layers_and_clock_eco.rst`):
+The design is **not signed off**, and release 1.0 is not made. Run 17 built every level of both revisions again
+from the committed files into an empty build folder. The record is `runs/17_clean_rebuild_and_edge_bands.rst`.
 
-- Base revision. `grd_lane` and `grd_kernel` pass the sign-off command whole: `SIGNOFF PASS` (28 checks each),
-  run again in run 16 on their final data after their ECO stage was rerun (swaps only); their views are byte for
-  byte those of run 13. The top `gyantse_grd` was rebuilt from its tree and routed in run 16. Its whole run,
-  recorded, ends `SIGNOFF OPEN` (25 passed; open: routing, ir, lvs, slack): every miss is under a pending row
-  with its cause (`signoff/pending`): hold at FF of -2.7 ps on 4 of 8,900 endpoints (three `vis_` pin registers and one
-  `u_regs` register; -40.8 ps on 19 in run 14), one M6 short at `u_lane0`'s edge, and the two `tool:` rows
-  (the command's drop model and its well tracing; tried again with signoff 1.6d, the same figures, and the own
-  checks that stand in pass). Setup (+1.3 ps), slew, capacitance, clocks, grid, LVS connectivity and the DRC
-  deck pass.
-- Narrowed revision. `grd_lane` and `grd_kernel` pass whole: `SIGNOFF PASS` (30 checks each, run 16, on their
-  final data). The narrowed top was built for the first time in run 16, from the base's stitched netlist:
-  detailed routing ended with no violation, and the pin comparison on the two revisions' final databases passes
-  (`PINS PASS`: 66 west, 268 east and 51 south pins the same, 83 north pins in order). Its whole run is not
-  signed off. Its whole run, recorded, ends `SIGNOFF OPEN` (25 passed, the DRC deck among them; open: ir, lvs, slack, clocks, electrical): setup at SS -1.4 ps on one endpoint of the output
-  slice, hold at FF -2.4 ps on one FIFO macro input, four data pins over the slew limit (462 ps against 320) and
-  five `pclk` clock pins over the clock slew limit at TT (113 ps against 60), each under a pending row, and the
-  same two `tool:` rows as the base (drop 2.35% and 2.71%; wells). Its `vis_` pin registers, routing (0
-  violations), grid, LVS connectivity and the partitions' levels pass.
-- Own checks on run 16's final data, both revisions: scan shift through the assembled top (`PASS`), macro
-  drop (`MACRO IR PASS`, worst 0.75%), partition wells (`WELLS PASS`), figures. Flat timing of the base:
-  setup +1.3 ps at WC; hold at BC -5.1 ps in `func` and -9.4 ps in `shift`, on the same `vis_` pin registers.
+- Base revision. `grd_lane` and `grd_kernel`: `SIGNOFF PASS` (27 passed each, the figures equal to the last
+  digit to runs 13 and 16). The top `gyantse_grd`, whole run recorded: `SIGNOFF OPEN` (25 passed; open: ir, lvs, clocks,
+  electrical). Setup (+5.2 ps at SS), hold at every corner
+  (+4.0 ps at FF), routing (0 violations), the DRC deck, grid and LVS connectivity pass. Under pending rows with
+  their causes (`signoff/pending`): 19 pins of one 60-load net up to 6.1 ps over the 320 ps slew limit, one
+  clock pin 0.6 ps over the 60 ps clock slew limit at TT, and the two `tool:` rows (the command's drop model and
+  its well tracing; signoff 1.6d, the same figures as before, and the own checks that stand in pass).
+- Narrowed revision. `grd_lane` and `grd_kernel`: `SIGNOFF PASS` (29 passed each, the figures of runs 15 and
+  14). The top, whole run recorded: `SIGNOFF FAIL` (24 passed; failed: routing, lvs; open: ir, slack,
+  clocks, electrical). The two failed items (`routing:shorts`, `lvs:shorts`) are the two shorts to VDD of the
+  routing row below, which had no row of their own when the run started; the rows were written after it, and
+  `signoff run --only routing,lvs` with its own output folder then read both under them. Misses, each under a
+  pending row with its cause: 8 routing violations on two nets that drop from M7 1.4 um inside the kernel's
+  south-west corner, setup -8.4 ps at SS on 4 `vis_` pin registers, hold -0.33 ps at FF on one scan hop,
+  3 data pins up to 470 ps against the 320 ps slew limit (wires whose straight line crosses `u_lane3`, so the
+  slew step found no spot along them), 3 `pclk` clock pins at 112 ps against 60 ps at TT (a leaf with a dummy
+  load that the split step skipped), and the two `tool:` rows. The DRC deck and the grid pass.
+- Pin comparison on the two revisions' final databases of run 17: `PINS PASS` (66 west, 268 east and 51 south
+  pins the same, 83 north pins in order). Four-state check: `PASS`.
+- Own checks on run 17's final data, both revisions: scan shift through every level (24 chains at the top,
+  `PASS`), macro drop (`MACRO IR PASS`, worst 0.75%), partition wells (`WELLS PASS`), figures (start
+  utilization, channels 11.88 um: pass). Flat timing: base `func` met at WC and BC (setup +5.2 ps, hold +3.1
+  ps), `shift` at BC hold -0.4 ps on 2 endpoints (`vis_data[1]`'s pin register the worst); narrowed `func` WC
+  setup -9.7 ps on 4 endpoints, BC hold -0.3 ps on 1, `shift` BC hold -9.5 ps on 4. Every path between levels
+  passes in both (the worst `iss_hold` setup +134.9 ps, hold +111.7 ps).
 
-Figures come from run 16 (flow commits ad001af and a49e52b; the base top's stage stamps before its ECO were
-written again by hand after `flow/gyantse_grd/top.mk` changed its ECO recipe, with the global placement
-reproduced and checked equal, as the run record gives). The testbench, coverage and mutant figures come from
-`make ci` on a clean clone of commit 3a7daac (18 checks passed, 866 s, with empty HOME).
+Figures come from run 17. Every stage ran on the flow files of commit eedd312 except the tops' stages before
+global route and the partitions, which ran on earlier commits whose files for those stages are the same; the
+record gives each level's commit. The testbench, coverage and mutant figures come from `make ci` on a clean clone of commit 9210582
+(18 checks passed, 1,079 s, with empty HOME).
 
 The table compares the targets with what has been measured.
 
 | target | limit | base revision | narrowed revision | where |
 |---|---|---|---|---|
-| core clock | 943 ps at SS 0.63 V 100 C | setup slack: lane +58.3 ps, kernel +37.7 ps, top +1.3 ps | lane +15.7 ps, kernel +32.1 ps, top -1.4 ps on 1 endpoint (pending) | run 16 |
-| hold, every corner | no negative slack | lane +9.3 ps, kernel +0.88 ps at FF; top -2.7 ps at FF on 4 endpoints (pending) | lane +8.6 ps, kernel +1.8 ps, top -2.4 ps at FF on 1 endpoint (pending) | run 16 |
+| core clock | 943 ps at SS 0.63 V 100 C | setup slack: lane +58.3 ps, kernel +37.7 ps, top +5.2 ps | lane +15.7 ps, kernel +32.1 ps, top -8.4 ps on 4 `vis_` endpoints (pending) | run 17 |
+| hold, every corner | no negative slack | lane +9.3 ps, kernel +0.88 ps, top +4.0 ps at FF | lane +8.6 ps, kernel +1.8 ps, top -0.33 ps at FF on 1 endpoint (pending) | run 17 |
 | throughput, four lanes busy | at most 8.0 cycles per visibility | 8.00 (`bench_cycles_per_vis`) | the same netlist | sign-off bench |
-| placed cells | about 114,000 | 4 x 21,316 (lane) + 39,052 (kernel) + 21,214 (top) = 145,530 standard cells without fill and taps, 28% over the plan (specification, section 8) | the same netlist | run 16 figures |
-| start utilization | 50% per partition within one point (base), at most 56% (narrowed) | lane 49.87%, kernel 49.90% | lane 52.1% (before run 15's bank row; not measured again), kernel 52.3% | runs 13, 14 |
+| placed cells | about 114,000 | 4 x 21,316 (lane) + 39,052 (kernel) + 21,319 (top) = 145,635 standard cells without fill and taps, 28% over the plan (specification, section 8) | the same netlist; 4 x 22,297 + 39,380 + 21,202 after its own repair | run 17 figures |
+| start utilization | 50% per partition within one point (base), at most 56% (narrowed) | lane 49.87%, kernel 49.90% | lane 52.14%, kernel 52.34% | run 17 figures |
 | outline | about 1.6 : 1; narrowed 0.96 x 280.8 um | 451.3 x 280.8 um (1.61 : 1) | 451.3 x 269.46 um | runs 05, 16 |
-| channels | at most 12.00 um | 11.88 um, all four | the same | run 16 figures |
-| clock arrival (SS, no derate) | top registers at their mean, partitions balanced to it | top registers 576.7 ps mean (spread 36.8), port registers 564 to 596 ps | see `build/figures_narrowed` | run 16 figures |
-| SLVT share | at most 28% of cells | lane 24.2%, kernel 13.1%, top 0% | kernel 12.9% | run 16 |
-| IR drop | at most 3% per rail, shared: 2% a partition, 1% the top | lane 1.66%, kernel 0.28%; top: own check 0.75%, the command's one-node model 2.25% and 2.60% (`tool:` row) | own check 0.75% | runs 13, 16 |
-| DRC, LVS | clean | lane and kernel clean; top: DRC deck passes, 1 M6 short from the router's own check (pending), wells read untapped inside the partitions (`tool:` row) | partitions clean; top: 0 routing violations | run 16 |
+| channels | at most 12.00 um | 11.88 um, all four | the same | run 17 figures |
+| clock arrival (SS, no derate) | top registers at their mean, partitions balanced to it | top registers 579.4 ps mean (spread 36.5), port registers 566 to 598 ps | top registers 579.9 ps mean (spread 26.9) | run 17 figures |
+| SLVT share | at most 28% of cells | lane 24.2%, kernel 13.1%, top 0% | lane 23.1%, kernel 12.9%, top 0% | run 17 figures |
+| IR drop | at most 3% per rail, shared: 2% a partition, 1% the top | lane 1.66%, kernel 0.28%; top: own check 0.75%, the command's one-node model 2.25% and 2.60% (`tool:` row) | own check 0.75%; the command's 2.35% and 2.71% (`tool:` row) | runs 13, 17 |
+| DRC, LVS | clean | lane and kernel clean; top: DRC deck and routing pass (0 violations), LVS connectivity passes, wells read untapped inside the partitions (`tool:` row) | partitions clean; top: DRC deck passes, 8 routing violations and 2 shorts to VDD on two nets (pending), wells (`tool:` row) | run 17 |
 | testbench, coverage, mutants | 90% lines and branches; 85% and 70% of mutants caught | pass at every level: lines 99.8 / 100 / 99.5%; mutants 100 and 90% (top), 100 and 90% (lane), 96.7 and 90% (kernel, control logic 18/20) | the same RTL | `make ci`, run 06 |
 
-Pin comparison (`scripts/compare_pins.py` on both revisions' final databases of run 16): `PINS PASS`. It failed on
+Pin comparison (`scripts/compare_pins.py` on both revisions' final databases of run 17): `PINS PASS`. It failed on
 a moved pin (run 13).
 
 ## Building
@@ -125,34 +129,40 @@ Closed:
   were shown reachable and are now caught by the `tables` case (run 06); the eight survivors left are argued
   unreachable there.
 - Scan: 24 chains stitched by location (4 per lane, 4 in the kernel, 3 top core, 1 top APB), synchronizer first
-  stages left out. The shift simulation passes through all 24 chains of run 16's assembled final netlists, in
-  both revisions.
-- `grd_lane` and `grd_kernel`, both revisions: `SIGNOFF PASS` on run 16's final data (28 checks base, 30
-  narrowed).
+  stages left out. The shift simulation passes through all 24 chains of run 17's final netlists, both revisions.
+- `grd_lane` and `grd_kernel`, both revisions: `SIGNOFF PASS` on run 17's rebuild from an empty build folder,
+  with the figures of the earlier runs to the last digit.
 - Floorplan: channels of 11.88 um, checked at 12.00 um; start utilization 49.9% in both partitions against 50%;
-  the narrowed partitions place at 52.1% and 52.3% against at most 56% (run 13).
-- Top routing (review finding R9): global route without overflow (base) and with 1 edge (narrowed); detailed
-  routing 0 violations in the narrowed top, one M6 short in the base (below).
-- `vis_` pin registers: one path a bit, the long wires on M4 and up at global route, the delay cells sized as
-  sign-off times them: hold -40.8 ps at SS (19 endpoints) in run 14 -> every corner but FF met and -2.7 ps at FF
-  on 3 bits in run 16.
-- Routed top ECO: threshold swaps timed one mode and corner at a time (setup -33.9 -> +1.3 ps), a clock ECO on a
-  gate's own clock buffers (FF hold into `u_drain.g_entry[7]` -10.3 -> +5.9 ps), supply pins joined.
-- Pin comparison on final databases: `PINS PASS`. Hand-off views of both revisions (`make handoff`,
-  `make handoff REVISION=narrowed`) from run 16's data; `doc/port_budgets.rst` from run 16's flat timing.
+  the narrowed partitions at 52.14% and 52.34% against at most 56% (run 17).
+- Base top: setup (+5.2 ps) and hold (+4.0 ps at FF) met at every corner as sign-off reads them, the `vis_` pin
+  registers among them (the window centred with routing's expected gain); routing 0 violations, with V6 and M7
+  obstructions over the rim inside the partitions' east and west edges (the M6 short of runs 14 and 16 gone);
+  the DRC deck passes (run 17).
+- Routed top ECO: threshold swaps timed one mode and corner at a time (base setup -60.5 -> +5.2 ps), a clock ECO
+  on a gate's own clock buffers, supply pins joined.
+- Pin comparison on final databases: `PINS PASS` (run 17). Hand-off views of both revisions (`make handoff`,
+  `make handoff REVISION=narrowed`) rebuilt from run 17's data; `doc/port_budgets.rst` and the pin list were
+  generated from run 16's data and were not generated again.
+- The narrowed lane builds from a clean checkout: its configuration read the top's global-route script, which
+  stopped it there since run 16; the shared wrapper is now `flow/lib/grt_incremental.tcl` (run 17).
 
 Open:
-- Base top (`signoff/pending`): hold at FF -2.7 ps on 4 endpoints (three `vis_` pin registers, one `u_regs`
-  register), after three attempts; one M6 short at `u_lane0`'s east edge, whose cause is a V6 via over the
-  partition's edge (a V6 obstruction inside the partitions' edges goes before the next global route).
-- `tool:` rows at the top, tried again with signoff 1.6d in run 16 with the same figures: the command's drop model
-  (2.25% and 2.60%; `scripts/check_macro_ir.py` stands in and passes at 0.75%) and its well tracing inside the
-  partitions (3,036 n-wells; `scripts/check_partition_wells.py` stands in and passes).
-- Narrowed top (`signoff/pending`): setup -1.4 ps (1 endpoint), hold -2.4 ps at FF (1), 4 slew pins and 5 `pclk`
-  clock pins at TT; the causes of the two slew rows were not read in run 16.
+- Base top (`signoff/pending`): 19 pins of one 60-load net up to 6.1 ps over the slew limit (the slew step at
+  global route stops at a BUFx6f driver) and one clock pin 0.6 ps over the clock slew limit at TT.
+- Narrowed top (`signoff/pending`): 8 routing violations and 2 shorts on two nets at the kernel's south-west
+  corner; setup -8.4 ps on 4 `vis_` pin registers; hold -0.33 ps on one scan hop; 3 slew pins (the slew step
+  looks for a spot on the straight line, which crosses `u_lane3`); 3 `pclk` clock pins (the split step skips a
+  leaf with a dummy load). Its recorded whole run ends `SIGNOFF FAIL` on the two shorts items whose rows were
+  written after it started.
+- `tool:` rows at the top, tried again with signoff 1.6d in run 17 with the same figures: the command's drop model
+  (2.25% and 2.60% base, 2.35% and 2.71% narrowed; `scripts/check_macro_ir.py` stands in and passes at 0.75%)
+  and its well tracing inside the partitions (3,036 and 3,051 n-wells; `scripts/check_partition_wells.py`
+  stands in and passes).
 - The routed ECO inserts no delay cell: the detailed router, run on a routed database, met hundreds of spacing
   violations that the route had not left (run 16). An ECO route that keeps the other nets' wires is not built.
-- Clock latency: the kernel's own insertion (414 to 436 ps behind one ICGx1) still sets the top's mean arrival;
-  its gate and root buffer are the next step (specification, section 7.6).
-- `make signoff` over both revisions from a clean checkout was not run; release 1.0 is not made.
+- Clock latency: the kernel's own insertion (402.7 ps mean) still sets the top's mean arrival; its gate and root
+  buffer are the next step (specification, section 7.6).
+- `make signoff` as one command over both revisions was not run: run 17 ran its steps (every level from an
+  empty build folder, the whole sign-off runs and the own checks) as separate commands, and took the base top
+  again from its tree after a flow change. Release 1.0 is not made.
 - No limit was found to misstate the requirements.
