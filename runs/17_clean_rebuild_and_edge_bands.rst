@@ -144,7 +144,7 @@ Whole sign-off run on the final database, recorded, with the rows above: ``SIGNO
 routing, lvs; open: ir, slack, clocks, electrical). The two failed items, ``routing:shorts`` and ``lvs:shorts``,
 are the two shorts to VDD of the routing row's nets, which had no row of their own; their rows were written
 after the run, and ``signoff run signoff/gyantse_grd_narrowed.toml --only routing,lvs`` with its own output
-folder read routing ``OPEN`` under them. The DRC deck, grid, frozen netlist and pin order pass.
+folder read routing and lvs ``OPEN`` under them (``SIGNOFF PARTIAL``, 0 passed; open: routing, lvs). The DRC deck, grid, frozen netlist and pin order pass.
 
 Own checks on run 17's final data
 =================================

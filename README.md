@@ -33,7 +33,7 @@ from the committed files into an empty build folder. The record is `runs/17_clea
   14). The top, whole run recorded: `SIGNOFF FAIL` (24 passed; failed: routing, lvs; open: ir, slack,
   clocks, electrical). The two failed items (`routing:shorts`, `lvs:shorts`) are the two shorts to VDD of the
   routing row below, which had no row of their own when the run started; the rows were written after it, and
-  `signoff run --only routing,lvs` with its own output folder then read both under them. Misses, each under a
+  `signoff run --only routing,lvs` with its own output folder then read both `OPEN` under them. Misses, each under a
   pending row with its cause: 8 routing violations on two nets that drop from M7 1.4 um inside the kernel's
   south-west corner, setup -8.4 ps at SS on 4 `vis_` pin registers, hold -0.33 ps at FF on one scan hop,
   3 data pins up to 470 ps against the 320 ps slew limit (wires whose straight line crosses `u_lane3`, so the
