@@ -50,8 +50,8 @@ from the committed files into an empty build folder. The record is `runs/17_clea
 
 Figures come from run 17. Every stage ran on the flow files of commit eedd312 except the tops' stages before
 global route and the partitions, which ran on earlier commits whose files for those stages are the same; the
-record gives each level's commit. The testbench, coverage and mutant figures come from `make ci` on a clean clone of commit 9210582
-(18 checks passed, 1,079 s, with empty HOME).
+record gives each level's commit. The testbench, coverage and mutant figures come from `make ci` on a clean clone of commit f4ba2bc
+(18 checks passed, 671 s, with empty HOME).
 
 The table compares the targets with what has been measured.
 
