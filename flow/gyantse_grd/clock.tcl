@@ -62,6 +62,54 @@ if {[llength $slice_buffers]} {
 puts "GRD: [llength $slice_buffers] tree buffers taken out below $slice_gates output slice gates"
 estimate_parasitics -placement
 
+# Strong leaves for large register groups. The tree builder drives most
+# leaves of 25 to 30 FIFO entry registers with BUFx8 (118 of 168 register
+# leaves in run 17's base top). After routing those leaves read 48 to 61 ps
+# of slew at TT against the 60 ps limit (u_drain.g_entry[0]'s leaf
+# clknet_leaf_3, 60.6 ps), while the placement's estimate at the slow corner
+# ranked them in another order, so no estimate picks out the one leaf that
+# goes over. Every leaf buffer (its loads all register clock pins, the tree
+# builder's dummy loads aside) that drives at least min_sinks sinks with a
+# buffer weaker than the target becomes the target of its own threshold,
+# before the planned skew is set, so that the skew step sees the tree as it
+# stays.
+proc grd_clock_leaf_upsize {min_sinks target} {
+  set block [ord::get_db_block]
+  set order {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+  set goal  [lsearch $order $target]
+  set swapped 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    if {![regexp {^(BUFx\d+f?)_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> strength flavour]} continue
+    set rank [lsearch $order $strength]
+    if {$rank < 0 || $rank >= $goal} continue
+    set sinks 0
+    set leaf 1
+    foreach term [$net getITerms] {
+      if {![$term isInputSignal]} continue
+      if {[string match clkload* [[$term getInst] getName]]} continue
+      if {[[$term getMTerm] getName] ne "CLK"} {
+        set leaf 0
+        break
+      }
+      incr sinks
+    }
+    if {!$leaf || $sinks < $min_sinks} continue
+    set master [[ord::get_db] findMaster ${target}_ASAP7_75t_$flavour]
+    if {$master eq "NULL"} {
+      error "GRD: no master ${target}_ASAP7_75t_$flavour"
+    }
+    $inst swapMaster $master
+    incr swapped
+  }
+  return $swapped
+}
+puts "GRD: [grd_clock_leaf_upsize 25 BUFx12f] clock leaf buffers of 25 sinks or more made BUFx12f"
+estimate_parasitics -placement
+
 # Planned skew at the partitions', the FIFO macro's and the clock gates'
 # clock pins (skew.tcl), legalised before the repair sees it.
 source [file join [file dirname [info script]] skew.tcl]
@@ -75,7 +123,10 @@ estimate_parasitics -placement
 # The APB clock's leaves. pclk's registers lie spread over the top region,
 # and in run 16's narrowed top one leaf buffer (clkbuf_3_5_0_pclk, BUFx12f)
 # drove 9 clock pins over some 130 um of wire: 113 ps of slew at TT against
-# the 60 ps limit at 5 of them. A leaf of the named clock whose sinks span
+# the 60 ps limit at 5 of them; in run 17's narrowed top the leaf
+# clkbuf_3_7_0_pclk (12 registers at y 138 to 142 um, 3 at y 240 to 247 um)
+# was left at 112 ps, since a tree-builder dummy load on it read as an inner
+# node. A leaf of the named clock whose sinks span
 # more than span um (half perimeter of their box) is split in two along its
 # longer side: a copy of its buffer, on the same input net, drives the far
 # half, and each buffer stands at its half's centre. Both halves keep the
@@ -97,6 +148,10 @@ proc grd_clock_leaf_split {clock span} {
     set leaf 1
     foreach term [$out getITerms] {
       if {![$term isInputSignal]} continue
+      # The tree builder's dummy loads (clkload*, inverters that balance a
+      # net's load) neither make a leaf an inner node nor count as sinks;
+      # they stay on the buffer that keeps the near half.
+      if {[string match clkload* [[$term getInst] getName]]} continue
       set master [[$term getInst] getMaster]
       if {[string match BUF* [$master getName]] || [string match INV* [$master getName]]} {
         set leaf 0
@@ -113,7 +168,22 @@ proc grd_clock_leaf_split {clock span} {
     if {$w + $h <= $span} continue
     set axis [expr {$w >= $h ? 1 : 2}]
     set sorted [lsort -real -index $axis $sinks]
+    # Two groups apart (run 17's narrowed clkbuf_3_7_0_pclk: 12 registers
+    # near y 140 um and 3 near y 244 um) part at the widest gap when it is a
+    # quarter of the extent or more; a spread leaf parts at its median.
     set half [expr {[llength $sorted] / 2}]
+    set extent [expr {[lindex $sorted end $axis] - [lindex $sorted 0 $axis]}]
+    set widest 0
+    for {set i 1} {$i < [llength $sorted]} {incr i} {
+      set gap [expr {[lindex $sorted $i $axis] - [lindex $sorted [expr {$i - 1}] $axis]}]
+      if {$gap > $widest} {
+        set widest $gap
+        set at $i
+      }
+    }
+    if {$widest >= 0.25 * $extent} {
+      set half $at
+    }
     set near [lrange $sorted 0 [expr {$half - 1}]]
     set far  [lrange $sorted $half end]
     set name "[$inst getName]_split"

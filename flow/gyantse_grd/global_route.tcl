@@ -57,6 +57,25 @@ proc grd_vis_long_nets_type {type} {
 grd_vis_long_nets_type CLOCK
 
 # ----------------------------------------------------------------------------
+# Vertical capacity in the channels
+# ----------------------------------------------------------------------------
+# Run 17's narrowed global route ended with 7 gcells of M6 overflow, all on
+# two nets (net7721, net7723) from the top region to repeaters beside
+# u_lane0's east pins: with the west channel's vertical capacity used up at
+# its mouth (y 140 to 150 um), the router took M7 over the kernel's
+# south-west corner and turned west on M6 inside the kernel, whose M6 has no
+# capacity, and the detailed router left 8 violations and 2 shorts there.
+# Only the narrow channels are short of vertical tracks: M5 and M7 carry 9%
+# and 1.3% of their capacity over the whole top (run 17). Their adjustment
+# falls from fastroute.tcl's 0.25 to 0.10, which gives each channel's mouth
+# about 15% more vertical tracks on those layers; M2 and M3, which the cells'
+# pins reach, keep 0.25.
+foreach layer {M5 M7} {
+  set_global_routing_layer_adjustment $layer 0.10
+}
+puts "GRD: M5 and M7 global routing adjustment 0.10"
+
+# ----------------------------------------------------------------------------
 # No V6 cut just inside a partition's east or west edge
 # ----------------------------------------------------------------------------
 # The partitions' abstracts obstruct M1 to M6 inside their outlines and no

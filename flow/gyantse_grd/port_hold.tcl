@@ -743,7 +743,17 @@ proc grd_vis_window {target rounds route {credit 0.0}} {
 # - otherwise a buffer or delay cell weaker than BUFx6f becomes a BUFx6f of
 #   its own threshold (run 16 swapped a BUFx6f LVT for the slower RVT one),
 #   and any other driver gets a BUFx6f beside it that drives the net's loads.
-# A net that a strong buffer already drives from near is left, and printed.
+# - where the straight line crosses a partition or macro everywhere (run
+#   17's narrowed top: 230 um two-pin wires from a BUFx6f at (244, 116) um
+#   over u_lane3 to the output slice in the east strip, 470 ps after
+#   routing), the buffer goes to the free spot nearest to equal distances
+#   from the driver and the loads' centre, which lies in the channel that
+#   the route takes round the block.
+# - a strong buffer weaker than BUFx12f that drives its loads from near
+#   becomes a BUFx12f of its own threshold: run 17's base top left a BUFx6f
+#   driving about 60 loads over 48 um (net9217) at 326 ps after routing.
+# A net that a BUFx12f or stronger already drives from near is left, and
+# printed.
 proc grd_slew_buffer {net loads master x y prefix} {
   set block  [ord::get_db_block]
   set name   [grd_hold_name $prefix serial_slew]
@@ -790,6 +800,54 @@ proc grd_slew_blocked {x y halo} {
     return 1
   }
   return 0
+}
+
+# The free spot (dbu) that is nearest to equal Manhattan distances from the
+# driver (dx, dy) and the loads' centre (cx, cy): the grid of step um over
+# their box widened by margin um, outside every macro and partition and the
+# core's edge by halo um; the smallest larger distance wins, then the
+# smallest sum. An empty list when no point is free.
+proc grd_slew_spot {dx dy cx cy step margin halo} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set h     [expr {$halo * $dbu}]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend boxes [list [expr {[$box xMin] - $h}] [expr {[$box yMin] - $h}] \
+                        [expr {[$box xMax] + $h}] [expr {[$box yMax] + $h}]]
+  }
+  set core [$block getCoreArea]
+  set xlo [expr {max([$core xMin] + $h, min($dx, $cx) - $margin * $dbu)}]
+  set xhi [expr {min([$core xMax] - $h, max($dx, $cx) + $margin * $dbu)}]
+  set ylo [expr {max([$core yMin] + $h, min($dy, $cy) - $margin * $dbu)}]
+  set yhi [expr {min([$core yMax] - $h, max($dy, $cy) + $margin * $dbu)}]
+  set best ""
+  for {set x $xlo} {$x <= $xhi} {set x [expr {$x + $step * $dbu}]} {
+    for {set y $ylo} {$y <= $yhi} {set y [expr {$y + $step * $dbu}]} {
+      set free 1
+      foreach box $boxes {
+        lassign $box bx0 by0 bx1 by1
+        if {$x > $bx0 && $x < $bx1 && $y > $by0 && $y < $by1} {
+          set free 0
+          break
+        }
+      }
+      if {!$free} continue
+      set d1 [expr {abs($x - $dx) + abs($y - $dy)}]
+      set d2 [expr {abs($x - $cx) + abs($y - $cy)}]
+      set key [list [expr {max($d1, $d2)}] [expr {$d1 + $d2}]]
+      if {$best eq "" || [lindex $key 0] < [lindex $best 0] \
+            || ([lindex $key 0] == [lindex $best 0] && [lindex $key 1] < [lindex $best 1])} {
+        set best [list {*}$key $x $y]
+      }
+    }
+  }
+  if {$best eq ""} {
+    return {}
+  }
+  return [lrange $best 2 3]
 }
 
 # Strength order of the buffers that the repair leaves as they are
@@ -866,6 +924,17 @@ proc grd_slew_fix {threshold reach} {
           break
         }
       }
+      if {$spot eq ""} {
+        set free [grd_slew_spot $dx $dy $cx $cy 2.0 30.0 2.0]
+        if {$free ne ""} {
+          lassign $free x y
+          set buffer [grd_slew_buffer $net $far_loads $along $x $y slew_round]
+          incr along_count
+          puts [format "GRD: slew %.0f ps on %s (farthest load %.0f um from %s): its line crosses a block, BUFx6f %s at the free spot (%.1f, %.1f) um to %d loads" \
+            $slew $name $far [$inst getName] $buffer [expr {$x / $dbu}] [expr {$y / $dbu}] [llength $far_loads]]
+          continue
+        }
+      }
       if {$spot ne ""} {
         lassign $spot x y fraction
         set buffer [grd_slew_buffer $net $far_loads $along $x $y slew_along]
@@ -895,6 +964,20 @@ proc grd_slew_fix {threshold reach} {
     if {$kept_net} {
       puts [format "GRD: slew %.0f ps on %s, a kept net or one that reaches a pin: left" $slew $name]
       incr left
+      continue
+    }
+    set order {BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f}
+    if {$strength ne "" && [lsearch $order $strength] >= 0 && $strength ne "BUFx12f" && ![[$inst getMaster] isBlock]} {
+      set strong [[ord::get_db] findMaster BUFx12f_ASAP7_75t_$flavour]
+      if {$strong eq "NULL"} {
+        error "GRD: no master BUFx12f_ASAP7_75t_$flavour"
+      }
+      set kept [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      $inst swapMaster $strong
+      $inst setDoNotTouch $kept
+      incr swapped
+      puts [format "GRD: slew %.0f ps on %s: %s from %s to %s (%d loads within %.0f um)" $slew $name [$inst getName] $master [$strong getName] [llength $loads] $far]
       continue
     }
     if {$strength ne ""} {
