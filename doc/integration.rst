@@ -125,8 +125,9 @@ Clock     ``func``           ``shift``  Ports timed against it
 -------------------
 
 The delay from ``clk`` and ``pclk`` to the block's registers is given by the minimum and maximum clock tree
-path of the top's timing model at each corner. Those figures are listed in Gyantse-GRD partition port budgets,
-section 3, for the top and for each partition. The specification sets no target for them. To clock the block's
+path of the top's timing model at each corner. Those figures are listed in Gyantse-GRD partition port budgets of
+the revision (one document a revision, generated from its hand-off), section 3, for the top and for each
+partition. The specification sets no target for them. To clock the block's
 registers with its own, the chip's tree delivers each clock to the block's pin that much earlier than to its
 own registers.
 

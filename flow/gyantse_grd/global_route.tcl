@@ -57,6 +57,38 @@ proc grd_vis_long_nets_type {type} {
 grd_vis_long_nets_type CLOCK
 
 # ----------------------------------------------------------------------------
+# Nets into kept cells
+# ----------------------------------------------------------------------------
+# The stock hold repair after the global route stopped run 18's base top
+# with RSZ-3009 (insertBufferBeforeLoads: no loads specified) at _25134_/Y,
+# whose one load is the kept delay cell grd_vis_delay_vis_valid: it tries a
+# delay buffer before the loads that it may change and finds none. A net
+# whose loads are all kept cells gets the kept flag for the stock repairs, so
+# that they pass it; the vis_ window (grt_hold.tcl) sizes those paths, and
+# grt_hold.tcl takes the flag off again before its own steps.
+proc grd_guard_kept_loads {} {
+  set ::grd_guarded_nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"} continue
+    set loads 0
+    set kept 1
+    foreach term [$net getITerms] {
+      if {![$term isInputSignal]} continue
+      incr loads
+      if {![[$term getInst] isDoNotTouch]} {
+        set kept 0
+        break
+      }
+    }
+    if {$loads == 0 || !$kept || [llength [$net getBTerms]]} continue
+    $net setDoNotTouch 1
+    lappend ::grd_guarded_nets [$net getName]
+  }
+  puts "GRD: [llength $::grd_guarded_nets] nets into kept cells only, kept for the stock repairs"
+}
+grd_guard_kept_loads
+
+# ----------------------------------------------------------------------------
 # Vertical capacity in the channels
 # ----------------------------------------------------------------------------
 # Run 17's narrowed global route ended with 7 gcells of M6 overflow, all on

@@ -12,6 +12,19 @@
 # an incremental route.
 source [file join [file dirname [info script]] port_hold.tcl]
 
+# The nets that global_route.tcl kept for the stock repairs are free again
+if {![info exists ::grd_guarded_nets]} {
+  error "GRD: no list of the nets kept for the stock repairs (global_route.tcl)"
+}
+set block [ord::get_db_block]
+foreach name $::grd_guarded_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    $net setDoNotTouch 0
+  }
+}
+puts "GRD: [llength $::grd_guarded_nets] nets kept for the stock repairs released"
+
 set block_margin 40
 
 # The edits run on the global route's parasitics inside an incremental pair,

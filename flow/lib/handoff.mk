@@ -14,7 +14,7 @@ HANDOFF_LEVELS            := grd_lane grd_kernel gyantse_grd
 HANDOFF_CORNERS           := WC BC TC
 HANDOFF_MODES             := func shift
 # The flat run's figures fill the budgets' slack columns; empty leaves them out.
-HANDOFF_FLAT              ?= $(ROOT)/build/flat_timing
+HANDOFF_FLAT              ?= $(ROOT)/build/flat_timing$(addprefix _,$(filter-out base,$(REVISION)))
 
 handoff_top     = $(filter gyantse_grd,$(1))
 handoff_variant = $(if $(handoff_top),$(GRD_TOP_VARIANT),$(VARIANT))
@@ -170,5 +170,5 @@ handoff: $(addprefix handoff-,$(HANDOFF_LEVELS))
 handoff-docs: handoff
 	python3 scripts/pin_list.py --odb $(call handoff_input,gyantse_grd,odb) \
 	  --revision $(REVISION) --out doc/pins_$(REVISION).rst
-	python3 scripts/port_budgets.py --handoff $(HANDOFF_DIR) \
-	  $(if $(HANDOFF_FLAT),--flat $(HANDOFF_FLAT),--no-flat) --out doc/port_budgets.rst
+	python3 scripts/port_budgets.py --handoff $(HANDOFF_DIR) --revision $(REVISION) \
+	  $(if $(HANDOFF_FLAT),--flat $(HANDOFF_FLAT),--no-flat) --out doc/port_budgets_$(REVISION).rst
