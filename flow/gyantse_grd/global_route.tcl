@@ -66,25 +66,43 @@ grd_vis_long_nets_type CLOCK
 # whose loads are all kept cells gets the kept flag for the stock repairs, so
 # that they pass it; the vis_ window (grt_hold.tcl) sizes those paths, and
 # grt_hold.tcl takes the flag off again before its own steps.
+# The same holds for a net that a kept cell drives: in the same run the stock
+# hold repair put a BUFx2 (hold7806, 35.5 ps) between the narrowed top's
+# window delay cell grd_vis_delay_vis_data_13 and its pin register, which
+# the window cannot take out, and left that pin at -30.6 ps of setup.
 proc grd_guard_kept_loads {} {
   set ::grd_guarded_nets {}
+  set into 0
+  set from 0
   foreach net [[ord::get_db_block] getNets] {
     if {[$net isSpecial] || [$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"} continue
+    if {[llength [$net getBTerms]]} continue
     set loads 0
     set kept 1
+    set driven 0
     foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        if {[[$term getInst] isDoNotTouch]} { set driven 1 }
+        continue
+      }
       if {![$term isInputSignal]} continue
       incr loads
       if {![[$term getInst] isDoNotTouch]} {
         set kept 0
-        break
       }
     }
-    if {$loads == 0 || !$kept || [llength [$net getBTerms]]} continue
+    if {$loads == 0} continue
+    if {$kept} {
+      incr into
+    } elseif {$driven} {
+      incr from
+    } else {
+      continue
+    }
     $net setDoNotTouch 1
     lappend ::grd_guarded_nets [$net getName]
   }
-  puts "GRD: [llength $::grd_guarded_nets] nets into kept cells only, kept for the stock repairs"
+  puts "GRD: [llength $::grd_guarded_nets] nets kept for the stock repairs: $into into kept cells only, $from from a kept cell"
 }
 grd_guard_kept_loads
 
