@@ -19,6 +19,7 @@ source [file join [file dirname [info script]] .. lib grt_incremental.tcl]
 proc grd_vis_long_nets {} {
   set block [ord::get_db_block]
   set nets {}
+  set ::grd_vis_port_nets 0
   foreach bterm [$block getBTerms] {
     if {![string match vis_* [$bterm getName]]} continue
     set tag [string map {[ _ ] {}} [$bterm getName]]
@@ -31,6 +32,17 @@ proc grd_vis_long_nets {} {
         error "GRD: [$bterm getName] reaches [llength $buffers] cells, its pin buffer alone expected"
       }
       lappend nets [[[lindex $buffers 0] findITerm Y] getNet]
+      # A pin buffer placed away from its pin makes the pin's own net a long
+      # wire: the narrowed top's vis_valid buffer stands 136 um from its pin,
+      # and run 18's first global route laid that net on M2 (109 ps, setup
+      # -27.9 ps at its register against +8.3 ps on M6 in run 17).
+      set pin [$bterm getBBox]
+      lassign [[lindex $buffers 0] getLocation] bx by
+      set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+      if {(abs($bx - [$pin xCenter]) + abs($by - [$pin yCenter])) / double($dbu) > 20.0} {
+        lappend nets [$bterm getNet]
+        incr ::grd_vis_port_nets
+      }
     } else {
       foreach name [list grd_vis_drive_$tag grd_vis_half_$tag] {
         set cell [$block findInst $name]
@@ -41,8 +53,8 @@ proc grd_vis_long_nets {} {
       }
     }
   }
-  if {[llength $nets] != 67} {
-    error "GRD: [llength $nets] vis_ long wires found, 67 expected"
+  if {[llength $nets] != 67 + $::grd_vis_port_nets} {
+    error "GRD: [llength $nets] vis_ long wires found, 67 expected and $::grd_vis_port_nets pin nets"
   }
   return $nets
 }
@@ -51,7 +63,7 @@ proc grd_vis_long_nets_type {type} {
   foreach net [grd_vis_long_nets] {
     $net setSigType $type
   }
-  puts "GRD: [llength [grd_vis_long_nets]] vis_ long wires set to $type"
+  puts "GRD: [llength [grd_vis_long_nets]] vis_ long wires set to $type, $::grd_vis_port_nets of them pin nets"
 }
 
 grd_vis_long_nets_type CLOCK
