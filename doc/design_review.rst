@@ -86,10 +86,21 @@ named as in Gyantse-GRD specification, section 9.2.
 |       |                                            |           |                                      |                        | the channels kept from the     |
 |       |                                            |           |                                      |                        | global placer and pins off the |
 |       |                                            |           |                                      |                        | straps' tracks, 2 edges.       |
-|       |                                            |           |                                      |                        | Detailed routing: one M6       |
-|       |                                            |           |                                      |                        | short at u_lane0's edge after  |
-|       |                                            |           |                                      |                        | 45 passes (run 14); open with  |
-|       |                                            |           |                                      |                        | that short (signoff/pending)   |
+|       |                                            |           |                                      |                        | Detailed routing: one M6 short |
+|       |                                            |           |                                      |                        | at u_lane0's edge after 45     |
+|       |                                            |           |                                      |                        | passes (run 14). Run 17, with  |
+|       |                                            |           |                                      |                        | V6 and M7 obstructions over    |
+|       |                                            |           |                                      |                        | the partitions' east and west  |
+|       |                                            |           |                                      |                        | rims: base 0 violations,       |
+|       |                                            |           |                                      |                        | narrowed 8 at the kernel's     |
+|       |                                            |           |                                      |                        | south-west corner, where the   |
+|       |                                            |           |                                      |                        | global route overflowed on M6  |
+|       |                                            |           |                                      |                        | at the west channel's mouth.   |
+|       |                                            |           |                                      |                        | Run 18, with M5 and M7 at a    |
+|       |                                            |           |                                      |                        | global-route adjustment of     |
+|       |                                            |           |                                      |                        | 0.10: no overflow and 0        |
+|       |                                            |           |                                      |                        | violations in both tops.       |
+|       |                                            |           |                                      |                        | Closed.                        |
 +-------+--------------------------------------------+-----------+--------------------------------------+------------------------+--------------------------------+
 | R10   | About 4,900 macro inputs need 50 ps of     | medium    | Write masks tied high, macro clocks  | clock tree and hold    | Measured, over the count: hold |
 |       | hold at every corner. At five buffers      |           | on the register tree, a first count  | repair of every level  | cells 1,854 a lane and 4,006   |

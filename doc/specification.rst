@@ -743,16 +743,31 @@ Four steps answer the misses that run 16's routed tops left:
   (``flow/gyantse_grd/port_hold.tcl``, ``grt_hold.tcl``).
 * Slew after global route. A net with a pin over 250 ps on the global route's parasitics whose farthest load
   lies more than 60 um from its driver gets a BUFx6f half way to its far loads' centre, outside the partitions
-  and the macro, which drives those loads; a weaker buffer or delay cell elsewhere becomes a BUFx6f of its own
-  threshold. Two rounds run, each routed. Run 16's narrowed top had left 462 ps at ``u_drain.tile_tdata[243]/D``
-  on a 220 um wire from a BUFx6f, which the step had changed from LVT to RVT (``port_hold.tcl``).
+  and the macro, which drives those loads; where the whole straight line lies in a block, the buffer goes to
+  the free point of a 2 um grid nearest to equal Manhattan distances from the driver and the loads' centre,
+  which lies in the channel that the route takes round the block. A weaker buffer or delay cell elsewhere
+  becomes a BUFx6f of its own threshold, and a strong buffer weaker than BUFx12f that drives its loads from
+  near becomes a BUFx12f. Two rounds run, each routed. Run 16's narrowed top had left 462 ps at
+  ``u_drain.tile_tdata[243]/D`` on a 220 um wire from a BUFx6f; run 17's narrowed top 470 ps on wires whose line
+  crosses ``u_lane3``, and its base 326 ps on a BUFx6f's 60 loads (``port_hold.tcl``; all met in run 18).
 * FIFO macro inputs. Each input under 20 ps of hold slack at global route gets a delay cell beside its pin
   while it keeps 40 ps of setup: in run 16's narrowed top routing took 12 ps of the stock repair's 10 ps margin
   at ``wdata_in[34]``, and the routed ECO only swaps thresholds (``port_hold.tcl``, ``grt_hold.tcl``).
 * ``pclk`` leaves. A leaf of the APB clock whose sinks span more than 60 um (half perimeter) is split in two
   along its longer side after the tree, each half driven by a copy of the leaf buffer at its centre: one leaf of
   run 16's narrowed top drove 9 clock pins over about 130 um of wire, with 113 ps of slew at TT against 60 ps
-  (``flow/gyantse_grd/clock.tcl``).
+  (``flow/gyantse_grd/clock.tcl``). The tree builder's dummy loads are passed over, and a leaf made of two
+  groups parts at its widest gap where that gap is a quarter of its extent or more.
+* Strong leaves. After the tree every leaf buffer of 25 register sinks or more that is weaker than BUFx12f
+  becomes a BUFx12f of its own threshold, before the planned skew is set: the FIFO entry groups' leaves of 30
+  registers on a BUFx8 read 48 to 61 ps of clock slew at TT after routing in run 17, against 60 ps
+  (``clock.tcl``; met in run 18). The change also moved the entry groups' arrivals against each other, and
+  run 18's base top misses hold on three scan hops between them (``signoff/pending``).
+* Kept nets at global route. A net whose loads are all kept cells, or that a kept cell drives, is kept for
+  the stock repairs after the global route and released before the project's own steps: the stock hold repair
+  stopped on one (RSZ-3009) and put a buffer behind a ``vis_`` window cell on others (run 18,
+  ``global_route.tcl``). A ``vis_`` pin whose buffer stands more than 20 um from it has its own net among the
+  long wires kept on M4 and up.
 
 Routing at the partitions' edges: the partitions' abstracts obstruct M1 to M6 inside their outlines and no cut
 layer, and in run 16 the router brought ``drn_data[88]`` down from M7 by a V6 via 0.12 um inside ``u_lane0``'s
@@ -763,8 +778,11 @@ over its full height, cut back 0.1 um around the grid's own V6 arrays, and an M7
 cut back 0.1 um beside the grid's M7 straps (``flow/gyantse_grd/global_route.tcl``). The V6 band alone was not
 enough in run 17: the router still ran the net down an M7 track 0.12 um inside the lane's edge and jogged to it
 on M6 through the obstruction, which it takes where its guide leaves no other way; with the M7 band the base
-top routed with no violation. At the kernel's south-west corner of the narrowed top two nets still drop from M7
-1.4 um inside the kernel (run 17, ``signoff/pending``).
+top routed with no violation. At the kernel's south-west corner of the narrowed top two nets still dropped from
+M7 1.4 um inside the kernel in run 17: its global route had overflowed there on M6 inside the kernel, since the
+west channel's vertical capacity was used up at its mouth. M5 and M7, which carry 9% and 1.3% of their capacity
+over the whole top, have a global-route adjustment of 0.10 in place of 0.25 (M2 and M3 keep 0.25), and both tops
+routed with no overflow and no violation in run 18 (``global_route.tcl``).
 
 8 Cell count
 ============

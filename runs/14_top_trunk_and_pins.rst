@@ -55,8 +55,8 @@ At the tree, one corner at a time   before             trunk and ready
 ==================================  =================  =================
 top register mean, SS               827.2 ps           636.5 ps
 ``u_kernel`` pin, SS                424.0 ps           311.1 ps
-setup, SS (worst)                   -60.1 ps (ENA)     -15.8 ps (vis_)
-hold, FF (worst)                    -66.7 ps (vis_)    -24.5 ps (vis_)
+setup, SS (worst)                   -60.1 ps (ENA)     -15.8 ps (vis\_)
+hold, FF (worst)                    -66.7 ps (vis\_)   -24.5 ps (vis\_)
 ==================================  =================  =================
 
 The ``vis_`` pin registers
@@ -141,7 +141,7 @@ was stopped, and the database after the swaps was finished outside the flow as t
 runs the whole stage, insertion included; its result is not known.
 
 Step outside the flow: supply pins of the hold cells
-===================================================
+====================================================
 
 The top's first sign-off run on this database failed ``grid``: 1,748 supply pins of hold cells on no net. The
 flow's hold cells carry dont-touch, and ``global_connect`` leaves dont-touch cells alone. On the final database the

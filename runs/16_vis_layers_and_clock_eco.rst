@@ -32,19 +32,19 @@ Changes (``flow/gyantse_grd/global_route.tcl``, ``grt_hold.tcl``, ``port_hold.tc
   chain of another length that timed better in an earlier round, after which that bit keeps its length. The
   last round only sizes.
 
-======================================  ==============================  ===============================
+=======================================  ===============================  ===============================
 ``vis_`` inputs at global route          worst setup / hold (sign-off's   rounds
                                          reading, global route's RC)
-======================================  ==============================  ===============================
-wires on any layer, one cell sized       -14.3 / -3.9 ps                 4, cells in and out in turn
-wires on M4 and up, one cell sized       -0.3 / +3.1 ps                  4, cells in and out in turn
-wires on M4 and up, chains with memory   +4.5 / +4.2 ps                  4; 14 in, 4 out, 11 restored
-======================================  ==============================  ===============================
+=======================================  ===============================  ===============================
+wires on any layer, one cell sized       -14.3 / -3.9 ps                  4, cells in and out in turn
+wires on M4 and up, one cell sized       -0.3 / +3.1 ps                   4, cells in and out in turn
+wires on M4 and up, chains with memory   +4.5 / +4.2 ps                   4; 14 in, 4 out, 11 restored
+=======================================  ===============================  ===============================
 
 The global route had no overflow (0 on every layer before the incremental routes).
 
 Detailed route: the M6 short at ``u_lane0``'s edge
-=================================================
+==================================================
 
 Detailed routing ended after 64 passes with one violation, the same M6 short as run 14's, on
 ``drn_data[88]`` at (162.93 to 163.08, 158.59 to 158.62) um. The net's wire shows the cause: it comes down

@@ -8,17 +8,17 @@ side by side, the narrowed ones at a lower priority), sign-off runs of the parti
 
 Commits of each level's stages:
 
-==================================  ==========================================================================
-Level and stages                    flow commit (no later commit changed these stages' inputs)
-==================================  ==========================================================================
-base lane and kernel, all stages    39d35c3 (inputs unchanged since run 16)
-narrowed kernel, all stages         39d35c3
-narrowed lane, all stages           a584657 (first attempt on 39d35c3 stopped at global route, below)
-base top, synthesis to tree         606983a
-base top, global route to final     eedd312 (second pass; the first pass on 9573577)
-narrowed top, synthesis to tree     9573577
-narrowed top, global route to final eedd312
-==================================  ==========================================================================
+====================================  ==========================================================================
+Level and stages                      flow commit (no later commit changed these stages' inputs)
+====================================  ==========================================================================
+base lane and kernel, all stages      39d35c3 (inputs unchanged since run 16)
+narrowed kernel, all stages           39d35c3
+narrowed lane, all stages             a584657 (first attempt on 39d35c3 stopped at global route, below)
+base top, synthesis to tree           606983a
+base top, global route to final       eedd312 (second pass; the first pass on 9573577)
+narrowed top, synthesis to tree       9573577
+narrowed top, global route to final   eedd312
+====================================  ==========================================================================
 
 Partitions: the same results from an empty folder
 ==================================================
@@ -149,19 +149,21 @@ folder read routing and lvs ``OPEN`` under them (``SIGNOFF PARTIAL``, 0 passed; 
 Own checks on run 17's final data
 =================================
 
-=============================  ==================================  ==================================
-check                          base                                narrowed
-=============================  ==================================  ==================================
+=============================  ===================================  ==================================
+check                          base                                 narrowed
+=============================  ===================================  ==================================
 scan shift, every level        PASS (top: 24 chains, 1,426 cycles)  PASS
-macro drop                     MACRO IR PASS, worst 0.75%          MACRO IR PASS, worst 0.75%
-partition wells                WELLS PASS                          WELLS PASS
-figures                        start 49.87% / 49.90%, channels     start 52.14% / 52.34%, channels
-                               11.88 um                            11.88 um
-flat timing, func WC / BC      setup +5.2 ps / hold +3.1 ps        setup -9.7 ps (4) / hold -0.3 ps (1)
-flat timing, shift BC hold     -0.4 ps (2), vis_data[1] the worst  -9.5 ps (4)
-pin comparison                 PINS PASS (66 west, 268 east, 51 south the same, 83 north in order)
+macro drop                     MACRO IR PASS, worst 0.75%           MACRO IR PASS, worst 0.75%
+partition wells                WELLS PASS                           WELLS PASS
+figures                        start 49.87% / 49.90%, channels      start 52.14% / 52.34%, channels
+                               11.88 um                             11.88 um
+flat timing, func WC / BC      setup +5.2 ps / hold +3.1 ps         setup -9.7 ps (4) / hold -0.3 ps (1)
+flat timing, shift BC hold     -0.4 ps (2), vis_data[1] the worst   -9.5 ps (4)
+pin comparison                 PINS PASS: 66 west, 268 east and     (both revisions' final databases)
+                               51 south the same, 83 north in
+                               order
 four-state                     PASS
-=============================  ==================================  ==================================
+=============================  ===================================  ==================================
 
 Every path between levels passes in flat timing in both revisions (worst ``iss_hold`` setup +134.9 ps, hold
 +111.7 ps). ``make handoff`` and ``make handoff REVISION=narrowed`` rebuilt the hand-off views from this

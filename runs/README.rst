@@ -45,7 +45,7 @@ Run  Level and change               Stage reached  WNS        TNS       Hold  Ov
 14   lane, narrowed                 detailed rte                              72 GRT     14   die 20,915
 15   top, one path a pin bit        tree           +13.6 ps                                      die 126,719
 15   lane, narrowed bank row        GDS, sign-off  +15.7 ps   0         +8.6  61 GRT     0    die 20,915
-16   top, vis_ wires M4 and up      global route   -8.3 ps              +10   0 GRT           die 126,719
+16   top, vis\_ wires M4 and up     global route   -8.3 ps              +10   0 GRT           die 126,719
 16   top, swaps and clock ECO       GDS, sign-off  +1.3 ps    0         -2.7  0 GRT      1    die 126,719
 16   lane, kernel, swaps-only ECO   GDS, sign-off  +37.7 ps   0         +0.9  0 GRT      0    as run 13
 16   top, narrowed                  GDS, sign-off  -1.4 ps    0         -2.4  1 GRT      0    die 121,601
@@ -53,4 +53,6 @@ Run  Level and change               Stage reached  WNS        TNS       Hold  Ov
 17   top, V6 band (first pass)      GDS, sign-off  +5.0 ps    0         +1.9  0 GRT      2    die 126,719
 17   top, V6 and M7 bands           GDS, sign-off  +5.2 ps    0         +4.0  0 GRT      0    die 126,719
 17   top, narrowed, both bands      GDS, sign-off  -8.4 ps    -15.6 ps  -0.3  7 GRT      8    die 121,601
+18   top, BUFx12f leaves, spots     GDS, sign-off  -7.6 ps    -7.6 ps   -4.3  0 GRT      0    die 126,719
+18   top, narrowed, M5/M7 at 0.10   GDS, sign-off  -1.7 ps    -1.7 ps   -8.5  0 GRT      0    die 121,601
 ===  =============================  =============  =========  ========  ====  =========  ===  ===========
