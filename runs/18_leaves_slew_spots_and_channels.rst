@@ -121,8 +121,37 @@ minutes), and it was stopped. The flow's own detailed route of the same design h
 first pass to 0 after its seventh. A detailed route of the routed database before fill (``5_2_route.odb``),
 with one net's wire taken off and nothing else changed, met the same kind of count in its first pass (456 at
 30%): the router, entered again on a routed database, meets some 500 to 750 violations that the route had not
-left, with or without the filler and decap cells. Their kinds were not read in this run; until they are, the
-ECO stays with swaps.
+left, with or without the filler and decap cells.
+
+Their kind, read from that route's report after its first pass (737 violations): every one is a metal
+spacing violation on M1 (606) or M2 (131), on the tree's nets (``delaynet_*_clk``, ``clknet_*``, the gated
+``entry_clk`` nets) against the supply rails or a cell: the nets that carry the tree's non-default rule of
+double spacing, which cannot be kept where they reach their cells' pins. The same route with the non-default
+rules taken off the 58 nets that had one (``$net setNonDefaultRule NULL``; sign-off holds those nets to the
+LEF's spacing) ended its first pass with **0 violations** in 4.7 minutes on 8 threads. A routed ECO with delay
+cells is therefore within reach once its route takes the rules off; the ECO stage of the committed flow was not
+changed in this run, since the top's ECO recipe sits in ``top.mk``, whose content keys every stage of the top
+from synthesis on.
+
+The whole routed ECO was then run outside the flow on both tops' routed databases of this run, with a copy of
+``flow/lib/hold_eco.tcl`` whose insert step takes the non-default rules off before its detailed route (4
+threads each, beside each other):
+
+=========  ==========================  ===========================  ===============================
+top        delay cells                 detailed route               ECO's timing after it
+=========  ==========================  ===========================  ===============================
+base       7: scan inputs of 5 hops,   4 violations after its       hold at FF -4.3 -> +2.0 ps, no
+           2 ``vis_`` pin registers    first pass, then 0           miss (1 endpoint under the 2 ps
+                                                                    margin); setup at SS -7.7 ps,
+                                                                    the output slice endpoint
+narrowed   8: 6 ``vis_`` pin           9 after its first pass, 0    hold at FF -7.8 -> +2.2 ps, no
+           registers, 2 scan inputs    after its fourth (17 min)    miss; setup at SS -2.1 ps on 4
+                                                                    ``vis_`` endpoints
+=========  ==========================  ===========================  ===============================
+
+Those are the ECO's own figures (one mode and corner at a time, as sign-off reads them), not sign-off's; the
+databases stay outside the build. With this step in the flow, each top would be left with its one setup
+item.
 
 Whole sign-off runs, recorded
 =============================
@@ -192,8 +221,12 @@ Open after this run
 ===================
 
 - Timing in both tops, by a few ps, under rows with their causes: the hold misses need delay after routing
-  (the flops and window cells are at the slowest threshold), and the base's output slice path needs a
-  faster read-pointer select.
+  (the flops and window cells are at the slowest threshold), which the routed ECO's delay cells gave outside
+  the flow once its route took the tree's non-default rules off; the base's output slice path needs a faster
+  read-pointer select, and the narrowed top's ``vis_data[12]`` a little less delay.
+- The next step: the top's ECO recipe out of ``top.mk`` into a file that keys the ECO stage alone, the
+  insert route without the non-default rules in ``flow/lib/hold_eco.tcl``, delay cells on at the top, and both
+  tops rebuilt from synthesis with it.
 - The BUFx12f leaves, which met the clock slew limit, also moved the FIFO entry groups' arrivals against
   each other (the base's new scan hop misses) and loaded the ``vis_`` leaves' parents; a leaf of the
   ``vis_`` pin registers hanging from a parent over 60 um away is what the narrowed top's hold misses read.

@@ -154,10 +154,13 @@ Open:
 - Narrowed top (`signoff/pending`): setup -1.7 ps on one `vis_` bit and hold -8.5 ps on six, behind a `vis_`
   leaf that hangs from a parent over 60 um away and came out later after routing than the global route read it.
 - The routed ECO inserts no delay cell: the flops and window cells of these misses are at the slowest
-  threshold the top uses, so their hold needs delay after routing. A detailed route on a routed top, tried outside the flow
-  in run 18 with 8 delay cells, met some 740 violations that the route had not left and did not bring them
-  down in two passes; the same happened with no cell added, so the router's re-entry on a routed database is
-  what must be understood first.
+  threshold the top uses, so their hold needs delay after routing. Run 18 found why the detailed router,
+  entered again on a routed top, met some 740 violations: all are M1 and M2 spacing on the tree's nets, which
+  carry a non-default rule of double spacing. With the rules taken off before the route (sign-off holds those
+  nets to the LEF's spacing), the ECO's delay cells routed clean outside the flow and its own timing read hold
+  met in both tops (base -4.3 -> +2.0 ps, narrowed -7.8 -> +2.2 ps), leaving each top its one setup item. The
+  flow's ECO stage was not changed: the top's ECO recipe sits in `top.mk`, whose content keys every stage of the
+  top, so the change needs a rerun of both tops from synthesis.
 - `tool:` rows at the top, tried again with signoff 1.6d in run 18 with the same figures: the command's drop model
   (2.25% and 2.60% base, 2.35% and 2.71% narrowed; `scripts/check_macro_ir.py` stands in and passes) and its well
   tracing inside the partitions (3,036 and 3,051 n-wells; `scripts/check_partition_wells.py` stands in and
