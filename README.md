@@ -49,8 +49,8 @@ are those of run 17, and their recorded runs stand. The record is `runs/18_leave
 Figures come from run 18. The tops' stages from global route to final ran on the flow files of commit c5e43fe,
 their clock tree stage on fa5c0a7 (no later commit changed its inputs), their earlier stages and the partitions
 on the commits of run 17, which the record names; the recorded sign-off runs read the pending rows of commit
-3d7a24a. The testbench, coverage and mutant figures come from `make ci` on a clean clone of commit b77ead7
-(18 checks passed, 508 s, with empty HOME).
+3d7a24a. The testbench, coverage and mutant figures come from `make ci` on a clean clone of commit 297749b
+(18 checks passed, 487 s, with empty HOME); later commits change only the README.
 
 The table compares the targets with what has been measured.
 
