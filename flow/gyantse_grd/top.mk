@@ -83,26 +83,13 @@ GRD_TOP_GRT_INPUTS   = $(GRD_TOP_STAGES)/cts.hash \
 GRD_TOP_ROUTE_INPUTS = $(GRD_TOP_STAGES)/grt.hash \
                        $(GRD_TOP_FLOW)/detail_route.tcl
 GRD_TOP_SIGNOFF      = $(GRD_TOP_ROOT)/signoff/gyantse_grd$(addprefix _,$(GRD_TOP_DERIVED)).toml
-GRD_TOP_ECO_INPUTS   = $(GRD_TOP_STAGES)/route.hash $(GRD_TOP_SIGNOFF) $(GRD_TOP_FLOW)/clock_eco.tcl \
-                       $(addprefix $(GRD_TOP_ROOT)/flow/lib/,hold_eco.py hold_eco.tcl) \
-                       $(wildcard $(GRD_TOP_ROOT)/constraints/gyantse_grd_*.sdc)
 GRD_TOP_FINAL_INPUTS = $(GRD_TOP_STAGES)/eco.hash $(GRD_TOP_PARTITION_GDS)
 GRD_TOP_REPORT_INPUTS = $(GRD_TOP_STAGES)/place.hash \
                        $(GRD_TOP_FLOW)/report.tcl $(GRD_TOP_ROOT)/flow/lib/render_png.py
 
-# Hold slack (ps) that the routed-top ECO leaves; sign-off times the top
-# itself, so no flat-timing allowance is added. The ECO also takes setup
-# misses one threshold faster where hold keeps that margin: the flow's own
-# repair judges both corners in one session, which read the vis_ pin
-# registers' paths about 50 ps better than sign-off's one corner at a time.
-GRD_TOP_ECO_MARGIN   ?= 2
-# Swap rounds a direction: a timing session of the top takes about five
-# minutes, four of them a round.
-GRD_TOP_ECO_ROUNDS   ?= 3
-
 # Settings that do not live in a file but change the result
-GRD_TOP_KEY          = $(GRD_TOP_VARIANT) $(GRD_TOP_LANE_VIEWS) $(GRD_TOP_KERNEL_VIEWS) $(GRD_TOP_SDC) \
-                       $(GRD_TOP_ECO_MARGIN) $(GRD_TOP_ECO_ROUNDS)
+# (the ECO's own settings are keyed by the ECO stage alone, in eco.mk)
+GRD_TOP_KEY          = $(GRD_TOP_VARIANT) $(GRD_TOP_LANE_VIEWS) $(GRD_TOP_KERNEL_VIEWS) $(GRD_TOP_SDC)
 
 # A variable of the top's ORFS configuration, read by the recipe's shell
 GRD_TOP_VALUE        = $$($(GRD_TOP_ORFS) print-$(1) | sed -n 's/^$(1): //p')
@@ -112,13 +99,14 @@ GRD_TOP_VALUE        = $$($(GRD_TOP_ORFS) print-$(1) | sed -n 's/^$(1): //p')
 # ----------------------------------------------------------------------------
 # A stage's .hash file is rewritten only when the hash of its inputs
 # changes, so make reruns the stage on a content change and never on a
-# touched file. Each hash folds in the previous stage's.
+# touched file. Each hash folds in the previous stage's, and a stage's own
+# settings (the third argument) where they live in no input file.
 define grd_top_hash
 	@mkdir -p $(@D)
 	@for file in $(2); do \
 	  test -f $$file || { echo "gyantse_grd: $(1): missing input $$file" >&2; exit 1; }; \
 	done
-	@hash=$$( { echo '$(GRD_TOP_KEY)'; cat $(2); } | sha256sum | cut -d' ' -f1 ); \
+	@hash=$$( { echo '$(GRD_TOP_KEY)$(if $(3), $(3))'; cat $(2); } | sha256sum | cut -d' ' -f1 ); \
 	if [ "$$(cat $@ 2>/dev/null)" != "$$hash" ]; then \
 	  echo "$$hash" > $@; \
 	  echo "gyantse_grd: $(1) inputs changed"; \
@@ -148,9 +136,6 @@ $(GRD_TOP_STAGES)/grt.hash: grd-top-force | $(GRD_TOP_STAGES)/cts.done
 
 $(GRD_TOP_STAGES)/route.hash: grd-top-force | $(GRD_TOP_STAGES)/grt.done
 	$(call grd_top_hash,route,$(GRD_TOP_ROUTE_INPUTS))
-
-$(GRD_TOP_STAGES)/eco.hash: grd-top-force | $(GRD_TOP_STAGES)/route.done
-	$(call grd_top_hash,eco,$(GRD_TOP_ECO_INPUTS))
 
 $(GRD_TOP_STAGES)/final.hash: grd-top-force | $(GRD_TOP_STAGES)/eco.done
 	$(call grd_top_hash,final,$(GRD_TOP_FINAL_INPUTS))
@@ -208,49 +193,10 @@ $(GRD_TOP_STAGES)/route.done: $(GRD_TOP_STAGES)/grt.done $(GRD_TOP_STAGES)/route
 	$(GRD_TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
-# ECO on the routed top, as for the partitions, in two scripted steps:
-# - hold_eco.py: threshold swaps for hold and setup, timed one mode and
-#   corner at a time as sign-off times them; 5_3_fillcell.odb in,
-#   5_4_hold_eco.odb out. Swaps only (--no-insert): a detailed route on the
-#   routed database, even of one net, met some 490 spacing violations that
-#   the route had not left (run 16), so no delay cell goes in after routing.
-#   Misses that its swaps cannot reach end its run with 'ECO FAIL hold' or
-#   'ECO FAIL setup', which is recorded and left to sign-off; any other
-#   failure stops the stage.
-# - clock_eco.tcl: faster buffers on a clock gate's own clock path where hold
-#   misses at FF end on its registers (proposed at FF, checked at SS), on the
-#   same extraction, since no swap moves a wire; 5_route.odb out.
-GRD_TOP_ECO_WORK     = $(GRD_TOP_WORK)/eco/$(GRD_TOP_VARIANT)
-GRD_TOP_FUNC_SDC     = $(GRD_TOP_ROOT)/constraints/gyantse_grd_func.sdc $(GRD_TOP_ROOT)/constraints/gyantse_grd_func_scan.sdc
-GRD_TOP_CLOCK_ECO    = env CLOCK_ECO_ODB=$(GRD_TOP_RESULTS)/5_4_hold_eco.odb CLOCK_ECO_SPEF=$(GRD_TOP_ECO_WORK)/input.spef \
-                       CLOCK_ECO_SDC="$(GRD_TOP_FUNC_SDC)" CLOCK_ECO_SWAPS=$(GRD_TOP_ECO_WORK)/clock_swaps.txt \
-                       CLOCK_ECO_OUTPUT=$(GRD_TOP_RESULTS)/5_route.odb
-
-$(GRD_TOP_STAGES)/eco.done: $(GRD_TOP_STAGES)/route.done $(GRD_TOP_STAGES)/eco.hash
-	mkdir -p $(GRD_TOP_ECO_WORK)
-	python3 $(GRD_TOP_ROOT)/flow/lib/hold_eco.py \
-	  --config $(GRD_TOP_SIGNOFF) --root $(GRD_TOP_ROOT) \
-	  --platform $(FLOW_HOME)/platforms/asap7 \
-	  --input $(GRD_TOP_RESULTS)/5_3_fillcell.odb --output $(GRD_TOP_RESULTS)/5_4_hold_eco.odb \
-	  --libs-slow "$(call GRD_TOP_VALUE,SLOW_LIB_FILES)" --libs-fast "$(call GRD_TOP_VALUE,FAST_LIB_FILES)" \
-	  --signal-layers $(call GRD_TOP_VALUE,MIN_ROUTING_LAYER)-$(call GRD_TOP_VALUE,MAX_ROUTING_LAYER) \
-	  --clock-layers $(call GRD_TOP_VALUE,MIN_CLK_ROUTING_LAYER)-$(call GRD_TOP_VALUE,MAX_ROUTING_LAYER) \
-	  --margin $(GRD_TOP_ECO_MARGIN) --setup --no-insert --rounds $(GRD_TOP_ECO_ROUNDS) --jobs 4 \
-	  --work $(GRD_TOP_ECO_WORK) --report $(GRD_TOP_REPORTS)/5_4_hold_eco.rpt \
-	  > $(GRD_TOP_ECO_WORK)/hold_eco.log 2>&1; \
-	status=$$?; tail -n 1 $(GRD_TOP_ECO_WORK)/hold_eco.log; \
-	if [ $$status -ne 0 ] && ! tail -n 1 $(GRD_TOP_ECO_WORK)/hold_eco.log | grep -Eq '^ECO FAIL (hold|setup) -?[0-9.]+ ps in '; then \
-	  echo "gyantse_grd: hold ECO failed, log $(GRD_TOP_ECO_WORK)/hold_eco.log" >&2; exit 1; \
-	fi
-	$(GRD_TOP_CLOCK_ECO) CLOCK_ECO_STEP=propose CLOCK_ECO_CORNER=FF CLOCK_ECO_ROLE=fast \
-	  CLOCK_ECO_LIBS=$(GRD_TOP_ECO_WORK)/libraries_fast.txt \
-	  openroad -exit -no_init -no_splash -threads 1 $(GRD_TOP_FLOW)/clock_eco.tcl > $(GRD_TOP_ECO_WORK)/clock_eco_propose.log 2>&1
-	grep '^CLOCK ECO' $(GRD_TOP_ECO_WORK)/clock_eco_propose.log
-	$(GRD_TOP_CLOCK_ECO) CLOCK_ECO_STEP=check CLOCK_ECO_CORNER=SS CLOCK_ECO_ROLE=slow \
-	  CLOCK_ECO_LIBS=$(GRD_TOP_ECO_WORK)/libraries_slow.txt \
-	  openroad -exit -no_init -no_splash -threads 1 $(GRD_TOP_FLOW)/clock_eco.tcl > $(GRD_TOP_ECO_WORK)/clock_eco_check.log 2>&1
-	grep '^CLOCK ECO' $(GRD_TOP_ECO_WORK)/clock_eco_check.log
-	touch $@
+# The ECO on the routed top: its rules and settings are in eco.mk, which
+# only the ECO stage's hash reads, so that a change there reruns the ECO and
+# the final stage alone.
+include $(GRD_TOP_FLOW)/eco.mk
 
 $(GRD_TOP_STAGES)/final.done: $(GRD_TOP_STAGES)/eco.done $(GRD_TOP_STAGES)/final.hash
 	$(GRD_TOP_ORFS) do-finish

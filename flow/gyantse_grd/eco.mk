@@ -1,0 +1,82 @@
+# ============================================================================
+# eco.mk : the ECO stage of the gyantse_grd top, included by top.mk
+# ============================================================================
+# Only the ECO stage's hash reads this file and the settings below, so a
+# change here reruns the ECO and the final stage, not the stages before.
+
+# Hold slack (ps) that the routed-top ECO leaves; sign-off times the top
+# itself, so no flat-timing allowance is added. The ECO also takes setup
+# misses one threshold faster where hold keeps that margin: the flow's own
+# repair judges both corners in one session, which read the vis_ pin
+# registers' paths about 50 ps better than sign-off's one corner at a time.
+GRD_TOP_ECO_MARGIN   ?= 2
+# Swap rounds a direction: a timing session of the top takes about five
+# minutes, four of them a round.
+GRD_TOP_ECO_ROUNDS   ?= 3
+# Hold misses that swaps leave get delay cells and an incremental route;
+# --no-insert leaves them to sign-off (swaps only).
+GRD_TOP_ECO_INSERT   ?=
+# Threads of the ECO's timing sessions and of its detailed route
+GRD_TOP_ECO_JOBS     ?= 4
+
+GRD_TOP_ECO_KEY      = margin=$(GRD_TOP_ECO_MARGIN) rounds=$(GRD_TOP_ECO_ROUNDS) \
+                       insert=$(GRD_TOP_ECO_INSERT) jobs=$(GRD_TOP_ECO_JOBS)
+GRD_TOP_ECO_INPUTS   = $(GRD_TOP_STAGES)/route.hash $(GRD_TOP_FLOW)/eco.mk $(GRD_TOP_SIGNOFF) \
+                       $(GRD_TOP_FLOW)/clock_eco.tcl \
+                       $(addprefix $(GRD_TOP_ROOT)/flow/lib/,hold_eco.py hold_eco.tcl) \
+                       $(wildcard $(GRD_TOP_ROOT)/constraints/gyantse_grd_*.sdc)
+
+$(GRD_TOP_STAGES)/eco.hash: grd-top-force | $(GRD_TOP_STAGES)/route.done
+	$(call grd_top_hash,eco,$(GRD_TOP_ECO_INPUTS),$(GRD_TOP_ECO_KEY))
+
+# Two scripted steps:
+# - hold_eco.py: threshold swaps for hold and setup, timed one mode and
+#   corner at a time as sign-off times them; then delay cells before the
+#   hold endpoints that the swaps leave, placed beside their load pins and
+#   routed incrementally (hold_eco.tcl takes the clock tree's non-default
+#   rules off for that route: kept on, the router's re-entry on the routed
+#   top read some 740 M1/M2 spacing violations on the tree's nets, run 18);
+#   then setup swaps again. 5_3_fillcell.odb in, 5_4_hold_eco.odb out.
+#   Misses that it cannot reach end its run with 'ECO FAIL hold' or
+#   'ECO FAIL setup', which is recorded and left to sign-off; any other
+#   failure stops the stage.
+# - clock_eco.tcl: faster buffers on a clock gate's own clock path where hold
+#   misses at FF end on its registers (proposed at FF, checked at SS), on the
+#   same extraction; 5_route.odb out.
+GRD_TOP_ECO_WORK     = $(GRD_TOP_WORK)/eco/$(GRD_TOP_VARIANT)
+GRD_TOP_FUNC_SDC     = $(GRD_TOP_ROOT)/constraints/gyantse_grd_func.sdc $(GRD_TOP_ROOT)/constraints/gyantse_grd_func_scan.sdc
+# The clock ECO times the extraction of the last database with new wires:
+# the input's, or the one after the delay cells (swaps move no wire).
+GRD_TOP_CLOCK_ECO    = env CLOCK_ECO_ODB=$(GRD_TOP_RESULTS)/5_4_hold_eco.odb CLOCK_ECO_SPEF=$$spef \
+                       CLOCK_ECO_SDC="$(GRD_TOP_FUNC_SDC)" CLOCK_ECO_SWAPS=$(GRD_TOP_ECO_WORK)/clock_swaps.txt \
+                       CLOCK_ECO_OUTPUT=$(GRD_TOP_RESULTS)/5_route.odb
+
+$(GRD_TOP_STAGES)/eco.done: $(GRD_TOP_STAGES)/route.done $(GRD_TOP_STAGES)/eco.hash
+	rm -rf $(GRD_TOP_ECO_WORK)
+	mkdir -p $(GRD_TOP_ECO_WORK)
+	python3 $(GRD_TOP_ROOT)/flow/lib/hold_eco.py \
+	  --config $(GRD_TOP_SIGNOFF) --root $(GRD_TOP_ROOT) \
+	  --platform $(FLOW_HOME)/platforms/asap7 \
+	  --input $(GRD_TOP_RESULTS)/5_3_fillcell.odb --output $(GRD_TOP_RESULTS)/5_4_hold_eco.odb \
+	  --libs-slow "$(call GRD_TOP_VALUE,SLOW_LIB_FILES)" --libs-fast "$(call GRD_TOP_VALUE,FAST_LIB_FILES)" \
+	  --signal-layers $(call GRD_TOP_VALUE,MIN_ROUTING_LAYER)-$(call GRD_TOP_VALUE,MAX_ROUTING_LAYER) \
+	  --clock-layers $(call GRD_TOP_VALUE,MIN_CLK_ROUTING_LAYER)-$(call GRD_TOP_VALUE,MAX_ROUTING_LAYER) \
+	  --margin $(GRD_TOP_ECO_MARGIN) --setup $(GRD_TOP_ECO_INSERT) --rounds $(GRD_TOP_ECO_ROUNDS) \
+	  --jobs $(GRD_TOP_ECO_JOBS) \
+	  --work $(GRD_TOP_ECO_WORK) --report $(GRD_TOP_REPORTS)/5_4_hold_eco.rpt \
+	  > $(GRD_TOP_ECO_WORK)/hold_eco.log 2>&1; \
+	status=$$?; tail -n 1 $(GRD_TOP_ECO_WORK)/hold_eco.log; \
+	if [ $$status -ne 0 ] && ! tail -n 1 $(GRD_TOP_ECO_WORK)/hold_eco.log | grep -Eq '^ECO FAIL (hold|setup) -?[0-9.]+ ps in '; then \
+	  echo "gyantse_grd: hold ECO failed, log $(GRD_TOP_ECO_WORK)/hold_eco.log" >&2; exit 1; \
+	fi
+	spef=$(GRD_TOP_ECO_WORK)/inserted.spef; test -f $$spef || spef=$(GRD_TOP_ECO_WORK)/input.spef; \
+	$(GRD_TOP_CLOCK_ECO) CLOCK_ECO_STEP=propose CLOCK_ECO_CORNER=FF CLOCK_ECO_ROLE=fast \
+	  CLOCK_ECO_LIBS=$(GRD_TOP_ECO_WORK)/libraries_fast.txt \
+	  openroad -exit -no_init -no_splash -threads 1 $(GRD_TOP_FLOW)/clock_eco.tcl > $(GRD_TOP_ECO_WORK)/clock_eco_propose.log 2>&1
+	grep '^CLOCK ECO' $(GRD_TOP_ECO_WORK)/clock_eco_propose.log
+	spef=$(GRD_TOP_ECO_WORK)/inserted.spef; test -f $$spef || spef=$(GRD_TOP_ECO_WORK)/input.spef; \
+	$(GRD_TOP_CLOCK_ECO) CLOCK_ECO_STEP=check CLOCK_ECO_CORNER=SS CLOCK_ECO_ROLE=slow \
+	  CLOCK_ECO_LIBS=$(GRD_TOP_ECO_WORK)/libraries_slow.txt \
+	  openroad -exit -no_init -no_splash -threads 1 $(GRD_TOP_FLOW)/clock_eco.tcl > $(GRD_TOP_ECO_WORK)/clock_eco_check.log 2>&1
+	grep '^CLOCK ECO' $(GRD_TOP_ECO_WORK)/clock_eco_check.log
+	touch $@
