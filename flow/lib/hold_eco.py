@@ -251,7 +251,8 @@ class Eco:
         return list(chosen.items())
 
     # Faster flavours on the setup paths under the target at the slow corner.
-    # Cells with a pin on a clock net stay, and SLVT stays under its share.
+    # Cells with a pin on a clock net stay, but for the path's launch
+    # register, and SLVT stays under its share.
     def setup_proposals(self, timing, masters, rejected):
         worst = {}
         for view in timing.values():
@@ -263,10 +264,16 @@ class Eco:
         for endpoint, entry in sorted(worst.items(), key=lambda item: item[1]["slack"]):
             deficit = self.args.setup_margin - entry["slack"]
             gained = 0.0
+            # The launch register (the first cell after the clock path) may
+            # take a faster flavour too: its clock-to-output is on the path,
+            # and the trial times every path that it launches at each corner.
+            launch = next((cell["inst"] for cell in entry["cells"] if not cell["clock"]), None)
             for cell in reversed(entry["cells"]):
                 if gained >= deficit:
                     break
-                if cell["clock"] or cell["clocked"] or self.moved.get(cell["inst"]) == "slower":
+                if cell["clock"] or self.moved.get(cell["inst"]) == "slower":
+                    continue
+                if cell["clocked"] and cell["inst"] != launch:
                     continue
                 master = masters.get(cell["inst"], cell["master"])
                 match = FLAVOUR.match(master)

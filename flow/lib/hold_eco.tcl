@@ -506,6 +506,15 @@ proc slacks_through {pins side} {
   return $result
 }
 
+# The least slack of a slacks_through result; a large value when empty.
+proc least {slacks} {
+  set result 1e9
+  dict for {endpoint entry} $slacks {
+    set result [expr {min($result, [lindex $entry 0])}]
+  }
+  return $result
+}
+
 # Endpoints whose slack fell below the limit and below its value before the
 # swap, with "limit" the margin of the path's own start.
 proc worsened {before after limit port_limit} {
@@ -552,9 +561,10 @@ if {[info exists ::env(ECO_TRY)] && $::env(ECO_TRY) ne "" && $direction eq "slow
 }
 
 # Trial swaps to a faster flavour, at every corner: each is kept while no
-# endpoint through the cell or beside it falls below its hold margin or the
-# setup target and below its slack before the swap, and while the worst hold
-# and setup of the view stay at their margin or no worse than before.
+# endpoint through the cell or beside it falls below its hold margin, or
+# below the setup bound below, and below its slack before the swap, and
+# while the worst hold and setup of the view stay at their margin or no
+# worse than before.
 if {[info exists ::env(ECO_TRY)] && $::env(ECO_TRY) ne "" && $direction eq "faster"} {
   need ECO_HOLD_MARGIN ECO_PORT_MARGIN ECO_SETUP_TARGET
   set hold_margin  $::env(ECO_HOLD_MARGIN)
@@ -589,7 +599,14 @@ if {[info exists ::env(ECO_TRY)] && $::env(ECO_TRY) ne "" && $direction eq "fast
     if {[llength $held]} {
       lappend reasons "hold at [lindex $held 0]"
     }
-    set slowed [worsened $setup_before [slacks_through $pins max] $setup_target $setup_target]
+    # An endpoint beside the cell may lose setup only while it stays at or
+    # above the target, or above the worst slack beside the cell before the
+    # swap and above zero: a swap that speeds the worst path then never
+    # deepens a miss nor makes a new one. (Held to the target alone, a cell
+    # on the base top's worst path, -7.6 ps, stayed slow for 0.02 ps that it
+    # cost a neighbour at -57 ps, run 18.)
+    set bound [expr {min($setup_target, max(0.0, [least $setup_before]))}]
+    set slowed [worsened $setup_before [slacks_through $pins max] $bound $bound]
     if {[llength $slowed]} {
       lappend reasons "setup at [lindex $slowed 0]"
     }
