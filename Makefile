@@ -337,16 +337,35 @@ final_pictures: final-grd_lane final-grd_kernel final-gyantse_grd
 # Every level of both revisions from the committed files to GDS, ECO stages
 # included, then the whole sign-off runs and the project's own checks. The
 # top reads the partitions' final views, so it is made after them; the
-# narrowed revision starts from the base's stitched netlists.
-.PHONY: signoff build-base build-narrowed
-build-base: abstract-grd_lane abstract-grd_kernel
+# narrowed revision starts from the base's stitched netlists, so its
+# partitions start once the base partitions are placed, and its top once the
+# base top is placed. 'make signoff' runs the independent builds side by
+# side (SIGNOFF_JOBS of them).
+SIGNOFF_JOBS ?= 4
+.PHONY: signoff signoff-build build-base build-narrowed
+.PHONY: build-base-partitions-placed build-base-partitions build-base-top-placed build-narrowed-partitions
+build-base-partitions-placed:
+	$(MAKE) --no-print-directory place-grd_lane place-grd_kernel
+
+build-base-partitions: build-base-partitions-placed
+	$(MAKE) --no-print-directory abstract-grd_lane abstract-grd_kernel
+
+build-narrowed-partitions: build-base-partitions-placed
+	$(MAKE) --no-print-directory REVISION=narrowed abstract-grd_lane abstract-grd_kernel
+
+build-base-top-placed: build-base-partitions
+	$(MAKE) --no-print-directory place-gyantse_grd
+
+build-base: build-base-top-placed
 	$(MAKE) --no-print-directory final-gyantse_grd
 
-build-narrowed: build-base
-	$(MAKE) --no-print-directory REVISION=narrowed abstract-grd_lane abstract-grd_kernel
+build-narrowed: build-base-top-placed build-narrowed-partitions
 	$(MAKE) --no-print-directory REVISION=narrowed final-gyantse_grd
 
-signoff: build-base build-narrowed
+signoff-build: build-base build-narrowed
+
+signoff:
+	$(MAKE) --no-print-directory -j$(SIGNOFF_JOBS) signoff-build
 	REVISIONS="base narrowed" scripts/signoff.sh
 
 # Checks of every landing: function at each level, the lane through global

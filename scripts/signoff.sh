@@ -5,10 +5,14 @@
 # ============================================================================
 # usage: scripts/signoff.sh            both revisions (REVISIONS="base narrowed")
 #        REVISIONS=base scripts/signoff.sh
+# The revisions run side by side; in each, the two partitions side by side
+# (SIGNOFF_PARTITION_CORES threads each), then the top (SIGNOFF_CORES), then
+# the own checks.
 set -u
 cd "$(dirname "$0")/.."
 
-cores=${SIGNOFF_CORES:-8}
+cores=${SIGNOFF_CORES:-7}
+partition_cores=${SIGNOFF_PARTITION_CORES:-4}
 record=${SIGNOFF_RECORD:-0}
 revisions=${REVISIONS:-base narrowed}
 out=build/signoff_all
@@ -17,45 +21,59 @@ summary=$out/summary.txt
 : > "$summary"
 broken=0
 
+# note LABEL TEXT [FILE]: a summary line, to the revision's own file
 note() {
-  printf '%-36s %s\n' "$1" "$2" | tee -a "$summary"
+  printf '%-36s %s\n' "$1" "$2" | tee -a "${3:-$summary}"
 }
 
 # A check whose last line is not its verdict, or that exits non-zero, fails
+# (the revision's failures go to its own flag file)
 check() {
   local label=$1 log=$2
   shift 2
   "$@" > "$log" 2>&1
   local status=$?
-  [ $status -eq 0 ] || broken=1
-  note "$label" "$(tail -n 1 "$log") (exit $status)"
+  [ $status -eq 0 ] || echo "$label" >> "$failed"
+  note "$label" "$(tail -n 1 "$log") (exit $status)" "$part"
 }
 
-for revision in $revisions; do
+# One level's whole sign-off run
+signoff_level() {
+  local level=$1 suffix=$2 revision=$3 threads=$4
+  local config="signoff/$level$suffix.toml"
+  local log="$out/signoff_$level$suffix.log"
+  local flags=()
+  [ "$record" = 1 ] && flags+=(--record)
+  signoff run "$config" -j "$threads" "${flags[@]}" > "$log" 2>&1
+  local verdict
+  verdict=$(grep -E '^SIGNOFF (PASS|OPEN|FAIL|ERROR|PARTIAL)' "$log" | tail -n 1)
+  [ -n "$verdict" ] || { verdict="no verdict"; echo "signoff $level" >> "$failed"; }
+  case "$verdict" in
+    "SIGNOFF PASS"*|"SIGNOFF OPEN"*) ;;
+    *) echo "signoff $level" >> "$failed" ;;
+  esac
+  note "signoff $level ($revision)" "$verdict" "$part"
+}
+
+run_revision() {
+  local revision=$1 suffix gds_rev
   case $revision in
     base)     suffix="";          gds_rev=base ;;
     narrowed) suffix="_narrowed"; gds_rev=narrowed ;;
-    *)        echo "signoff.sh: unknown revision $revision"; exit 2 ;;
   esac
+  part=$out/summary_$revision.txt
+  failed=$out/failed_$revision.txt
+  : > "$part"
+  : > "$failed"
 
   # --------------------------------------------------------------------------
   # Sign-off command, partitions first: the top's levels check reads the
   # partitions' own whole runs.
   # --------------------------------------------------------------------------
-  for level in grd_lane grd_kernel gyantse_grd; do
-    config="signoff/$level$suffix.toml"
-    log="$out/signoff_$level$suffix.log"
-    flags=()
-    [ "$record" = 1 ] && flags+=(--record)
-    signoff run "$config" -j "$cores" "${flags[@]}" > "$log" 2>&1
-    verdict=$(grep -E '^SIGNOFF (PASS|OPEN|FAIL|ERROR|PARTIAL)' "$log" | tail -n 1)
-    [ -n "$verdict" ] || { verdict="no verdict"; broken=1; }
-    case "$verdict" in
-      "SIGNOFF PASS"*|"SIGNOFF OPEN"*) ;;
-      *) broken=1 ;;
-    esac
-    note "signoff $level ($revision)" "$verdict"
-  done
+  signoff_level grd_lane "$suffix" "$revision" "$partition_cores" &
+  signoff_level grd_kernel "$suffix" "$revision" "$partition_cores" &
+  wait
+  signoff_level gyantse_grd "$suffix" "$revision" "$cores"
 
   # --------------------------------------------------------------------------
   # Own checks on the revision's final data
@@ -73,8 +91,27 @@ for revision in $revisions; do
     scripts/flat_timing.sh --revision "$revision"
   check "figures ($revision)" "$out/figures$suffix.log" \
     scripts/figures.sh --variant "$revision" --out "build/figures$suffix"
+}
+
+for revision in $revisions; do
+  case $revision in
+    base|narrowed) ;;
+    *) echo "signoff.sh: unknown revision $revision"; exit 2 ;;
+  esac
+done
+for revision in $revisions; do
+  run_revision "$revision" &
+done
+wait
+for revision in $revisions; do
+  [ -f "$out/summary_$revision.txt" ] || { broken=1; continue; }
+  cat "$out/summary_$revision.txt" >> "$summary"
+  [ -s "$out/failed_$revision.txt" ] && broken=1
 done
 
+part=$summary
+failed=$out/failed_common.txt
+: > "$failed"
 # The RTL is the same in both revisions
 check "four_state" "$out/four_state.log" scripts/check_four_state.sh
 
@@ -83,6 +120,8 @@ if [[ " $revisions " == *" narrowed "* ]]; then
   check "compare_pins" "$out/compare_pins.log" \
     openroad -exit -no_init -no_splash -python scripts/compare_pins.py
 fi
+
+[ -s "$failed" ] && broken=1
 
 echo
 cat "$summary"
