@@ -16,11 +16,16 @@ GRD_TOP_ECO_ROUNDS   ?= 3
 # Hold misses that swaps leave get delay cells and an incremental route;
 # --no-insert leaves them to sign-off (swaps only).
 GRD_TOP_ECO_INSERT   ?=
+# Setup swaps at the top: a neighbour of a swapped cell may lose setup down to
+# zero or the worst slack beside the cell, and a late path's launch register
+# may take a faster flavour (flow/lib/hold_eco.py). The partitions, whose runs
+# stand, keep the defaults.
+GRD_TOP_ECO_SETUP    ?= --setup --setup-bound local --launch-swaps
 # Threads of the ECO's timing sessions and of its detailed route
 GRD_TOP_ECO_JOBS     ?= 4
 
 GRD_TOP_ECO_KEY      = margin=$(GRD_TOP_ECO_MARGIN) rounds=$(GRD_TOP_ECO_ROUNDS) \
-                       insert=$(GRD_TOP_ECO_INSERT) jobs=$(GRD_TOP_ECO_JOBS)
+                       insert=$(GRD_TOP_ECO_INSERT) setup=$(GRD_TOP_ECO_SETUP) jobs=$(GRD_TOP_ECO_JOBS)
 GRD_TOP_ECO_INPUTS   = $(GRD_TOP_STAGES)/route.hash $(GRD_TOP_FLOW)/eco.mk $(GRD_TOP_SIGNOFF) \
                        $(GRD_TOP_FLOW)/clock_eco.tcl \
                        $(addprefix $(GRD_TOP_ROOT)/flow/lib/,hold_eco.py hold_eco.tcl) \
@@ -61,7 +66,7 @@ $(GRD_TOP_STAGES)/eco.done: $(GRD_TOP_STAGES)/route.done $(GRD_TOP_STAGES)/eco.h
 	  --libs-slow "$(call GRD_TOP_VALUE,SLOW_LIB_FILES)" --libs-fast "$(call GRD_TOP_VALUE,FAST_LIB_FILES)" \
 	  --signal-layers $(call GRD_TOP_VALUE,MIN_ROUTING_LAYER)-$(call GRD_TOP_VALUE,MAX_ROUTING_LAYER) \
 	  --clock-layers $(call GRD_TOP_VALUE,MIN_CLK_ROUTING_LAYER)-$(call GRD_TOP_VALUE,MAX_ROUTING_LAYER) \
-	  --margin $(GRD_TOP_ECO_MARGIN) --setup $(GRD_TOP_ECO_INSERT) --rounds $(GRD_TOP_ECO_ROUNDS) \
+	  --margin $(GRD_TOP_ECO_MARGIN) $(GRD_TOP_ECO_SETUP) $(GRD_TOP_ECO_INSERT) --rounds $(GRD_TOP_ECO_ROUNDS) \
 	  --jobs $(GRD_TOP_ECO_JOBS) \
 	  --work $(GRD_TOP_ECO_WORK) --report $(GRD_TOP_REPORTS)/5_4_hold_eco.rpt \
 	  > $(GRD_TOP_ECO_WORK)/hold_eco.log 2>&1; \

@@ -197,7 +197,7 @@ class Eco:
         if self.args.setup:
             variables.update({"ECO_SETUP_TARGET": self.args.setup_margin, "ECO_WINDOW": 1, "ECO_CENSUS": 1,
                               "ECO_HOLD_MARGIN": self.args.margin, "ECO_PORT_MARGIN": self.args.port_margin,
-                              "ECO_DIRECTION": direction})
+                              "ECO_DIRECTION": direction, "ECO_SETUP_BOUND": self.args.setup_bound})
         for key, value in mode["vars"].items():
             variables[key] = " ".join(map(str, value)) if isinstance(value, list) else value
         variables["ECO_VARS"] = " ".join(mode["vars"])
@@ -251,8 +251,8 @@ class Eco:
         return list(chosen.items())
 
     # Faster flavours on the setup paths under the target at the slow corner.
-    # Cells with a pin on a clock net stay, but for the path's launch
-    # register, and SLVT stays under its share.
+    # Cells with a pin on a clock net stay (but for the path's launch
+    # register, with --launch-swaps), and SLVT stays under its share.
     def setup_proposals(self, timing, masters, rejected):
         worst = {}
         for view in timing.values():
@@ -264,10 +264,12 @@ class Eco:
         for endpoint, entry in sorted(worst.items(), key=lambda item: item[1]["slack"]):
             deficit = self.args.setup_margin - entry["slack"]
             gained = 0.0
-            # The launch register (the first cell after the clock path) may
-            # take a faster flavour too: its clock-to-output is on the path,
-            # and the trial times every path that it launches at each corner.
-            launch = next((cell["inst"] for cell in entry["cells"] if not cell["clock"]), None)
+            # With --launch-swaps the launch register (the first cell after
+            # the clock path) may take a faster flavour too: its
+            # clock-to-output is on the path, and the trial times every path
+            # that it launches at each corner.
+            launch = next((cell["inst"] for cell in entry["cells"] if not cell["clock"]), None) \
+                if self.args.launch_swaps else None
             for cell in reversed(entry["cells"]):
                 if gained >= deficit:
                     break
@@ -518,6 +520,12 @@ def main():
     parser.add_argument("--setup-margin", type=float, default=5.0, help="setup slack that swaps keep, ps")
     parser.add_argument("--setup", action="store_true",
                         help="also fix setup under --setup-margin with faster flavours, hold kept at its margin")
+    parser.add_argument("--setup-bound", choices=("target", "local"), default="target",
+                        help="how far a faster swap may take setup from an endpoint beside the cell: "
+                             "'target', never below --setup-margin; 'local', never below the setup margin "
+                             "and below max(0, the worst slack beside the cell before the swap)")
+    parser.add_argument("--launch-swaps", action="store_true",
+                        help="let a late path's launch register take a faster flavour")
     parser.add_argument("--slvt-limit", type=float, default=28.0, help="share of SLVT cells that setup swaps keep, %%")
     parser.add_argument("--estimate", help="Tcl file of wire RC: time the placement estimate, for a database before routing")
     parser.add_argument("--rounds", type=int, default=6)

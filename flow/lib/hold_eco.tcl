@@ -562,7 +562,7 @@ if {[info exists ::env(ECO_TRY)] && $::env(ECO_TRY) ne "" && $direction eq "slow
 
 # Trial swaps to a faster flavour, at every corner: each is kept while no
 # endpoint through the cell or beside it falls below its hold margin, or
-# below the setup bound below, and below its slack before the swap, and
+# below the setup bound (ECO_SETUP_BOUND), and below its slack before it, and
 # while the worst hold and setup of the view stay at their margin or no
 # worse than before.
 if {[info exists ::env(ECO_TRY)] && $::env(ECO_TRY) ne "" && $direction eq "faster"} {
@@ -599,13 +599,18 @@ if {[info exists ::env(ECO_TRY)] && $::env(ECO_TRY) ne "" && $direction eq "fast
     if {[llength $held]} {
       lappend reasons "hold at [lindex $held 0]"
     }
-    # An endpoint beside the cell may lose setup only while it stays at or
-    # above the target, or above the worst slack beside the cell before the
-    # swap and above zero: a swap that speeds the worst path then never
-    # deepens a miss nor makes a new one. (Held to the target alone, a cell
-    # on the base top's worst path, -7.6 ps, stayed slow for 0.02 ps that it
-    # cost a neighbour at -57 ps, run 18.)
-    set bound [expr {min($setup_target, max(0.0, [least $setup_before]))}]
+    # An endpoint beside the cell may not lose setup below the target. With
+    # ECO_SETUP_BOUND local it may, while it stays above the worst slack
+    # beside the cell before the swap and above zero: a swap that speeds the
+    # worst path then never deepens a miss nor makes a new one. (Held to the
+    # target, a cell on the base top's worst path, -7.6 ps, stayed slow for
+    # 0.02 ps that it cost a neighbour at -57 ps, run 18.)
+    set bound $setup_target
+    if {[info exists ::env(ECO_SETUP_BOUND)] && $::env(ECO_SETUP_BOUND) eq "local"} {
+      set bound [expr {min($setup_target, max(0.0, [least $setup_before]))}]
+    } elseif {[info exists ::env(ECO_SETUP_BOUND)] && $::env(ECO_SETUP_BOUND) ne "target"} {
+      fail "unknown ECO_SETUP_BOUND $::env(ECO_SETUP_BOUND)"
+    }
     set slowed [worsened $setup_before [slacks_through $pins max] $bound $bound]
     if {[llength $slowed]} {
       lappend reasons "setup at [lindex $slowed 0]"
