@@ -16,11 +16,13 @@ GRD_TOP_ECO_ROUNDS   ?= 3
 # Hold misses that swaps leave get delay cells and an incremental route;
 # --no-insert leaves them to sign-off (swaps only).
 GRD_TOP_ECO_INSERT   ?=
-# Setup swaps at the top: a neighbour of a swapped cell may lose setup down to
-# zero or the worst slack beside the cell, and a late path's launch register
-# may take a faster flavour (flow/lib/hold_eco.py). The partitions, whose runs
-# stand, keep the defaults.
-GRD_TOP_ECO_SETUP    ?= --setup --setup-bound local --launch-swaps
+# Setup swaps at the top (flow/lib/hold_eco.py): a neighbour of a swapped
+# cell may lose setup down to zero or the worst slack beside the cell; a late
+# path's launch register may take a faster flavour; a refused swap comes up
+# again in the next round; and a vis_ window's delay cell, which has no
+# faster flavour in the top's libraries, may take the next smaller one before
+# the incremental route. The partitions, whose runs stand, keep the defaults.
+GRD_TOP_ECO_SETUP    ?= --setup --setup-bound local --launch-swaps --setup-retry --resize-delay
 # Threads of the ECO's timing sessions and of its detailed route
 GRD_TOP_ECO_JOBS     ?= 4
 
@@ -41,7 +43,9 @@ $(GRD_TOP_STAGES)/eco.hash: grd-top-force | $(GRD_TOP_STAGES)/route.done
 #   routed incrementally (hold_eco.tcl takes the clock tree's non-default
 #   rules off for that route: kept on, the router's re-entry on the routed
 #   top read some 740 M1/M2 spacing violations on the tree's nets, run 18);
-#   then setup swaps again. 5_3_fillcell.odb in, 5_4_hold_eco.odb out.
+#   then setup swaps again. Delay cells made smaller for setup before it are
+#   legalised and routed again with them. 5_3_fillcell.odb in,
+#   5_4_hold_eco.odb out.
 #   Misses that it cannot reach end its run with 'ECO FAIL hold' or
 #   'ECO FAIL setup', which is recorded and left to sign-off; any other
 #   failure stops the stage.

@@ -5,6 +5,7 @@
 
 import argparse
 import concurrent.futures
+import gzip
 import math
 import os
 import re
@@ -22,6 +23,10 @@ CORNERS = {"slow": ("SS", "slow"), "fast": ("FF", "fast")}
 SLOWER = {"SL": "L", "L": "R"}
 FASTER = {"R": "L", "L": "SL"}
 FLAVOUR = re.compile(r"^(?P<stem>.+_ASAP7_75t_)(?P<flavour>SL|L|R)$")
+# A delay cell with no faster flavour in the libraries may take the next
+# smaller delay cell of its flavour (--resize-delay): a narrower outline, so
+# it moves and its nets are routed again with the delay cells' route.
+SMALLER_DELAY = re.compile(r"^HB(?P<size>[2-4])xp67_ASAP7_75t_(?P<flavour>SL|L|R)$")
 
 # Share of a cell's fast-corner delay won by one step of threshold, a low
 # figure from the kit's buffers so that a round rather does too little.
@@ -80,6 +85,21 @@ def timer_libraries(files, folder):
     return result
 
 
+# Cell names of Liberty files, plain or gzipped
+LIBERTY_CELL = re.compile(r'^\s*cell\s*\(\s*"?([A-Za-z0-9_]+)"?\s*\)', re.M)
+
+
+def liberty_cells(files):
+    names = set()
+    for file in files:
+        opener = gzip.open if str(file).endswith(".gz") else open
+        with opener(file, "rt", errors="replace") as stream:
+            names.update(LIBERTY_CELL.findall(stream.read()))
+    if not names:
+        raise EcoError("no cells in the libraries")
+    return names
+
+
 # -----------------------------------------------------------------------------
 # Sessions
 # -----------------------------------------------------------------------------
@@ -102,7 +122,7 @@ def openroad(step, log_file, variables, timeout):
 
 
 def parse_view(file):
-    view = {"endpoints": {}, "late": {}, "accept": [], "reject": []}
+    view = {"endpoints": {}, "late": {}, "accept": [], "reject": [], "missing": []}
     lines = Path(file).read_text().splitlines()
     if not lines or lines[-1] != "END":
         raise EcoError(f"{file} is incomplete")
@@ -131,6 +151,8 @@ def parse_view(file):
                 view["accept"].append((fields[1], fields[2]))
             elif kind == "REJECT":
                 view["reject"].append((fields[1], fields[2]))
+                if fields[3] == "missing":
+                    view["missing"].append((fields[1], fields[2]))
             elif kind not in ("VIEW", "ANNOTATION", "END"):
                 raise EcoError(f"{file}: unparsed line {line!r}")
         except (IndexError, KeyError, ValueError):
@@ -139,6 +161,12 @@ def parse_view(file):
         if key not in view:
             raise EcoError(f"{file} has no {key}")
     return view
+
+
+# A change of delay cell size from the master that an instance has
+def is_resize(before, master):
+    first, second = SMALLER_DELAY.match(before), re.match(r"^HB(\d)xp67_", master)
+    return bool(first and second and first["size"] != second.group(1))
 
 
 class Eco:
@@ -157,6 +185,8 @@ class Eco:
             listing = self.work / f"libraries_{role}.txt"
             listing.write_text("\n".join(timer_libraries(files.split(), self.work / "liberty" / role)) + "\n")
             self.libraries[role] = listing
+        # Masters that a swap can take: in every library set
+        self.available = liberty_cells(args.libs_slow.split()) & liberty_cells(args.libs_fast.split())
         for layers in (args.signal_layers, args.clock_layers):
             if not re.fullmatch(r"M\d+-M\d+", layers):
                 raise EcoError(f"layer range {layers!r} is not of the form M2-M6")
@@ -168,6 +198,8 @@ class Eco:
             args.insert = False
         self.delay_cells = 0
         self.moved = {}
+        self.resized = {}
+        self.routed = False
         self.census = None
         self.views = [(mode, role) for mode in self.modes for role in ("slow", "fast")
                       if CORNERS[role][0] in mode["corners"]]
@@ -282,8 +314,16 @@ class Eco:
                 if not match or match["flavour"] not in FASTER or master.startswith("ICG"):
                     continue
                 target = match["stem"] + FASTER[match["flavour"]]
-                if (cell["inst"], target) in rejected:
-                    continue
+                # A flavour that the libraries lack counts as refused.
+                if target not in self.available or (cell["inst"], target) in rejected:
+                    smaller = SMALLER_DELAY.match(master)
+                    if not (self.args.resize_delay and self.args.insert and not self.routed and smaller):
+                        continue
+                    # The faster flavour was refused: the next smaller delay
+                    # cell, before the incremental route only.
+                    target = f"HB{int(smaller['size']) - 1}xp67_ASAP7_75t_{smaller['flavour']}"
+                    if target not in self.available or (cell["inst"], target) in rejected:
+                        continue
                 if cell["inst"] not in chosen:
                     if target.endswith("_SL"):
                         if slvt_room < 1:
@@ -331,12 +371,14 @@ class Eco:
             if self.args.setup:
                 current, timing = self.swap_rounds(current, spef, timing, masters, rejected, swaps,
                                                    2 if inserted else 1, "faster")
-            current, timing = self.swap_rounds(current, spef, timing, masters, rejected, swaps, 2 if inserted else 1)
-            if not self.left(timing) or not self.args.insert or inserted:
+            current, timing = self.swap_rounds(current, spef, timing, masters, rejected, swaps, 2 if self.routed else 1)
+            if self.routed or not self.args.insert or not (self.left(timing) or self.resized):
                 break
             inserted = self.under_margin(timing)
-            log(f"{len(inserted)} endpoints left after swaps: delay cells with an incremental route")
+            log(f"{len(inserted)} endpoints left after swaps, {len(self.resized)} delay cells resized: "
+                f"delay cells with an incremental route")
             current = self.insert(current, timing, inserted)
+            self.routed = True
             spef = self.extract(current, "inserted")
             timing = self.time_all(current, spef, "inserted")
             self.summary("after delay cells", timing)
@@ -380,17 +422,30 @@ class Eco:
             accepted = set(proposed)
             for trial in trials:
                 accepted &= set(trial["accept"])
-                rejected |= set(trial["reject"])
+                # With --setup-retry a faster swap that a trial refused comes
+                # up again in the next round (the trial takes the swaps in
+                # turn, so one refused for a neighbour that a later swap of
+                # the round mended may pass then); a missing master never.
+                if direction == "faster" and self.args.setup_retry:
+                    rejected |= set(trial["missing"])
+                else:
+                    rejected |= set(trial["reject"])
             accepted = [swap for swap in proposed if swap in accepted]
             log(f"{name}: {len(proposed)} swaps proposed, {len(accepted)} kept")
             if not accepted:
                 break
+            # The masters as the timing read them, that is as the database has them
+            known = self.masters_of(timing)
+            resizes = {inst for inst, master in accepted if is_resize(known.get(inst, ""), master)}
             swap_file = self.work / f"{name}_swaps.txt"
-            swap_file.write_text("".join(f"{inst}\t{master}\n" for inst, master in accepted))
+            swap_file.write_text("".join(f"{inst}\t{master}\t{'resize' if inst in resizes else 'swap'}\n"
+                                         for inst, master in accepted))
+            for inst, master in accepted:
+                if inst in resizes:
+                    self.resized[inst] = master
             output = self.work / f"{name}.odb"
             openroad("apply", self.work / f"{name}_apply.log",
                      {"ECO_ODB": current, "ECO_SWAPS": swap_file, "ECO_OUTPUT": output}, self.args.timeout)
-            known = self.masters_of(timing) if self.args.setup else {}
             for inst, master in accepted:
                 masters[inst] = master
                 if self.args.setup:
@@ -425,10 +480,13 @@ class Eco:
         counts = {pin: max(1, math.ceil(deficits[pin] / self.args.delay_cell_ps)) for pin in pins}
         pin_file = self.work / "insert_pins.txt"
         pin_file.write_text("".join(f"{pin}\t{counts[pin]}\n" for pin in pins))
+        resize_file = self.work / "insert_resized.txt"
+        resize_file.write_text("".join(f"{inst}\t{master}\n" for inst, master in sorted(self.resized.items())))
         self.delay_cells = sum(counts.values())
         output = self.work / "inserted.odb"
         text = openroad("insert", self.work / "insert.log",
                         {"ECO_ODB": current, "ECO_LIBS": self.libraries["slow"], "ECO_PINS": pin_file,
+                         "ECO_RESIZED": resize_file,
                          "ECO_OUTPUT": output, "ECO_DELAY_CELL": self.args.delay_cell,
                          "ECO_SET_RC": self.set_rc, "ECO_ROUTE_REPORT": self.work / "insert_drc.rpt",
                          "ECO_SIGNAL_LAYERS": self.args.signal_layers, "ECO_CLOCK_LAYERS": self.args.clock_layers,
@@ -456,7 +514,7 @@ class Eco:
         lines = [f"Hold ECO of {Path(self.args.input).name}: margin {self.args.margin} ps "
                  f"({self.args.port_margin} ps from input ports), "
                  f"setup floor {self.args.setup_margin} ps, {len(swaps)} swaps, {self.delay_cells} delay cells, "
-                 f"{seconds:.0f} s", "",
+                 f"{len(self.resized)} delay cells resized, {seconds:.0f} s", "",
                  "| mode  | corner | setup before | setup after | hold before | hold after | under margin before/after |",
                  "|-------|--------|-------------:|------------:|------------:|-----------:|--------------------------:|"]
         for key in sorted(before):
@@ -526,6 +584,11 @@ def main():
                              "and below max(0, the worst slack beside the cell before the swap)")
     parser.add_argument("--launch-swaps", action="store_true",
                         help="let a late path's launch register take a faster flavour")
+    parser.add_argument("--setup-retry", action="store_true",
+                        help="propose a faster swap that a trial refused again in the next round")
+    parser.add_argument("--resize-delay", action="store_true",
+                        help="let a late path's delay cell with no faster flavour take the next smaller delay cell "
+                             "(rerouted with the delay cells)")
     parser.add_argument("--slvt-limit", type=float, default=28.0, help="share of SLVT cells that setup swaps keep, %%")
     parser.add_argument("--estimate", help="Tcl file of wire RC: time the placement estimate, for a database before routing")
     parser.add_argument("--rounds", type=int, default=6)

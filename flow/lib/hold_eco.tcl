@@ -114,7 +114,7 @@ if {$step eq "apply"} {
 
   set count 0
   foreach line [read_lines $::env(ECO_SWAPS)] {
-    lassign [split $line "\t"] name target
+    lassign [split $line "\t"] name target kind
     set cell [get_cells -quiet $name]
     if {$cell eq ""} {
       fail "no instance $name"
@@ -125,7 +125,12 @@ if {$step eq "apply"} {
       fail "no master $target"
     }
     set current [$inst getMaster]
-    if {[$current getWidth] != [$master getWidth] || [$current getHeight] != [$master getHeight]
+    if {$kind eq "resize"} {
+      # A smaller delay cell: legalised and routed again by the insert step
+      if {[$master getWidth] > [$current getWidth] || [$current getHeight] != [$master getHeight]} {
+        fail "$target is not a narrower cell of the row height of [$current getName]"
+      }
+    } elseif {[$current getWidth] != [$master getWidth] || [$current getHeight] != [$master getHeight]
         || [pin_shapes $current] ne [pin_shapes $master]} {
       fail "[$current getName] and $target differ in outline or pins"
     }
@@ -177,15 +182,39 @@ if {$step eq "insert"} {
   remove_fillers
   global_route -start_incremental
 
+  # Delay cells that the swap rounds made smaller (ECO_RESIZED): they stay
+  # free for the legalisation, and their nets are routed again.
+  set resized {}
+  if {[info exists ::env(ECO_RESIZED)] && $::env(ECO_RESIZED) ne ""} {
+    foreach line [read_lines $::env(ECO_RESIZED)] {
+      lassign [split $line "\t"] name target
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        fail "no instance $name to reroute"
+      }
+      if {[[$inst getMaster] getName] ne $target} {
+        fail "$name is [[$inst getMaster] getName], not the resized $target"
+      }
+      dict set resized $name 1
+    }
+  }
+
   set locked {}
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $resized [$inst getName]]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
   }
 
   set touched {}
+  foreach name [dict keys $resized] {
+    foreach term [[$block findInst $name] getITerms] {
+      if {[$term getNet] ne "NULL" && [[$term getNet] getSigType] eq "SIGNAL"} {
+        lappend touched [[$term getNet] getName]
+      }
+    }
+  }
   set inserted 0
   foreach line [read_lines $::env(ECO_PINS)] {
     lassign [split $line "\t"] name count
@@ -288,7 +317,7 @@ if {$step eq "insert"} {
   check_placement
 
   write_db $::env(ECO_OUTPUT)
-  puts "ECO INSERT $inserted delay cells"
+  puts "ECO INSERT $inserted delay cells, [dict size $resized] resized"
   exit 0
 }
 
