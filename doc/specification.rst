@@ -769,6 +769,26 @@ Four steps answer the misses that run 16's routed tops left:
   ``global_route.tcl``). A ``vis_`` pin whose buffer stands more than 20 um from it has its own net among the
   long wires kept on M4 and up.
 
+The routed top's ECO stage (``flow/gyantse_grd/eco.mk``, ``flow/lib/hold_eco.py``) works on the routed and
+filled database in this order, each step timed one mode and corner at a time against sign-off's reference:
+
+* Setup swaps: a cell on a path under 5 ps of setup at SS takes the next faster threshold (RVT to LVT; the top
+  has no SLVT libraries, so only masters that every library set holds are proposed), the path's launch register
+  too. A trial keeps a swap while no endpoint beside the cell falls below the hold margin, and none below 5 ps
+  of setup that is also below both zero and the worst slack beside the cell before the swap: a swap that speeds
+  the worst path never deepens a miss nor makes a new one. A refused swap comes up again in the next round. A
+  ``vis_`` window's delay cell, which has no faster threshold, may take the next smaller delay cell (HB3xp67 to
+  HB2xp67) where hold keeps its margin at every corner.
+* Hold swaps to slower thresholds, then delay cells (BUFx2 RVT) before the load pins that stay under the 2 ps
+  hold margin, placed beside them with every other cell locked; the smaller window cells are legalised with
+  them. The touched nets lose their wires, and the detailed router routes them again with the clock tree's
+  non-default rules taken off: kept on, the router's re-entry on the routed top read some 740 M1 and M2 spacing
+  violations on the tree's nets (run 18), while sign-off's deck holds every net to the technology's spacing.
+* Setup and hold swaps once more on the new extraction, then the clock ECO on a gate's own clock buffers.
+
+The partitions' ECO (``Makefile``) takes the swap steps with their earlier rules and no delay cells; their
+results stand from run 17.
+
 Routing at the partitions' edges: the partitions' abstracts obstruct M1 to M6 inside their outlines and no cut
 layer, and in run 16 the router brought ``drn_data[88]`` down from M7 by a V6 via 0.12 um inside ``u_lane0``'s
 east edge, whose M6 pad lay in the lane's M6 obstruction (one short after 64 passes). The top's own obstructions
