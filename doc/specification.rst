@@ -762,7 +762,8 @@ Four steps answer the misses that run 16's routed tops left:
   becomes a BUFx12f of its own threshold, before the planned skew is set: the FIFO entry groups' leaves of 30
   registers on a BUFx8 read 48 to 61 ps of clock slew at TT after routing in run 17, against 60 ps
   (``clock.tcl``; met in run 18). The change also moved the entry groups' arrivals against each other, and
-  run 18's base top misses hold on three scan hops between them (``signoff/pending``).
+  run 18's base top missed hold on three scan hops between them, which the routed ECO's delay cells met in
+  run 19.
 * Kept nets at global route. A net whose loads are all kept cells, or that a kept cell drives, is kept for
   the stock repairs after the global route and released before the project's own steps: the stock hold repair
   stopped on one (RSZ-3009) and put a buffer behind a ``vis_`` window cell on others (run 18,

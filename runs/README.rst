@@ -11,7 +11,8 @@ both corners in one session, since its detailed routing did not finish in the ru
 tree's estimate read one corner at a time (pin registers beside their pins); its second is the whole sign-off run. Run 17's first top row is the
 routed ECO's own figures (its sign-off run failed only on a stale pending row). Run 16's first
 top row is the flow's own two-corner timing at global route; the partitions' row gives the kernel's figures
-(the lane's are run 13's, +58.3 ps and +9.3 ps).
+(the lane's are run 13's, +58.3 ps and +9.3 ps). Run 19's partitions' row is the base kernel's figures in that
+run's one ``make signoff``, which signed off all four partitions; its top rows are the same run's whole top runs.
 
 ===  =============================  =============  =========  ========  ====  =========  ===  ===========
 Run  Level and change               Stage reached  WNS        TNS       Hold  Overflow   DRC  Area (um2)
@@ -55,4 +56,7 @@ Run  Level and change               Stage reached  WNS        TNS       Hold  Ov
 17   top, narrowed, both bands      GDS, sign-off  -8.4 ps    -15.6 ps  -0.3  7 GRT      8    die 121,601
 18   top, BUFx12f leaves, spots     GDS, sign-off  -7.6 ps    -7.6 ps   -4.3  0 GRT      0    die 126,719
 18   top, narrowed, M5/M7 at 0.10   GDS, sign-off  -1.7 ps    -1.7 ps   -8.5  0 GRT      0    die 121,601
+19   lane, kernel, make signoff     GDS, sign-off  +37.7 ps   0         +0.9  0 GRT      0    as run 13
+19   top, ECO delay cells, swaps    GDS, sign-off  +6.4 ps    0         +2.0  0 GRT      0    die 126,719
+19   top, narrowed, window resizes  GDS, sign-off  +5.1 ps    0         +2.2  0 GRT      0    die 121,601
 ===  =============================  =============  =========  ========  ====  =========  ===  ===========

@@ -62,32 +62,32 @@ grd_lane-narrowed,wire_length_um,239735
 gyantse_grd,bench_cycles_per_vis,8
 gyantse_grd,bench_cycles_per_vis_random_order,23.28
 gyantse_grd,bench_cycles_per_vis_tile_sorted,32.14
-gyantse_grd,cell_area_um2,3158.89
+gyantse_grd,cell_area_um2,3159.4
 gyantse_grd,core_area_um2,126475
 gyantse_grd,die_area_um2,126719
 gyantse_grd,excepted_endpoints,508
 gyantse_grd,exceptions,18
-gyantse_grd,hold_slack_ns,-0.004261
+gyantse_grd,hold_slack_ns,0.001969
 gyantse_grd,max_delays_ns,10.943
 gyantse_grd,period_ns,0.943
-gyantse_grd,power_mw,383.692
-gyantse_grd,setup_slack_ns,-0.007595
+gyantse_grd,power_mw,383.693
+gyantse_grd,setup_slack_ns,0.006378
 gyantse_grd,synth_cells,15279
 gyantse_grd,timed_endpoints,18462
-gyantse_grd,wire_length_um,344721
+gyantse_grd,wire_length_um,344726
 gyantse_grd-narrowed,bench_cycles_per_vis,8
 gyantse_grd-narrowed,bench_cycles_per_vis_random_order,23.28
 gyantse_grd-narrowed,bench_cycles_per_vis_tile_sorted,32.14
-gyantse_grd-narrowed,cell_area_um2,3088.41
+gyantse_grd-narrowed,cell_area_um2,3088.93
 gyantse_grd-narrowed,core_area_um2,121358
 gyantse_grd-narrowed,die_area_um2,121601
 gyantse_grd-narrowed,excepted_endpoints,508
 gyantse_grd-narrowed,exceptions,18
-gyantse_grd-narrowed,hold_slack_ns,-0.008514
+gyantse_grd-narrowed,hold_slack_ns,0.00218
 gyantse_grd-narrowed,max_delays_ns,10.943
 gyantse_grd-narrowed,period_ns,0.943
 gyantse_grd-narrowed,power_mw,384.13
-gyantse_grd-narrowed,setup_slack_ns,-0.001693
+gyantse_grd-narrowed,setup_slack_ns,0.005088
 gyantse_grd-narrowed,synth_cells,16216
 gyantse_grd-narrowed,timed_endpoints,18462
-gyantse_grd-narrowed,wire_length_um,335320
+gyantse_grd-narrowed,wire_length_um,335334

@@ -26,15 +26,20 @@ note() {
   printf '%-36s %s\n' "$1" "$2" | tee -a "${3:-$summary}"
 }
 
-# A check whose last line is not its verdict, or that exits non-zero, fails
-# (the revision's failures go to its own flag file)
+# A check that exits non-zero fails (the revision's failures go to its own
+# flag file). The summary shows its verdict: the last line that names PASS,
+# FAIL or DONE, else its last line (openroad's Python prints its exit
+# warnings after the verdict).
 check() {
   local label=$1 log=$2
   shift 2
   "$@" > "$log" 2>&1
   local status=$?
   [ $status -eq 0 ] || echo "$label" >> "$failed"
-  note "$label" "$(tail -n 1 "$log") (exit $status)" "$part"
+  local verdict
+  verdict=$(grep -E '(^|[[:space:]])(PASS|FAIL|DONE)([[:space:]]|$)' "$log" | tail -n 1)
+  [ -n "$verdict" ] || verdict=$(tail -n 1 "$log")
+  note "$label" "$verdict (exit $status)" "$part"
 }
 
 # One level's whole sign-off run
