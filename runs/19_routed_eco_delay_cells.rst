@@ -158,20 +158,36 @@ partition wells                WELLS PASS                          WELLS PASS
 figures                        start 49.87% / 49.90%, channels     start 52.14% / 52.34%, channels
                                11.88 um: pass                      11.88 um: pass
 flat timing, func WC / BC      setup +6.4 ps / hold +2.0 ps        setup +4.2 ps / hold +1.4 ps
-flat timing, shift WC / BC     hold +23.9 ps / **-0.2 ps (1)**     hold +27.6 ps / **-4.8 ps (6)**
+flat timing, shift WC / BC     hold +23.9 ps / -0.2 ps (1)         hold +27.6 ps / -4.8 ps (6)
+flat timing, after the fix     setup +6.4 ps, hold +2.0 ps, both   setup +5.1 ps, hold +2.2 ps, both
+                               modes                               modes
 pin comparison                 PINS PASS: 66 west, 268 east and 51 south the same, 83 north in order
 four-state                     PASS (the RTL, one for both)
 =============================  ==================================  ==================================
 
-A listed miss of the own flat timing: in ``shift`` at BC it reads the ``vis_`` pin registers' hold from the
-ports at -0.2 ps (base, ``vis_data[47]``) and -4.8 ps (narrowed, 6 bits, ``vis_data[9]`` worst), where the
-tops' sign-off runs read +3.0 ps and +2.6 ps on the same paths. The paths are the same; the reference differs.
-Flat timing takes as the port budgets' reference the top register nearest the mean arrival of the top's own
-registers in the assembled design (``u_input.push_data[54]`` in the base, ``u_queue.head[2][1]`` in the narrowed
-revision), while sign-off's ``at_mean_arrival`` chose ``u_drain.g_entry[1].entry[40]`` and
-``u_input.dropped_count[3]`` at FF; the two lie 3 to 7 ps apart at BC. The closure issue asks that flat timing use
-sign-off's reference or that the specification give the reason for another; neither is done yet, and the miss
-stays listed. Every path between levels passes in both revisions.
+In that run the own flat timing read the ``vis_`` pin registers' hold from the ports in ``shift`` at BC at -0.2
+ps (base, ``vis_data[47]``) and -4.8 ps (narrowed, 6 bits, ``vis_data[9]`` worst), where the tops' sign-off runs
+read +3.0 ps and +2.6 ps on the same paths. The paths were the same and the port reference was not: flat timing
+had taken ``u_input.push_data[54]`` and ``u_queue.head[2][1]`` where sign-off's ``at_mean_arrival`` took
+``u_drain.g_entry[1].entry[40]`` and ``u_input.dropped_count[3]``. Two causes, read in sign-off's own
+``at_mean_arrival`` and in the flat session:
+
+- ``scripts/flat_timing.tcl`` ranked the top's registers by their late arrival alone; sign-off takes the middle
+  of the early and the late arrival, which the 5% derates put some 10% apart. It now takes the middle too. With
+  that alone, the references of ``func`` at both corners and of ``shift`` at WC came out as sign-off's, and
+  ``shift`` at BC did not.
+- ``scripts/flat_timing.sh`` read the ICG cells' Liberty as the kit gives it. With the clock gates' enable held
+  at 1 in ``shift``, OpenSTA passes no rising edge through them, so the registers behind the top's clock gates
+  were unclocked in the flat ``shift`` sessions: left out of the mean, and their paths untimed. The libraries
+  with ICG cells are now read from a copy whose falling-only arc drops that condition, as the routed ECO reads
+  them; the copy step fails when a library's ICG cells lack the condition (seen on an already patched copy).
+
+``scripts/flat_timing.sh`` again on the same final data, both revisions, after the two changes (outside ``make
+signoff``, commit of this record): every reference the same as sign-off's, and the figures of sign-off: base
+setup +6.4 ps and hold +2.0 ps, narrowed +5.1 ps and +2.2 ps, in ``func`` and ``shift`` at WC and BC. ``shift`` at
+WC now reads hold +15.1 ps in the base (+23.9 ps before), the registers behind the gates being timed. Every path
+between levels passes (base worst setup +71.9 ps and hold +31.6 ps, narrowed +6.8 ps and +29.7 ps). The port
+budget documents were generated again from these figures (``make handoff-docs``, both revisions).
 
 Figures of the assembled design at SS: standard cells without fill and taps 145,586 (base; top 21,270) and
 149,403 (narrowed; top 20,835); the top's registers 571.9 ps mean (spread 44.1) and 581.9 ps (43.4); no SLVT
@@ -183,7 +199,6 @@ Open after this run
 
 - The ``tool:`` rows: both tops' only open items. Each is the command's own reading, with an own check that
   stands in and passes; the design is not signed off while they stand.
-- Flat timing's port reference (above).
 - The kernel's own clock insertion (402.7 ps mean) still sets the top's mean arrival; shortening it changes the
   kernel's views and reruns both tops from synthesis.
 - ``make signoff`` ran here with the build folder of the run, each stage redone where its inputs' content had

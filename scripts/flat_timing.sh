@@ -102,6 +102,35 @@ EOF
   done < "$out/libraries_$corner.txt"
 done
 
+# An ICG held open by ENA or SE passes no rising edge in OpenSTA, which would
+# leave the registers behind the top's clock gates untimed in shift mode (the
+# enable held at 1): the libraries with ICG cells are read from a copy whose
+# falling-only arc drops that condition, as the routed ECO reads them
+# (flow/lib/hold_eco.py). A copy in which nothing changed fails.
+for corner in WC BC; do
+  python3 - "$out/libraries_$corner.txt" "$out/liberty_$corner" <<'PYTHON' || fail "cannot copy the $corner ICG libraries"
+import re, sys
+from pathlib import Path
+listing, folder = Path(sys.argv[1]), Path(sys.argv[2])
+condition = re.compile(r'(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";')
+lines, patched = [], 0
+for name in listing.read_text().split():
+    path = Path(name)
+    if path.suffix == ".lib" and "ICGx" in path.read_text(errors="replace"):
+        text, count = condition.subn(r"\1", path.read_text(errors="replace"))
+        if not count:
+            sys.exit(f"{path}: ICG cells without the enable condition to drop")
+        folder.mkdir(parents=True, exist_ok=True)
+        path = folder / path.name
+        path.write_text(text)
+        patched += 1
+    lines.append(str(path))
+if not patched:
+    sys.exit("no library with ICG cells")
+listing.write_text("\n".join(lines) + "\n")
+PYTHON
+done
+
 # ----------------------------------------------------------------------------
 # Netlists and parasitics
 # ----------------------------------------------------------------------------

@@ -206,8 +206,14 @@ proc grd_flat_reference {clock} {
       }
     }
     if {$inside || [string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} continue
-    set arrival [get_property $pin arrival_max_rise]
-    if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} continue
+    # The middle of the early and the late arrival, as sign-off's
+    # at_mean_arrival takes it: with the derates the two differ by some
+    # 10%, and the late arrival alone ranked the registers otherwise (run 19:
+    # a reference 3 to 7 ps from sign-off's at BC).
+    set late  [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    if {$late eq "" || $late eq "INF" || $late eq "-INF" || $early eq "" || $early eq "INF" || $early eq "-INF"} continue
+    set arrival [expr {($early + $late) / 2.0}]
     lappend pins [list $arrival $name]
   }
   if {[llength $pins] == 0} {
