@@ -1,6 +1,6 @@
-=====================================================================================
+=======================================================================================
 Run 19: delay cells in the routed top's ECO, and setup swaps that reach the worst paths
-=====================================================================================
+=======================================================================================
 
 Run 18 left each top a few picoseconds of timing, and its record named the next step: the routed ECO's delay
 cells, whose detailed route had met some 740 spacing violations on the clock tree's non-default-rule nets. This
@@ -161,7 +161,9 @@ flat timing, func WC / BC      setup +6.4 ps / hold +2.0 ps        setup +4.2 ps
 flat timing, shift WC / BC     hold +23.9 ps / -0.2 ps (1)         hold +27.6 ps / -4.8 ps (6)
 flat timing, after the fix     setup +6.4 ps, hold +2.0 ps, both   setup +5.1 ps, hold +2.2 ps, both
                                modes                               modes
-pin comparison                 PINS PASS: 66 west, 268 east and 51 south the same, 83 north in order
+pin comparison                 PINS PASS: 66 west, 268 east and    (both revisions' final databases)
+                               51 south the same, 83 north in
+                               order
 four-state                     PASS (the RTL, one for both)
 =============================  ==================================  ==================================
 

@@ -54,7 +54,7 @@ Figures come from run 19: the tops' stages from synthesis to route on the flow o
 final stages on 99c0118, the partitions' stages as in run 17 (their ECO, final and view stages ran again on
 99c0118 to the same databases and views), the recorded sign-off runs and own checks from `make signoff` on
 41ffcbe (whose pending rows they read; the `tool:` rows' texts carry run 19's figures since 836b028), flat timing from `scripts/flat_timing.sh` with the scripts of b3ddb1e. The testbench, coverage and mutant figures come from `make ci` on a clean clone of commit b3ddb1e
-(18 checks passed, 702 s, with empty HOME); later commits change only the README.
+(18 checks passed, 702 s, with empty HOME); later commits change only the README and the layout of a table in the run 19 record.
 
 The table compares the targets with what has been measured.
 
