@@ -682,7 +682,10 @@ every top sink (``grd_top_trunk`` at the centre of the top region, ``flow/gyants
 delay that balances the top against the partitions is one chain that all top sinks share; T fell from 827 to
 640 to 655 ps at the tree in the runs that followed. Port budgets still carry the derate of the whole tree: the reference register's arrival and
 the port register's arrival are two paths to OpenSTA, with no pessimism removed between them. The next steps
-remain the kernel's own gate and root buffer, which would take about 150 ps off T.
+remain the kernel's own gate and tree buffers. Run 21 measured them at the kernel's tree, outside the flow: its
+whole-block gate at ICGx4 in place of ICGx1 and a tree of BUFx12f and BUFx8 in place of BUFx24 took the mean
+insertion from 470 to 362 ps at the tree's estimate (SS, no derate), and the hold buffers of the repair after
+the tree from 3,723 to 3,441. They are not in the flow: they change the kernel's views and rerun both tops.
 
 The ``vis_`` pin registers are the tightest port class: 330 ps inside for setup at SS and no hold budget at FF,
 with derate on both clock paths. They stand together 25 um west of the west channel with their pins' buffers at
