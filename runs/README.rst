@@ -12,7 +12,8 @@ tree's estimate read one corner at a time (pin registers beside their pins); its
 routed ECO's own figures (its sign-off run failed only on a stale pending row). Run 16's first
 top row is the flow's own two-corner timing at global route; the partitions' row gives the kernel's figures
 (the lane's are run 13's, +58.3 ps and +9.3 ps). Run 19's partitions' row is the base kernel's figures in that
-run's one ``make signoff``, which signed off all four partitions; its top rows are the same run's whole top runs. Run
+run's one ``make signoff``, which signed off all four partitions; its top rows are the same run's whole top runs. Run 20's row is the base top's
+figures in the release run, which repeated run 19's at every level of both revisions. Run
 21's row is the flow's own two-corner timing after the tree's repair, in an experiment outside the flow.
 
 ===  =============================  =============  =========  ========  ====  =========  ===  ===========
@@ -60,5 +61,6 @@ Run  Level and change               Stage reached  WNS        TNS       Hold  Ov
 19   lane, kernel, make signoff     GDS, sign-off  +37.7 ps   0         +0.9  0 GRT      0    as run 13
 19   top, ECO delay cells, swaps    GDS, sign-off  +6.4 ps    0         +2.0  0 GRT      0    die 126,719
 19   top, narrowed, window resizes  GDS, sign-off  +5.1 ps    0         +2.2  0 GRT      0    die 121,601
-21   kernel, ICGx4 gate, BUFx12f    tree           +50.6 ps             +15.0                 die 11,918
+20   every level, release 1.0       GDS, sign-off  +6.4 ps    0         +2.0  0 GRT      0    as run 19
+21   kernel, ICGx4 gate, BUFx12f    tree           +50.6 ps             +15                   die 11,918
 ===  =============================  =============  =========  ========  ====  =========  ===  ===========

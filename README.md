@@ -9,22 +9,52 @@ caches. Each lane multiplies the visibility by 64 taps, two cells a cycle, and a
 drains as 256 beats of 256 bits on an AXI4-Stream port. The block is hardened in three levels: four `grd_lane`
 instances, one `grd_kernel` and the top `gyantse_grd`, with 51 SRAM macros.
 
-![Routed base top (run 19): lanes at the corners, kernel north centre, the top logic in the top region south of it and in the east strip](doc/images/gyantse_grd_final.png)
+<img src="doc/images/gyantse_grd_final.png" width="640" alt="Routed base top (release run 20): lanes at the corners, kernel north centre, the top logic in the top region south of it and in the east strip">
 
-The routed partitions: `doc/images/grd_lane_final.png`, `doc/images/grd_kernel_final.png`.
+The routed base top of the release run (run 20): lanes at the corners, the kernel north centre, the top logic in
+the top region south of it and in the east strip. The routed partitions: `doc/images/grd_lane_final.png`,
+`doc/images/grd_kernel_final.png`.
 
-The documents are the specification (`doc/specification.rst`), the interface (`doc/interface.rst`) and the design
-review (`doc/design_review.rst`). Run records are in `runs/`; `runs/signoff.csv` holds the sign-off command's
-recorded figures.
+The documents are the specification (`doc/specification.rst`), the interface (`doc/interface.rst`), the
+integration guide (`doc/integration.rst`) and the design review (`doc/design_review.rst`). Run records are in
+`runs/`; `runs/signoff.csv` holds the sign-off command's recorded figures.
 
-## Status
+## Release 1.0: targets and measured results
 
-The design is **not signed off**, and release 1.0 is not made: every level meets timing and every limit but
-two, and those two are the sign-off command's own readings at the top (`tool:` rows), which it cannot yet
-judge for this design. The figures come from run 19 (`runs/19_routed_eco_delay_cells.rst`): both tops rebuilt
-from synthesis with delay cells in the routed ECO and setup swaps that reach the worst paths, then one
-`SIGNOFF_RECORD=1 make signoff` on commit 41ffcbe with the run's build folder (every stage whose inputs' content
-had changed was redone; not an empty folder).
+Release 1.0 is commit **a92f16c**. Every figure in this section comes from the release run, run 20
+(`runs/20_release.rst`): `SIGNOFF_RECORD=1 make signoff` on a clean checkout of a92f16c with an empty build
+folder, which built every level of both revisions from the committed files to GDS, ECO stages included, and
+then ran the sign-off command whole at every level and the project's own checks (12:41 to 17:34 UTC, 4 h 53 min). The
+commits after a92f16c change only documents, run records and the run lists in the `tool:` rows' texts of
+`signoff/pending`. `make ci` (`.ci/run`) on a clean clone of dfaf2c2,
+with an empty HOME, beside the release run's own checks: 18 checks passed, 1,233 s.
+
+**The design is not signed off.** All four partitions are `SIGNOFF PASS`. Both tops are `SIGNOFF OPEN`: every
+timing, electrical, routing, DRC-deck and function item passes, and two items stay open, each the sign-off
+command's own reading, which it cannot yet judge for this design (`tool:` rows in `signoff/pending`, each with
+an own check that stands in and passes). Only `SIGNOFF PASS` is signed off.
+
+| target | limit | base revision | narrowed revision |
+|---|---|---|---|
+| core clock | 943 ps at SS 0.63 V 100 C | setup slack: lane +58.3 ps, kernel +37.7 ps, top +6.4 ps | lane +15.7 ps, kernel +32.1 ps, top +5.1 ps |
+| hold, every corner | no negative slack | lane +9.3 ps, kernel +0.88 ps, top +2.0 ps | lane +8.6 ps, kernel +1.8 ps, top +2.2 ps |
+| slew, capacitance, clock slew | 320 ps, Liberty limits, 60 ps at TT | met at every level | met at every level |
+| throughput, four lanes busy | at most 8.0 cycles per visibility | 8.00 (`bench_cycles_per_vis`, sign-off bench) | the same netlist |
+| placed cells | about 114,000 | 4 x 21,316 (lane) + 39,052 (kernel) + 21,270 (top) = 145,586 standard cells without fill and taps, 28% over the plan (specification, section 8) | the same netlist; 4 x 22,297 + 39,380 + 20,835 after its own repair |
+| start utilization | 50% per partition within one point (base), at most 56% (narrowed) | lane 49.87%, kernel 49.90% | lane 52.14%, kernel 52.34% |
+| outline | about 1.6 : 1; narrowed 0.96 x 280.8 um | 451.3 x 280.8 um (1.61 : 1) | 451.3 x 269.46 um |
+| channels | at most 12.00 um | 11.88 um, all four | the same |
+| clock arrival (SS, no derate) | top registers at their mean, partitions balanced to it | top registers 571.9 ps mean (spread 44.1), port registers 571.7 to 593.8 ps | top registers 581.9 ps mean (spread 43.4), port registers 563.7 to 602.0 ps |
+| SLVT share | at most 28% of cells | lane 24.2%, kernel 13.1%, top 0% | lane 23.1%, kernel 12.9%, top 0% |
+| IR drop | at most 3% per rail, shared: 2% a partition, 1% the top | lane 1.66%, kernel 0.28%; top: own check 0.75%, the command's one-node model 2.25% and 2.60% (`tool:` row) | lane 1.56%, kernel 0.25%; top: own check 0.75%, the command's 2.35% and 2.71% (`tool:` row) |
+| DRC, LVS | clean | lane and kernel clean; top: DRC deck and routing pass (0 violations), LVS connectivity passes, wells read untapped inside the partitions (`tool:` row) | partitions clean; top: DRC deck and routing pass (0 violations), LVS connectivity passes, wells (`tool:` row) |
+| testbench, coverage, mutants | 90% lines and branches; 85% and 70% of mutants caught | pass at every level: lines 99.8 / 100 / 99.5%; mutants 100 and 90% (top), 100 and 90% (lane), 96.7 and 90% (kernel, control logic 18/20) | the same RTL |
+
+The testbench, coverage and mutant row comes from run 20's sign-off runs (their bench, coverage and mutants items
+at every level); the kernel's surviving control-logic mutants are argued in run 06. The outline is the committed
+floorplan's (runs 05 and 16).
+
+Sign-off by level, run 20:
 
 | level | base revision | narrowed revision |
 |---|---|---|
@@ -34,48 +64,21 @@ had changed was redone; not an empty folder).
 
 - Both tops: setup, hold, slew, capacitance, clock and port skew, clock slew, routing (0 violations), the DRC
   deck, grid, power, equivalence, crossings, gate simulation and mutants pass; in the narrowed revision also the
-  frozen netlist and pin order. Base setup +6.4 ps at SS and hold +2.0 ps at FF; narrowed +5.1 ps and +2.2 ps.
-- Open at the top, each a `tool:` row in `signoff/pending`, tried again in this run with signoff 1.6d: the
-  command's drop model (2.25% and 2.60% base, 2.35% and 2.71% narrowed, at `u_lane2`, against 1%;
-  `scripts/check_macro_ir.py` stands in and passes, worst 0.75%) and its well tracing (3,048 and 3,051 n-wells
-  read untapped inside the partitions; `scripts/check_partition_wells.py` stands in and passes).
-- Pin comparison on the two revisions' final databases: `PINS PASS` (66 west, 268 east and 51 south pins the
-  same, 83 north pins in order). Four-state check: `PASS`.
-- Own checks on run 19's final data, both revisions: scan shift through every level `PASS`, macro drop
-  `MACRO IR PASS` (worst 0.75%), wells `WELLS PASS`, figures pass (start utilization, channels 11.88 um). Flat
-  timing reads the figures of sign-off in both modes at WC and BC (base setup +6.4 ps and hold +2.0 ps,
-  narrowed +5.1 ps and +2.2 ps), on the same port references, and every path between levels passes. In
-  `make signoff` it had read a `shift`-mode hold miss on the `vis_` pin registers that sign-off did not
-  (-0.2 ps base, -4.8 ps narrowed): it ranked the registers by their late arrival alone, and read the ICG
-  cells' Liberty as given, which leaves the registers behind the top's clock gates unclocked in `shift`. Both
-  are fixed, and the figures here come from `scripts/flat_timing.sh` run again on the same data.
+  frozen netlist and pin order.
+- Open at the top, each a `tool:` row, tried again in run 20 with signoff 1.6d: the command's drop model (2.25%
+  and 2.60% base, 2.35% and 2.71% narrowed, at `u_lane2`, against 1%; `scripts/check_macro_ir.py` stands in and
+  passes, worst 0.75%) and its well tracing (3,048 and 3,051 n-wells read untapped inside the partitions;
+  `scripts/check_partition_wells.py` stands in and passes).
+- Own checks on run 20's final data, both revisions: scan shift through every level `PASS`, macro drop
+  `MACRO IR PASS` (worst 0.75%), wells `WELLS PASS`, flat timing the figures of sign-off in both modes at WC and BC (base setup +6.4 ps and hold +2.0 ps, narrowed
+  +5.1 ps and +2.2 ps) with every path between levels passing (worst base +71.9 ps and +34.9 ps, narrowed +6.8 ps
+  and +29.7 ps), figures pass (start utilization, channels 11.88 um), four-state `PASS`.
 
-Figures come from run 19: the tops' stages from synthesis to route on the flow of commit b7c6f11, their ECO and
-final stages on 99c0118, the partitions' stages as in run 17 (their ECO, final and view stages ran again on
-99c0118 to the same databases and views), the recorded sign-off runs and own checks from `make signoff` on
-41ffcbe (whose pending rows they read; the `tool:` rows' texts carry run 19's figures since 836b028), flat timing from `scripts/flat_timing.sh` with the scripts of b3ddb1e. The testbench, coverage and mutant figures come from `make ci` on a clean clone of commit b3ddb1e
-(18 checks passed, 702 s, with empty HOME); later commits change only the README and the layout of a table in the run 19 record.
+Pin comparison (`scripts/compare_pins.py` on both revisions' final databases of run 20): `PINS PASS` (66 west, 268 east and 51 south pins the same, 83 north pins in order). It failed on a
+moved pin (run 13).
 
-The table compares the targets with what has been measured.
-
-| target | limit | base revision | narrowed revision | where |
-|---|---|---|---|---|
-| core clock | 943 ps at SS 0.63 V 100 C | setup slack: lane +58.3 ps, kernel +37.7 ps, top +6.4 ps | lane +15.7 ps, kernel +32.1 ps, top +5.1 ps | run 19 |
-| hold, every corner | no negative slack | lane +9.3 ps, kernel +0.88 ps, top +2.0 ps | lane +8.6 ps, kernel +1.8 ps, top +2.2 ps | run 19 |
-| slew, capacitance, clock slew | 320 ps, Liberty limits, 60 ps at TT | met at every level | met at every level | run 19 |
-| throughput, four lanes busy | at most 8.0 cycles per visibility | 8.00 (`bench_cycles_per_vis`) | the same netlist | sign-off bench |
-| placed cells | about 114,000 | 4 x 21,316 (lane) + 39,052 (kernel) + 21,270 (top) = 145,586 standard cells without fill and taps, 28% over the plan (specification, section 8) | the same netlist; 4 x 22,297 + 39,380 + 20,835 after its own repair | run 19 figures |
-| start utilization | 50% per partition within one point (base), at most 56% (narrowed) | lane 49.87%, kernel 49.90% | lane 52.14%, kernel 52.34% | run 19 figures |
-| outline | about 1.6 : 1; narrowed 0.96 x 280.8 um | 451.3 x 280.8 um (1.61 : 1) | 451.3 x 269.46 um | runs 05, 16 |
-| channels | at most 12.00 um | 11.88 um, all four | the same | run 19 figures |
-| clock arrival (SS, no derate) | top registers at their mean, partitions balanced to it | top registers 571.9 ps mean (spread 44.1), port registers 571.7 to 593.8 ps | top registers 581.9 ps mean (spread 43.4), port registers 563.7 to 602.0 ps | run 19 figures |
-| SLVT share | at most 28% of cells | lane 24.2%, kernel 13.1%, top 0% | lane 23.1%, kernel 12.9%, top 0% | run 19 figures |
-| IR drop | at most 3% per rail, shared: 2% a partition, 1% the top | lane 1.66%, kernel 0.28%; top: own check 0.75%, the command's one-node model 2.25% and 2.60% (`tool:` row) | own check 0.75%; the command's 2.35% and 2.71% (`tool:` row) | runs 13, 19 |
-| DRC, LVS | clean | lane and kernel clean; top: DRC deck and routing pass (0 violations), LVS connectivity passes, wells read untapped inside the partitions (`tool:` row) | partitions clean; top: DRC deck and routing pass (0 violations), LVS connectivity passes, wells (`tool:` row) | run 19 |
-| testbench, coverage, mutants | 90% lines and branches; 85% and 70% of mutants caught | pass at every level: lines 99.8 / 100 / 99.5%; mutants 100 and 90% (top), 100 and 90% (lane), 96.7 and 90% (kernel, control logic 18/20) | the same RTL | `make ci`, run 06 |
-
-Pin comparison (`scripts/compare_pins.py` on both revisions' final databases of run 19): `PINS PASS` (66 west, 268 east and 51 south pins the same, 83 north pins in order). It failed on
-a moved pin (run 13).
+Run 20 reproduced run 19 exactly: the same sign-off figures to the last digit (`runs/signoff.csv` unchanged by
+its record), the same ECO reports and byte-identical layout pictures.
 
 ## Building
 
@@ -108,14 +111,14 @@ Own checks, each shown to fail on a bad input (runs 09 to 11 and 13); each takes
 
 | script | checks | state |
 |---|---|---|
-| `scripts/check_scan_shift.py --level LEVEL` | traces every chain of the final netlist and shifts longest + 64 random bits through all of them | pass on run 19's final netlists of every level, both revisions (24 chains at the top, 1,426 shift cycles); fails on a broken chain (run 10) |
+| `scripts/check_scan_shift.py --level LEVEL` | traces every chain of the final netlist and shifts longest + 64 random bits through all of them | pass on run 20's final netlists of every level, both revisions (24 chains at the top, 1,426 shift cycles); fails on a broken chain (run 10) |
 | `scripts/check_four_state.sh` | Icarus run of the RTL with X kept; no control output unknown after reset | pass, in CI with its failure when reset is skipped |
 | `scripts/check_floorplan.tcl` | placement and floorplan targets of a level: utilization against the revision's rule, macro orientation, pin edges and windows, and at the top five partitions with four channels of at most 12.00 um | pass on the lane's placement and the top's floorplan in CI; fails on a macro turned R90 and on a channel of 12.01 um (CI) |
-| `scripts/flat_timing.sh` | the assembled design, each level's netlist and SPEF, both modes at WC and BC, inter-partition paths, `iss_hold` and each partition interface; port budgets from the top's own registers, ranked by the middle of their early and late arrival as sign-off ranks them; ICG libraries read with the enable condition of their falling-only arc dropped, so that gated registers are clocked in `shift` (the copy fails on a library whose ICG cells lack it) | run 19, after both fixes: base setup +6.4 ps and hold +2.0 ps, narrowed +5.1 ps and +2.2 ps, both modes, the references those of sign-off; every path between levels passes, the worst setup +6.8 ps (narrowed) and hold +29.7 ps (narrowed), base +71.9 and +31.6 ps |
-| `scripts/figures.sh` | start utilization against the revision's rule, channels, clock arrival by sink class, hold cells per level, SLVT share, cell counts | pass on run 19's final databases, both revisions: start utilization 49.87% and 49.90% (base), 52.14% and 52.34% (narrowed), channels 11.88 um, sink classes of the assembled design, hold cells (base top 3,234 with 499 drivers at its final stage; the routed ECO's 7 `eco_hold` cells fall in none of its columns) |
-| `scripts/check_macro_ir.py` | the top's static drop at macro and partition pins, each macro's current spread along its pin shapes over the top's wiring, M7 pins as sources | pass on run 19's tops, both revisions: worst 0.75% at the FIFO macro; fails on scaled current, a tighter limit and a database without a lane's V6 vias (runs 09, 11) |
-| `scripts/check_partition_wells.py` | every n-well of the partitions and the top, in the merged GDS, reaches a tap cell | pass on run 19's merged GDS, both revisions; fails when a cell's taps are deleted (runs 09, 11) |
-| `scripts/compare_pins.py` | the west, east and south pins of the two revisions' tops keep name, layer and shape, the north pins their order | PINS PASS on run 19's final databases (66 west, 268 east, 51 south the same, 83 north in order); fails on a moved pin (run 13) |
+| `scripts/flat_timing.sh` | the assembled design, each level's netlist and SPEF, both modes at WC and BC, inter-partition paths, `iss_hold` and each partition interface; port budgets from the top's own registers, ranked by the middle of their early and late arrival as sign-off ranks them; ICG libraries read with the enable condition of their falling-only arc dropped, so that gated registers are clocked in `shift` (the copy fails on a library whose ICG cells lack it) | run 20: base setup +6.4 ps and hold +2.0 ps, narrowed +5.1 ps and +2.2 ps, both modes, the references those of sign-off; every path between levels passes, the worst setup +6.8 ps and hold +29.7 ps (narrowed), base +71.9 and +34.9 ps |
+| `scripts/figures.sh` | start utilization against the revision's rule, channels, clock arrival by sink class, hold cells per level, SLVT share, cell counts | pass on run 20's final databases, both revisions: start utilization 49.87% and 49.90% (base), 52.14% and 52.34% (narrowed), channels 11.88 um, sink classes of the assembled design, hold cells (base top 3,234 with 499 drivers at its final stage; the routed ECO's 7 `eco_hold` cells fall in none of its columns) |
+| `scripts/check_macro_ir.py` | the top's static drop at macro and partition pins, each macro's current spread along its pin shapes over the top's wiring, M7 pins as sources | pass on run 20's tops, both revisions: worst 0.75% at the FIFO macro; fails on scaled current, a tighter limit and a database without a lane's V6 vias (runs 09, 11) |
+| `scripts/check_partition_wells.py` | every n-well of the partitions and the top, in the merged GDS, reaches a tap cell | pass on run 20's merged GDS, both revisions; fails when a cell's taps are deleted (runs 09, 11) |
+| `scripts/compare_pins.py` | the west, east and south pins of the two revisions' tops keep name, layer and shape, the north pins their order | PINS PASS on run 20's final databases (66 west, 268 east, 51 south the same, 83 north in order); fails on a moved pin (run 13) |
 
 `make ci` (about 10 minutes on a clean clone, 18 checks) runs `signoff run --only lock,design,bench,coverage,mutants`
 at every level (coverage stays in CI), the reference model's tests, the four-state check and its failure without
@@ -127,34 +130,32 @@ It ends with a count of passed and failed checks.
 ## Closed and open
 
 Closed:
+- Release 1.0 (commit a92f16c): one `make signoff` from an empty build folder on a clean checkout built both
+  revisions, every level, ECO stages included, and signed them off (run 20). It reproduced run 19's figures
+  exactly.
 - Specification, interface, integration and review documents; bit-exact reference model and generated cases.
 - RTL of every level at full size, `POINTS` = 2; all twelve testbench runs pass; RTL frozen at c3a3a5d.
-- Testbench, coverage (kept in CI) and mutant bars pass at every level. The two kernel survivors on `running`
-  were shown reachable and are now caught by the `tables` case (run 06); the eight survivors left are argued
-  unreachable there.
+- Testbench, coverage and mutant bars pass at every level. The two kernel survivors on `running` were shown
+  reachable and are now caught by the `tables` case (run 06); the eight survivors left are argued unreachable
+  there.
 - Scan: 24 chains stitched by location (4 per lane, 4 in the kernel, 3 top core, 1 top APB), synchronizer first
-  stages left out. The shift simulation passes through all 24 chains of run 19's final netlists, both revisions.
-- `grd_lane` and `grd_kernel`, both revisions: `SIGNOFF PASS` in run 19's `make signoff`, on the same final
-  databases as run 17's rebuild from an empty build folder.
+  stages left out. The shift simulation passes through all 24 chains of run 20's final netlists, both revisions.
+- `grd_lane` and `grd_kernel`, both revisions: `SIGNOFF PASS` in run 20.
 - Floorplan: channels of 11.88 um, checked at 12.00 um; start utilization 49.9% in both partitions against 50%;
   the narrowed partitions at 52.14% and 52.34% against at most 56%.
-- Both tops, run 19: every timing item met (base setup +6.4 ps, hold +2.0 ps; narrowed +5.1 ps, +2.2 ps), with
-  the routed ECO's delay cells routed clean once the clock tree's non-default rules come off for its route, the
-  launch register and refused swaps in its setup rounds, and smaller `vis_` window delay cells in the narrowed
-  top; routing with 0 violations; every slew, capacitance and clock limit; the DRC deck, grid, LVS
-  connectivity and, in the narrowed revision, the frozen netlist and pin order. The slack rows are gone from
-  `signoff/pending`.
+- Both tops, run 20: every timing item met (base setup +6.4 ps, hold +2.0 ps; narrowed +5.1 ps, +2.2 ps), with
+  the routed ECO's delay cells and setup swaps (run 19); routing with 0 violations; every slew, capacitance and
+  clock limit; the DRC deck, grid, LVS connectivity and, in the narrowed revision, the frozen netlist and pin
+  order.
 - The top's ECO settings live in `flow/gyantse_grd/eco.mk`, which keys the ECO stage alone.
-- `make signoff` runs the independent builds and the two revisions' sign-off runs side by side; run 19 ran it
-  as one command (with the run's build folder).
-- Pin comparison on final databases: `PINS PASS` (66 west, 268 east and 51 south pins the same, 83 north pins
-  in order) (run 19). Hand-off views of both revisions (`make handoff`, `make handoff REVISION=narrowed`)
-  rebuilt from run 19's data; the pin lists of both revisions (`doc/pins_base.rst`, `doc/pins_narrowed.rst`) and
-  the port budgets of each (`doc/port_budgets_base.rst`, `doc/port_budgets_narrowed.rst`) generated from it
-  (`make handoff-docs`).
+- Pin comparison on run 20's final databases: `PINS PASS` (66 west, 268 east and 51 south pins the same, 83 north pins in
+  order). Hand-off views of both revisions (`make handoff`,
+  `make handoff REVISION=narrowed`) built from run 20's data; the pin lists of both revisions
+  (`doc/pins_base.rst`, `doc/pins_narrowed.rst`) and the port budgets of each (`doc/port_budgets_base.rst`,
+  `doc/port_budgets_narrowed.rst`) generated from it (`make handoff-docs`).
 - Review findings R1 to R10 and S1 to S4 show their covering test or run (`doc/design_review.rst`).
-- Flat timing takes sign-off's port references and times the gated registers in `shift` (run 19): it reads
-  the same figures as sign-off at every level boundary.
+- Flat timing takes sign-off's port references and times the gated registers in `shift`: it reads the same
+  figures as sign-off at every level boundary (run 20).
 
 Open:
 - Both tops stand `SIGNOFF OPEN` on the two `tool:` rows alone: the command's drop model, which puts each
@@ -162,9 +163,10 @@ Open:
   0.75%), and its well tracing, which reads the partitions' n-wells untapped in the merged GDS while their own
   whole runs pass the item (`scripts/check_partition_wells.py` stands in and passes). Only `SIGNOFF PASS` is
   signed off, so the design is not.
-- Clock latency: the kernel's own insertion (402.7 ps mean) still sets the top's mean arrival; its gate and root
-  buffer are the next step (specification, section 7.6). Shortening it changes the kernel's views and reruns
-  both tops from synthesis, and was not taken up in the closing run.
-- The release run, `make signoff` from an empty build folder on a clean checkout, was not made, and release 1.0
-  is not made.
+- Clock latency: the kernel's own insertion still sets the top's mean arrival (specification, section 7.6).
+  Run 21 measured, outside the flow, a whole-block gate at ICGx4 and a tree of BUFx12f and BUFx8 in the kernel:
+  mean insertion 470 to 362 ps at the tree's estimate and 282 fewer hold buffers. It is not in the flow: it
+  changes the kernel's views and reruns both tops and the whole sign-off.
+- `make signoff` runs up to four builds side by side (`SIGNOFF_JOBS`, default 4); in run 20 the four partitions'
+  detailed routes together used 46.2 of 48.3 GB. A machine with less memory needs `SIGNOFF_JOBS=2`.
 - No limit was found to misstate the requirements.
