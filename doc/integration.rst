@@ -252,4 +252,27 @@ Every view of one revision comes from one hand-off folder, and views of the two 
 10 Sign-off state
 =================
 
-The sign-off state of each level is given in the README.
+Release 1.0 (commit a92f16c) was built and signed off in one run from an empty build folder (run 20), both
+revisions:
+
+================  ==========================================  ==========================================
+Level             base                                        narrowed
+================  ==========================================  ==========================================
+``grd_lane``      ``SIGNOFF PASS``                            ``SIGNOFF PASS``
+``grd_kernel``    ``SIGNOFF PASS``                            ``SIGNOFF PASS``
+``gyantse_grd``   ``SIGNOFF OPEN``: IR drop and LVS wells     ``SIGNOFF OPEN``: IR drop and LVS wells
+================  ==========================================  ==========================================
+
+The top is not signed off. Every timing, electrical, routing, DRC-deck and function item passes (setup +6.4 ps
+and hold +2.0 ps in the base, +5.1 ps and +2.2 ps in the narrowed revision). Two items stay open, each the
+sign-off command's own reading:
+
+- IR drop: the command's model reads 2.25% (VDD) and 2.60% (VSS) at ``u_lane2`` against the top's 1% share
+  (2.35% and 2.71% narrowed). It puts each partition's whole current into one node per pin shape. The project's
+  own check, with the current spread along the pin shapes and the M7 pins as sources, reads 0.75% at worst. The
+  chip's grid must feed every M7 strap of the block, as section 6 states; the figure holds only with that grid.
+- LVS wells: the command reads about 3,050 n-wells inside the partitions as untapped in the merged GDS, while
+  each partition's own run passes the item and the project's own check finds every n-well of the merged GDS
+  tapped. No device-level LVS deck exists for the kit: connectivity is traced from the GDS to the cells' pins.
+
+The README gives the full table of targets against measured results and what is open.
