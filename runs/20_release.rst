@@ -99,7 +99,9 @@ Continuous integration
 ======================
 
 ``.ci/run`` on a clean clone of dfaf2c2 (the release commit with run 21's record), with an empty HOME, run beside
-this run's own checks at a lower priority: 18 checks passed, 0 failed, 1,233 s.
+this run's own checks at a lower priority: 18 checks passed, 0 failed, 1,233 s. Again on a clean clone of 878a5bf (this
+record, the README and the integration guide's sign-off section), alone on the machine: 18 passed, 0 failed,
+808 s.
 
 Open after this run
 ===================

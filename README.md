@@ -26,8 +26,8 @@ Release 1.0 is commit **a92f16c**. Every figure in this section comes from the r
 folder, which built every level of both revisions from the committed files to GDS, ECO stages included, and
 then ran the sign-off command whole at every level and the project's own checks (12:41 to 17:34 UTC, 4 h 53 min). The
 commits after a92f16c change only documents, run records and the run lists in the `tool:` rows' texts of
-`signoff/pending`. `make ci` (`.ci/run`) on a clean clone of dfaf2c2,
-with an empty HOME, beside the release run's own checks: 18 checks passed, 1,233 s.
+`signoff/pending`. `make ci` (`.ci/run`) on a clean clone of 878a5bf,
+with an empty HOME: 18 checks passed, 808 s (the later commits change only this README).
 
 **The design is not signed off.** All four partitions are `SIGNOFF PASS`. Both tops are `SIGNOFF OPEN`: every
 timing, electrical, routing, DRC-deck and function item passes, and two items stay open, each the sign-off
