@@ -685,7 +685,13 @@ the port register's arrival are two paths to OpenSTA, with no pessimism removed 
 remain the kernel's own gate and tree buffers. Run 21 measured them at the kernel's tree, outside the flow: its
 whole-block gate at ICGx4 in place of ICGx1 and a tree of BUFx12f and BUFx8 in place of BUFx24 took the mean
 insertion from 470 to 362 ps at the tree's estimate (SS, no derate), and the hold buffers of the repair after
-the tree from 3,723 to 3,441. They are not in the flow: they change the kernel's views and rerun both tops.
+the tree from 3,723 to 3,441. Run 22 built them into the flow: the kernel's final views read 301.6 to 314.8 ps
+of insertion at SS in place of 380.0 to 432.7 ps, and the kernel alone passed every sign-off item but the
+comparison with its recorded figures (cell area 5,697.4 to 5,541.3 um2, power 7.85 to 7.42 mW). The tops built
+on those views did not close: the base top's routed ECO left 6 ``vis_`` hold misses at FF (-8.9 ps) after its
+delay-cell route stopped on a pin without an access point, and the narrowed top's detailed route held 3
+violations. They are not in the flow: the ``vis_`` window below has to be set again against the new T before
+they are.
 
 The ``vis_`` pin registers are the tightest port class: 330 ps inside for setup at SS and no hold budget at FF,
 with derate on both clock paths. They stand together 25 um west of the west channel with their pins' buffers at

@@ -14,7 +14,11 @@ top row is the flow's own two-corner timing at global route; the partitions' row
 (the lane's are run 13's, +58.3 ps and +9.3 ps). Run 19's partitions' row is the base kernel's figures in that
 run's one ``make signoff``, which signed off all four partitions; its top rows are the same run's whole top runs. Run 20's row is the base top's
 figures in the release run, which repeated run 19's at every level of both revisions. Run
-21's row is the flow's own two-corner timing after the tree's repair, in an experiment outside the flow.
+21's row is the flow's own two-corner timing after the tree's repair, in an experiment outside the flow. Run 22's
+kernel row is the sign-off command's figures on the base kernel (every item passed but the comparison with the
+recorded figures); its top row is the routed ECO's own figures after its setup swaps, where the stage failed on
+its delay-cell route; its narrowed row is the detailed route stopped with 3 violations. The change was taken out
+of the flow after it.
 
 ===  =============================  =============  =========  ========  ====  =========  ===  ===========
 Run  Level and change               Stage reached  WNS        TNS       Hold  Overflow   DRC  Area (um2)
@@ -63,4 +67,7 @@ Run  Level and change               Stage reached  WNS        TNS       Hold  Ov
 19   top, narrowed, window resizes  GDS, sign-off  +5.1 ps    0         +2.2  0 GRT      0    die 121,601
 20   every level, release 1.0       GDS, sign-off  +6.4 ps    0         +2.0  0 GRT      0    as run 19
 21   kernel, ICGx4 gate, BUFx12f    tree           +50.6 ps             +15                   die 11,918
+22   kernel, gate and tree in flow  GDS, sign-off  +33.5 ps   0         +7.8  0 GRT      0    die 11,918
+22   top, on the new kernel views   routed ECO     +5.6 ps              -8.9  0 GRT      0    die 126,719
+22   top, narrowed, same            detailed rte                              0 GRT      3    die 121,601
 ===  =============================  =============  =========  ========  ====  =========  ===  ===========

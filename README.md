@@ -26,8 +26,10 @@ Release 1.0 is commit **a92f16c**. Every figure in this section comes from the r
 folder, which built every level of both revisions from the committed files to GDS, ECO stages included, and
 then ran the sign-off command whole at every level and the project's own checks (12:41 to 17:34 UTC, 4 h 53 min). The
 commits after a92f16c change only documents, run records and the run lists in the `tool:` rows' texts of
-`signoff/pending`. `make ci` (`.ci/run`) on a clean clone of 878a5bf,
-with an empty HOME: 18 checks passed, 808 s (the later commits change only this README).
+`signoff/pending`, but for c772428, which put the kernel's stronger clock gate and tree into the flow for run
+22, and 78fcadd, which takes that change out again: the flow at the tip is a92f16c's file for file.
+`make ci` (`.ci/run`) on a clean clone of 878a5bf,
+with an empty HOME: 18 checks passed, 808 s. CI_TIP_LINE
 
 **The design is not signed off.** All four partitions are `SIGNOFF PASS`. Both tops are `SIGNOFF OPEN`: every
 timing, electrical, routing, DRC-deck and function item passes, and two items stay open, each the sign-off
@@ -165,8 +167,14 @@ Open:
   signed off, so the design is not.
 - Clock latency: the kernel's own insertion still sets the top's mean arrival (specification, section 7.6).
   Run 21 measured, outside the flow, a whole-block gate at ICGx4 and a tree of BUFx12f and BUFx8 in the kernel:
-  mean insertion 470 to 362 ps at the tree's estimate and 282 fewer hold buffers. It is not in the flow: it
-  changes the kernel's views and reruns both tops and the whole sign-off.
+  mean insertion 470 to 362 ps at the tree's estimate and 282 fewer hold buffers. Run 22 put it into the flow
+  (`runs/22_kernel_tree_in_flow.rst`): the kernel's views read about 80 ps less insertion at SS, its hold cells
+  fell from 4,006 to 3,391 and its standard cells from 39,052 to 38,434 (base), and the sign-off command passed every kernel item but the comparison with the recorded figures (cell area
+  -2.7%, power 7.85 to 7.42 mW); but the base
+  top's routed ECO then left 6 `vis_` hold misses at FF (-8.9 ps) when its delay-cell route stopped on a pin
+  without an access point, and the narrowed top's detailed route held 3 violations, so the run was stopped
+  and the change taken out of the flow again. The `vis_` window has to be balanced to the new views before it
+  is tried again.
 - `make signoff` runs up to four builds side by side (`SIGNOFF_JOBS`, default 4); in run 20 the four partitions'
   detailed routes together used 46.2 of 48.3 GB. A machine with less memory needs `SIGNOFF_JOBS=2`.
 - No limit was found to misstate the requirements.
