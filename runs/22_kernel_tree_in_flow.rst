@@ -117,13 +117,37 @@ Its cost falls on the top. The top's window at the ``vis_`` pins (330 ps inside 
 budget at FF) was closed in runs 14 to 19 against a tree whose mean arrival T the kernel set; with the new
 views the top's tree and its planned skew came out different, the window cells chosen before routing sat up
 to 42 ps off at SS, and the hold misses left after the swaps needed delay cells that the routed ECO could not
-route in. Neither top failure was traced further in this session: the ``vis_`` leaf's arrival against T and
-the 3 routing violations of the narrowed top were not read. The change is therefore out of the flow again, and
-the kernel's own insertion remains the open part of the clock plan.
+route in. After the run was stopped, the clock arrivals of the routed base top (its database before the ECO and the
+ECO's extracted parasitics, the func constraints, SS with the sign-off derates, OpenSTA alone, a script outside
+the flow) read:
 
-Next steps: read the ``vis_`` leaf's and the window cells' arrivals against T on this run's routed base top
-(its database and ECO reports), give the ``vis_`` leaf a finer delay step than one BUFx12f where it asks for
-less than a buffer, and find the narrowed top's 3 violations before the change is tried again.
+========================================  ====================================================================
+sinks                                     rising arrival at SS (ps)
+========================================  ====================================================================
+port reference (``at_mean_arrival clk``)  625.7, ``u_drain.g_entry[5].entry[206]``
+top registers, 3,977                      mean 612.8
+``vis_`` pin registers, 65                611.7 to 653.2, on four leaves:
+                                          ``clkbuf_leaf_9`` 11 at 612.1, ``clkbuf_leaf_7`` 10 at 612.7,
+                                          ``clkbuf_leaf_8`` 23 at 642.5, ``clkbuf_leaf_6`` 21 at 652.3
+``u_kernel/clk``                          395.4
+``u_lane0`` to ``u_lane3`` ``clk``        380.8, 368.6, 386.2, 382.6
+========================================  ====================================================================
+
+The tree builder put the 65 ``vis_`` pin registers on four leaves. At the tree, the ``vis_`` leaf step
+(``flow/gyantse_grd/vis_leaf.tcl``) fed ``clkbuf_leaf_9`` and ``clkbuf_leaf_7`` from higher in the tree (643.9
+and 649.0 ps at the estimate, against a mean of 655.4 ps), gave ``clkbuf_leaf_8`` one delay buffer (666.0 ps),
+and found no ancestor within 60 um for ``clkbuf_leaf_6`` (37.9 ps after its target). The window cells were then
+chosen bit by bit on those arrivals, and the window step read its worst bit at +14.3 ps as sign-off reads it. On
+the routed top the same bits read -42.5 ps of setup at SS: the leaves stand 13.6 ps before to 26.6 ps after
+the port reference, in the same order as at the estimate, and the worst bit (``vis_data[37]``) sits on
+``clkbuf_leaf_8`` behind an HB3xp67 of 217 ps. How much of the 57 ps between the estimate and the routed top
+lies in the clock and how much in the window cells and wires was not established in this session, and the 3 routing violations of the narrowed top were not read. The change is therefore out of the
+flow again, and the kernel's own insertion remains the open part of the clock plan.
+
+Next steps: compare the ``vis_`` bits' window cell and wire delays at the tree's estimate with the routed
+ones on this run's base top, hold the 65 registers on one leaf where the tree builder splits them, and find
+the narrowed top's 3 violations, before the change is tried again.
 
 CI ran on a clean clone of c772428 beside this run, at low priority, with an empty HOME: 18 passed, 0 failed,
-2,818 s.
+2,818 s; and on a clean clone of 13f38c7 (this record's first version, the flow taken back to release 1.0's):
+18 passed, 0 failed, 755 s.

@@ -29,7 +29,8 @@ commits after a92f16c change only documents, run records and the run lists in th
 `signoff/pending`, but for c772428, which put the kernel's stronger clock gate and tree into the flow for run
 22, and 78fcadd, which takes that change out again: the flow at the tip is a92f16c's file for file.
 `make ci` (`.ci/run`) on a clean clone of 878a5bf,
-with an empty HOME: 18 checks passed, 808 s. CI_TIP_LINE
+with an empty HOME: 18 checks passed, 808 s; on a clean clone of 13f38c7, 18 passed, 755 s (the later
+commits change only this README and run 22's record).
 
 **The design is not signed off.** All four partitions are `SIGNOFF PASS`. Both tops are `SIGNOFF OPEN`: every
 timing, electrical, routing, DRC-deck and function item passes, and two items stay open, each the sign-off
@@ -173,8 +174,10 @@ Open:
   -2.7%, power 7.85 to 7.42 mW); but the base
   top's routed ECO then left 6 `vis_` hold misses at FF (-8.9 ps) when its delay-cell route stopped on a pin
   without an access point, and the narrowed top's detailed route held 3 violations, so the run was stopped
-  and the change taken out of the flow again. The `vis_` window has to be balanced to the new views before it
-  is tried again.
+  and the change taken out of the flow again. Read after the stop: the 65 `vis_` pin registers stood on four leaves, 612 to
+  652 ps on the routed top, and their window, met at +14.3 ps at the tree's estimate, read -42.5 ps after
+  routing; why the two differ that much was not established. The window has to hold on the routed top before
+  the change is tried again.
 - `make signoff` runs up to four builds side by side (`SIGNOFF_JOBS`, default 4); in run 20 the four partitions'
   detailed routes together used 46.2 of 48.3 GB. A machine with less memory needs `SIGNOFF_JOBS=2`.
 - No limit was found to misstate the requirements.
