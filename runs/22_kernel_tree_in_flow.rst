@@ -144,9 +144,18 @@ the port reference, in the same order as at the estimate, and the worst bit (``v
 lies in the clock and how much in the window cells and wires was not established in this session, and the 3 routing violations of the narrowed top were not read. The change is therefore out of the
 flow again, and the kernel's own insertion remains the open part of the clock plan.
 
-Next steps: compare the ``vis_`` bits' window cell and wire delays at the tree's estimate with the routed
-ones on this run's base top, hold the 65 registers on one leaf where the tree builder splits them, and find
-the narrowed top's 3 violations, before the change is tried again.
+One lead was read from the stage logs. The window cells of the tree stage are not those of the routed top:
+at the tree the step closed with a worst setup of +15.1 ps and a worst hold of +14.3 ps (``vis_data[37]``
+on an HB1xp67: slow setup +34.0 ps, fast hold +14.5 ps; a second timing at the tree's estimate, outside the
+flow, read +39.8 ps of setup for it), and at global route the same step (``flow/gyantse_grd/port_hold.tcl``, called from ``grt_hold.tcl``)
+read -12.6 ps before its first round, changed 63 chains to another size, and ended at a worst slow setup of
+-13.4 ps and a worst hold of -0.8 ps (``vis_data[37]`` now on an HB3xp67: slow setup -9.6 ps, fast hold
++34.4 ps). The routed top then read -42.5 ps. Why the step at global route left bits such as ``vis_data[37]``
+short of setup with more than 30 ps of fast hold, and what narrowed the window of the bit at -0.8 ps, was not
+read.
+
+Next steps: read the window step at global route on this run's base top (its references and its choice of
+chain), then find the narrowed top's 3 violations, before the change is tried again.
 
 CI ran on a clean clone of c772428 beside this run, at low priority, with an empty HOME: 18 passed, 0 failed,
 2,818 s; and on a clean clone of 13f38c7 (this record's first version, the flow taken back to release 1.0's):
