@@ -150,9 +150,12 @@ on an HB1xp67: slow setup +34.0 ps, fast hold +14.5 ps; a second timing at the t
 flow, read +39.8 ps of setup for it), and at global route the same step (``flow/gyantse_grd/port_hold.tcl``, called from ``grt_hold.tcl``)
 read -12.6 ps before its first round, changed 63 chains to another size, and ended at a worst slow setup of
 -13.4 ps and a worst hold of -0.8 ps (``vis_data[37]`` now on an HB3xp67: slow setup -9.6 ps, fast hold
-+34.4 ps). The routed top then read -42.5 ps. Why the step at global route left bits such as ``vis_data[37]``
-short of setup with more than 30 ps of fast hold, and what narrowed the window of the bit at -0.8 ps, was not
-read.
++34.4 ps). The routed top then read -42.5 ps. At global route the step scores a window as the smaller of
+setup plus 12 ps and hold, a credit taken from run 16, where routed setup at SS came out 15.2 ps better than
+at global route on average; here ``vis_data[37]``'s routed setup came out 32.9 ps worse than at global route.
+Why the step at global route left bits such as ``vis_data[37]`` short of setup with more than 30 ps of fast
+hold, what narrowed the window of the bit at -0.8 ps, and why the routed figure moved against the credit were
+not read.
 
 Next steps: read the window step at global route on this run's base top (its references and its choice of
 chain), then find the narrowed top's 3 violations, before the change is tried again.
