@@ -162,4 +162,4 @@ chain), then find the narrowed top's 3 violations, before the change is tried ag
 
 CI ran on a clean clone of c772428 beside this run, at low priority, with an empty HOME: 18 passed, 0 failed,
 2,818 s; and on a clean clone of 13f38c7 (this record's first version, the flow taken back to release 1.0's):
-18 passed, 0 failed, 755 s.
+18 passed, 0 failed, 755 s; and on a clean clone of b8e8b15, 18 passed, 0 failed, 701 s.

@@ -29,8 +29,8 @@ commits after a92f16c change only documents, run records and the run lists in th
 `signoff/pending`, but for c772428, which put the kernel's stronger clock gate and tree into the flow for run
 22, and 78fcadd, which takes that change out again: the flow at the tip is a92f16c's file for file.
 `make ci` (`.ci/run`) on a clean clone of 878a5bf,
-with an empty HOME: 18 checks passed, 808 s; on a clean clone of 13f38c7, 18 passed, 755 s (the later
-commits change only this README and run 22's record).
+with an empty HOME: 18 checks passed, 808 s; on a clean clone of 13f38c7, 18 passed, 755 s; on a clean clone of b8e8b15,
+18 passed, 701 s (the later commits change only this README and run 22's record).
 
 **The design is not signed off.** All four partitions are `SIGNOFF PASS`. Both tops are `SIGNOFF OPEN`: every
 timing, electrical, routing, DRC-deck and function item passes, and two items stay open, each the sign-off
