@@ -27,6 +27,13 @@ SDC_grd_kernel     ?= constraints/grd_kernel_func.sdc
 # the command line. DFFHQx4 has no scan twin.
 DONT_USE       := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
+# Clock tree buffers of a partition, when not the tree builder's own choice.
+# They live here and not in the partition's config.mk, which keys synthesis:
+# a change reruns the tree stage and what follows, not the placement. The
+# kernel's tree of BUFx24 levels took 34 to 60 ps a level (run 21); with
+# BUFx12f and BUFx8 its mean insertion fell by 52 ps at the tree's estimate.
+CTS_BUF_LIST_grd_kernel ?= BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L
+
 # Hold slack (ps) that the routed-block ECO leaves inside a partition. Flat
 # timing reads hold inside a block 4 to 6 ps worse than the block alone; on
 # paths from input ports the top's own paths replace the zero hold budget.
@@ -67,7 +74,9 @@ orfs_args = FLOW_HOME=$(FLOW_HOME) \
             VERILOG_FILES="$(addprefix $(ROOT)/,$(SOURCES_$(1)))" \
             PARTITION_SDC=$(ROOT)/$(SDC_$(1)) \
             DONT_USE_CELLS="$(DONT_USE)" \
-            $(if $(wildcard $(ROOT)/flow/$(1)/clock.tcl),POST_CTS_TCL=$(ROOT)/flow/$(1)/clock.tcl)
+            $(if $(wildcard $(ROOT)/flow/$(1)/clock.tcl),POST_CTS_TCL=$(ROOT)/flow/$(1)/clock.tcl) \
+            $(if $(wildcard $(ROOT)/flow/$(1)/tree.tcl),PRE_CTS_TCL=$(ROOT)/flow/$(1)/tree.tcl) \
+            $(if $(CTS_BUF_LIST_$(1)),CTS_BUF_LIST="$(CTS_BUF_LIST_$(1))")
 
 # The flow's own steps run one at a time: under the jobserver of a parallel
 # make they start before the step that writes their input.
@@ -185,7 +194,8 @@ $(call stamps,$(1))/place.done: $(call stamps,$(1))/place.key
 
 $(call stamps,$(1))/cts.key: $(call stamps,$(1))/place.done FORCE
 	$$(call write_key,$$@,$(call stamps,$(1))/place.key \
-	  $$(addprefix $(ROOT)/flow/lib/,backend.mk post_cts.tcl) $(wildcard $(ROOT)/flow/$(1)/clock.tcl))
+	  $$(addprefix $(ROOT)/flow/lib/,backend.mk post_cts.tcl) $(wildcard $(ROOT)/flow/$(1)/clock.tcl) \
+	  $(wildcard $(ROOT)/flow/$(1)/tree.tcl) $(if $(CTS_BUF_LIST_$(1)),cts_buf_list:$(subst $(space),_,$(CTS_BUF_LIST_$(1))):))
 
 $(call stamps,$(1))/cts.done: $(call stamps,$(1))/cts.key
 	$$(call timed,$(1),cts) $$(call orfs,$(1)) do-cts

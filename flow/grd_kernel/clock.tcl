@@ -13,6 +13,12 @@
 # two of them come out of the chain that feeds the ungated registers. The
 # placement and the tree ahead of this step are those of the first pass, so
 # the chain is the same one.
+#
+# With the stronger whole-block gate and the BUFx12f/BUFx8 tree (tree.tcl,
+# run 22) the chain on the ungated clock is one of BUFx12f delay buffers, and
+# its end stood 19.9 ps after the mean at the tree's estimate (base; 14.3 ps
+# narrowed), against 1 to 28 ps for the old chain, so the same two buffers
+# come out.
 
 namespace eval grd_trim {
   variable trim_count 2
