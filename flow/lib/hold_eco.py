@@ -104,7 +104,8 @@ def liberty_cells(files):
 # Sessions
 # -----------------------------------------------------------------------------
 def openroad(step, log_file, variables, timeout):
-    environment = dict(os.environ, ECO_STEP=step, **{key: str(value) for key, value in variables.items()})
+    environment = dict(os.environ, ECO_STEP=step, ECO_LOG=str(log_file),
+                       **{key: str(value) for key, value in variables.items()})
     with open(log_file, "w") as stream:
         try:
             status = subprocess.run(["openroad", "-exit", "-no_init", "-no_splash", "-threads", "1", str(SCRIPT)],

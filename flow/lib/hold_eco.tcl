@@ -287,13 +287,38 @@ if {$step eq "insert"} {
   }
   # A pin without an access point (DRT-1231) can stop the router on a net
   # that the ECO never touched. Its wires go too, and the route runs again.
+  # The error that detailed_route returns reads "DRT-1231" alone: the pin is
+  # named only in the session's log (ECO_LOG), whose lines are read here
+  # (run 22's top: u_input.pin_data[39]$_DFF_P_/SE, beside new delay cells).
+  # From the second attempt on, every signal net of such a pin's cell goes.
   for {set attempt 1} {1} {incr attempt} {
     if {![catch { detailed_route {*}$route_args } message]} break
     if {$attempt >= 3 || ![string match *DRT-1231* $message]} {
       fail "detailed_route: $message"
     }
+    set pins {}
+    if {[info exists ::env(ECO_LOG)] && [file readable $::env(ECO_LOG)]} {
+      set stream [open $::env(ECO_LOG)]
+      foreach {- name} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} [read $stream]] {
+        lappend pins $name
+      }
+      close $stream
+    }
+    set tokens [regexp -all -inline {\S+} $message]
+    foreach name [lsort -unique $pins] {
+      lappend tokens $name
+      set iterm [$block findITerm $name]
+      if {$attempt >= 2 && $iterm ne "NULL"} {
+        foreach term [[$iterm getInst] getITerms] {
+          if {[$term getNet] ne "NULL" && [[$term getNet] getSigType] eq "SIGNAL"} {
+            lappend tokens [[$term getNet] getName]
+          }
+        }
+      }
+    }
+    puts "ECO DRT-1231 pins: [lsort -unique $pins]"
     set cleared 0
-    foreach token [regexp -all -inline {\S+} $message] {
+    foreach token [lsort -unique $tokens] {
       set token [string trim $token ".,:;()'\""]
       set net [$block findNet $token]
       if {$net eq "NULL"} {
