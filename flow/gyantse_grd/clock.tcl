@@ -235,6 +235,139 @@ proc grd_clock_supply {pin type} {
 puts "GRD: [grd_clock_leaf_split pclk 60.0] pclk leaves split"
 estimate_parasitics -placement
 
+# Clock buffers that the tree builder's obstruction step pushed to the far
+# side of a partition. In run 22's narrowed top the H-tree of pclk, whose 87
+# registers lie west and east of the kernel, had its branch points inside
+# the kernel; clkbuf_3_7_0_pclk was moved out to the kernel's west edge
+# (172.9, 184.4 um) and drove one repeater, wire5839, at its east edge (265.1,
+# 218.2 um), which clocks 7 APB registers north-east of it. No layer that the
+# clock may use crosses a partition from west to east (M6 is obstructed over
+# the partitions and M8 has no capacity), and the two pins' box lay within
+# the kernel's height, so the global route ran the net straight over the
+# kernel (157 gcell edges of overflow) and detailed routing held 3 shorts
+# with the kernel's M6 obstruction and supply pin through 60 iterations.
+# A clock net's load that is a buffer or inverter across a hard block from
+# its driver moves to a corner of the block, margin um outside it: the
+# corner from which both its input and its own loads' centre are reached
+# by an L-shaped route clear of every hard block, over the shortest
+# Manhattan distance. A register across a block is reported, not moved.
+proc grd_clock_block_boxes {} {
+  set boxes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  return $boxes
+}
+# Does the segment from (x0, y) to (x1, y) (axis 0) or from (x, y0) to
+# (x, y1) (axis 1) pass through a box's inside?
+proc grd_clock_segment_hits {boxes axis fixed a b} {
+  set lo [expr {min($a, $b)}]
+  set hi [expr {max($a, $b)}]
+  foreach box $boxes {
+    lassign $box bx0 by0 bx1 by1
+    if {$axis == 0} {
+      if {$fixed > $by0 && $fixed < $by1 && $hi > $bx0 && $lo < $bx1} { return 1 }
+    } else {
+      if {$fixed > $bx0 && $fixed < $bx1 && $hi > $by0 && $lo < $by1} { return 1 }
+    }
+  }
+  return 0
+}
+# Is there an L-shaped route clear of the boxes between two points?
+proc grd_clock_l_clear {boxes x0 y0 x1 y1} {
+  # Horizontal first, then vertical
+  if {![grd_clock_segment_hits $boxes 0 $y0 $x0 $x1] && ![grd_clock_segment_hits $boxes 1 $x1 $y0 $y1]} {
+    return 1
+  }
+  # Vertical first, then horizontal
+  if {![grd_clock_segment_hits $boxes 1 $x0 $y0 $y1] && ![grd_clock_segment_hits $boxes 0 $y1 $x0 $x1]} {
+    return 1
+  }
+  return 0
+}
+proc grd_clock_block_detours {margin} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set gap   [expr {round($margin * $dbu)}]
+  set boxes [grd_clock_block_boxes]
+  if {[llength $boxes] < 5} {
+    error "GRD: [llength $boxes] hard blocks found, five partitions and the FIFO macro expected"
+  }
+  set moved 0
+  set registers 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    if {[[[$driver getInst] getMaster] isBlock]} continue
+    lassign [$driver getAvgXY] found dx dy
+    if {!$found} continue
+    foreach term [$net getITerms] {
+      if {![$term isInputSignal]} continue
+      set inst [$term getInst]
+      if {[[$inst getMaster] isBlock]} continue
+      lassign [$term getAvgXY] found sx sy
+      if {!$found || [grd_clock_l_clear $boxes $dx $dy $sx $sy]} continue
+      set name [[$inst getMaster] getName]
+      if {![string match BUF* $name] && ![string match INV* $name]} {
+        puts [format "GRD: clock net %s reaches %s across a hard block from its driver (not moved)" \
+          [$net getName] [[$term getMTerm] getName]]
+        incr registers
+        continue
+      }
+      # The centre of the buffer's own loads
+      set out ""
+      foreach pin [$inst getITerms] {
+        if {[$pin isOutputSignal]} { set out [$pin getNet] }
+      }
+      if {$out eq "" || $out eq "NULL"} continue
+      set tx 0.0
+      set ty 0.0
+      set n 0
+      foreach load [$out getITerms] {
+        if {![$load isInputSignal]} continue
+        lassign [$load getAvgXY] found lx ly
+        if {!$found} continue
+        set tx [expr {$tx + $lx}]
+        set ty [expr {$ty + $ly}]
+        incr n
+      }
+      if {$n == 0} continue
+      set tx [expr {round($tx / $n)}]
+      set ty [expr {round($ty / $n)}]
+      # Corners of every block that the straight line meets
+      set best ""
+      foreach box $boxes {
+        lassign $box bx0 by0 bx1 by1
+        foreach {cx cy} [list [expr {$bx0 - $gap}] [expr {$by0 - $gap}] [expr {$bx1 + $gap}] [expr {$by0 - $gap}] \
+                             [expr {$bx0 - $gap}] [expr {$by1 + $gap}] [expr {$bx1 + $gap}] [expr {$by1 + $gap}]] {
+          if {![grd_clock_l_clear $boxes $dx $dy $cx $cy] || ![grd_clock_l_clear $boxes $cx $cy $tx $ty]} continue
+          set cost [expr {abs($cx - $dx) + abs($cy - $dy) + abs($tx - $cx) + abs($ty - $cy)}]
+          if {$best eq "" || $cost < [lindex $best 0]} {
+            set best [list $cost $cx $cy]
+          }
+        }
+      }
+      if {$best eq ""} {
+        error "GRD: no corner clears the route of [$net getName] to [$inst getName]"
+      }
+      lassign $best cost cx cy
+      puts [format "GRD: clock buffer %s on %s moved from (%.1f, %.1f) to a block corner (%.1f, %.1f) um, %.0f um of route" \
+        [$inst getName] [$net getName] [expr {$sx / double($dbu)}] [expr {$sy / double($dbu)}] \
+        [expr {$cx / double($dbu)}] [expr {$cy / double($dbu)}] [expr {$cost / double($dbu)}]]
+      $inst setLocation $cx $cy
+      $inst setPlacementStatus PLACED
+      incr moved
+    }
+  }
+  return [list $moved $registers]
+}
+lassign [grd_clock_block_detours 3.0] detours across
+puts "GRD: $detours clock buffers moved round hard blocks, $across clock pins across a block left"
+estimate_parasitics -placement
+
 set result [catch { detailed_placement } message]
 if {$result != 0} {
   error "detailed placement after the planned skew failed: $message"

@@ -12,6 +12,11 @@
 # an incremental route.
 source [file join [file dirname [info script]] port_hold.tcl]
 
+# No route through a partition's inside (grt_guard.tcl), before and after
+# this step's own edits
+source [file join [file dirname [info script]] grt_guard.tcl]
+grd_guides_inside_blocks 2.0
+
 # The nets that global_route.tcl kept for the stock repairs are free again
 if {![info exists ::grd_guarded_nets]} {
   error "GRD: no list of the nets kept for the stock repairs (global_route.tcl)"
@@ -81,6 +86,7 @@ if {[catch { grd_vis_window 35.0 5 1 12.0 } message]} {
 # The vis_ long wires, routed on the clock's layer range, are signal nets
 # again (global_route.tcl)
 grd_vis_long_nets_type SIGNAL
+grd_guides_inside_blocks 2.0
 
 # No electrical repair follows here: after the incremental route, which ends
 # with congestion, repair_design stopped on the parasitics (EST-0104). A hold

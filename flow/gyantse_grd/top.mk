@@ -78,7 +78,7 @@ GRD_TOP_PLACE_INPUTS = $(GRD_TOP_STAGES)/floorplan.hash $(GRD_TOP_FLOW)/slice.tc
 GRD_TOP_CTS_INPUTS   = $(GRD_TOP_STAGES)/place.hash \
                        $(addprefix $(GRD_TOP_FLOW)/,gate_clones.tcl clock.tcl skew.tcl vis_leaf.tcl port_hold.tcl parasitics.tcl)
 GRD_TOP_GRT_INPUTS   = $(GRD_TOP_STAGES)/cts.hash \
-                       $(addprefix $(GRD_TOP_FLOW)/,global_route.tcl grt_hold.tcl port_hold.tcl geometry.tcl) \
+                       $(addprefix $(GRD_TOP_FLOW)/,global_route.tcl grt_hold.tcl grt_guard.tcl port_hold.tcl geometry.tcl) \
                        $(GRD_TOP_ROOT)/flow/lib/grt_incremental.tcl
 GRD_TOP_ROUTE_INPUTS = $(GRD_TOP_STAGES)/grt.hash \
                        $(GRD_TOP_FLOW)/detail_route.tcl
