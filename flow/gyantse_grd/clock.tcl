@@ -250,7 +250,9 @@ estimate_parasitics -placement
 # its driver moves to a corner of the block, margin um outside it: the
 # corner from which both its input and its own loads' centre are reached
 # by an L-shaped route clear of every hard block, over the shortest
-# Manhattan distance. A register across a block is reported, not moved.
+# Manhattan distance. A register across a block, or a buffer that no corner
+# serves, is reported and left (the global route's guard, grt_guard.tcl,
+# stops the flow if its route then runs through a partition).
 proc grd_clock_block_boxes {} {
   set boxes {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -287,6 +289,23 @@ proc grd_clock_l_clear {boxes x0 y0 x1 y1} {
   }
   return 0
 }
+# A point inside a box, as the skew step's buffers stand at a partition's
+# clock pin until they are legalised, is taken to the box's nearest edge,
+# where legalisation puts it
+proc grd_clock_outside {boxes x y} {
+  foreach box $boxes {
+    lassign $box bx0 by0 bx1 by1
+    if {$x <= $bx0 || $x >= $bx1 || $y <= $by0 || $y >= $by1} continue
+    set best [list [expr {$x - $bx0}] $bx0 $y]
+    foreach {d px py} [list [expr {$bx1 - $x}] $bx1 $y [expr {$y - $by0}] $x $by0 [expr {$by1 - $y}] $x $by1] {
+      if {$d < [lindex $best 0]} {
+        set best [list $d $px $py]
+      }
+    }
+    lassign $best - x y
+  }
+  return [list $x $y]
+}
 proc grd_clock_block_detours {margin} {
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
@@ -304,12 +323,15 @@ proc grd_clock_block_detours {margin} {
     if {[[[$driver getInst] getMaster] isBlock]} continue
     lassign [$driver getAvgXY] found dx dy
     if {!$found} continue
+    lassign [grd_clock_outside $boxes $dx $dy] dx dy
     foreach term [$net getITerms] {
       if {![$term isInputSignal]} continue
       set inst [$term getInst]
       if {[[$inst getMaster] isBlock]} continue
       lassign [$term getAvgXY] found sx sy
-      if {!$found || [grd_clock_l_clear $boxes $dx $dy $sx $sy]} continue
+      if {!$found} continue
+      lassign [grd_clock_outside $boxes $sx $sy] sx sy
+      if {[grd_clock_l_clear $boxes $dx $dy $sx $sy]} continue
       set name [[$inst getMaster] getName]
       if {![string match BUF* $name] && ![string match INV* $name]} {
         puts [format "GRD: clock net %s reaches %s across a hard block from its driver (not moved)" \
@@ -335,8 +357,7 @@ proc grd_clock_block_detours {margin} {
         incr n
       }
       if {$n == 0} continue
-      set tx [expr {round($tx / $n)}]
-      set ty [expr {round($ty / $n)}]
+      lassign [grd_clock_outside $boxes [expr {round($tx / $n)}] [expr {round($ty / $n)}]] tx ty
       # Corners of every block that the straight line meets
       set best ""
       foreach box $boxes {
@@ -351,7 +372,9 @@ proc grd_clock_block_detours {margin} {
         }
       }
       if {$best eq ""} {
-        error "GRD: no corner clears the route of [$net getName] to [$inst getName]"
+        puts "GRD: no corner clears the route of [$net getName] to [$inst getName] (not moved)"
+        incr registers
+        continue
       }
       lassign $best cost cx cy
       puts [format "GRD: clock buffer %s on %s moved from (%.1f, %.1f) to a block corner (%.1f, %.1f) um, %.0f um of route" \
@@ -365,7 +388,7 @@ proc grd_clock_block_detours {margin} {
   return [list $moved $registers]
 }
 lassign [grd_clock_block_detours 3.0] detours across
-puts "GRD: $detours clock buffers moved round hard blocks, $across clock pins across a block left"
+puts "GRD: $detours clock buffers moved round hard blocks, $across clock pins across a block left as they are"
 estimate_parasitics -placement
 
 set result [catch { detailed_placement } message]
