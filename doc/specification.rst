@@ -688,10 +688,13 @@ insertion from 470 to 362 ps at the tree's estimate (SS, no derate), and the hol
 the tree from 3,723 to 3,441. Run 22 built them into the flow: the kernel's final views read 301.6 to 314.8 ps
 of insertion at SS in place of 380.0 to 432.7 ps, and the kernel alone passed every sign-off item but the
 comparison with its recorded figures (cell area 5,697.4 to 5,541.3 um2, power 7.85 to 7.42 mW). The tops built
-on those views did not close: the base top's routed ECO left 6 ``vis_`` hold misses at FF (-8.9 ps) after its
-delay-cell route stopped on a pin without an access point, and the narrowed top's detailed route held 3
-violations. They are not in the flow: the ``vis_`` window below has to be set again against the new T before
-they are.
+on those views did not close in run 22: the base top's routed ECO stopped on a pin without an access point, and
+the narrowed top's detailed route held 3 violations, where a branch of pclk's tree crossed the kernel. Run 23
+fixed both causes and kept the change in the flow: both tops then met timing (setup +5.9 and +5.1 ps, hold +0.7
+and +1.3 ps, the ``vis_`` window closed by the routed ECO's swaps and delay cells) and routed clean, and failed
+the sign-off command on three slew pins of long wires and, in the narrowed revision, on the clock slew of the
+two APB clock leaves that the new detour step moved round the kernel. Release 1.0 keeps the kernel's earlier
+tree.
 
 The ``vis_`` pin registers are the tightest port class: 330 ps inside for setup at SS and no hold budget at FF,
 with derate on both clock paths. They stand together 25 um west of the west channel with their pins' buffers at

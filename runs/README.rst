@@ -18,7 +18,8 @@ figures in the release run, which repeated run 19's at every level of both revis
 kernel row is the sign-off command's figures on the base kernel (every item passed but the comparison with the
 recorded figures); its top row is the routed ECO's own figures after its setup swaps, where the stage failed on
 its delay-cell route; its narrowed row is the detailed route stopped with 3 violations. The change was taken out
-of the flow after it.
+of the flow after it. Run 23's rows are that run's whole sign-off runs: the kernel's figures are run 22's, and
+both tops met timing and routed clean but failed the sign-off command on slew (both) and clock slew (narrowed).
 
 ===  =============================  =============  =========  ========  ====  =========  ===  ===========
 Run  Level and change               Stage reached  WNS        TNS       Hold  Overflow   DRC  Area (um2)
@@ -70,4 +71,7 @@ Run  Level and change               Stage reached  WNS        TNS       Hold  Ov
 22   kernel, gate and tree in flow  GDS, sign-off  +33.5 ps   0         +7.8  0 GRT      0    die 11,918
 22   top, on the new kernel views   routed ECO     +5.6 ps              -8.9  0 GRT      0    die 126,719
 22   top, narrowed, same            detailed rte                              0 GRT      3    die 121,601
+23   kernel, the same, in the run   GDS, sign-off  +33.5 ps   0         +7.8  0 GRT      0    die 11,918
+23   top, detour, ECO route retry   GDS, sign-off  +5.9 ps    0         +0.7  0 GRT      0    die 126,719
+23   top, narrowed, same            GDS, sign-off  +5.1 ps    0         +1.3  0 GRT      0    die 121,601
 ===  =============================  =============  =========  ========  ====  =========  ===  ===========

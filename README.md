@@ -24,13 +24,13 @@ integration guide (`doc/integration.rst`) and the design review (`doc/design_rev
 Release 1.0 is commit **a92f16c**. Every figure in this section comes from the release run, run 20
 (`runs/20_release.rst`): `SIGNOFF_RECORD=1 make signoff` on a clean checkout of a92f16c with an empty build
 folder, which built every level of both revisions from the committed files to GDS, ECO stages included, and
-then ran the sign-off command whole at every level and the project's own checks (12:41 to 17:34 UTC, 4 h 53 min). The
-commits after a92f16c change only documents, run records and the run lists in the `tool:` rows' texts of
-`signoff/pending`, but for c772428, which put the kernel's stronger clock gate and tree into the flow for run
-22, and 78fcadd, which takes that change out again: the flow at the tip is a92f16c's file for file.
-`make ci` (`.ci/run`) on a clean clone of 878a5bf,
-with an empty HOME: 18 checks passed, 808 s; on a clean clone of 13f38c7, 18 passed, 755 s; on a clean clone of b8e8b15,
-18 passed, 701 s (the later commits change only this README and run 22's record).
+then ran the sign-off command whole at every level and the project's own checks (12:41 to 17:34 UTC, 4 h 53 min).
+`make ci` (`.ci/run`) on a clean clone of 878a5bf, with an empty HOME: 18 checks passed, 808 s.
+
+**The flow at the tip is not release 1.0's.** Commits c6bb3b2 to 8a09892 put the kernel's stronger clock gate
+and tree back into the flow, with fixes for the two top failures that took it out after run 22. Run 23 ran that
+flow whole (section below): the tops meet timing and route clean on it but fail the sign-off command on slew.
+Release 1.0 stays the last release, and its figures below stay run 20's; the tip's figures are run 23's.
 
 **The design is not signed off.** All four partitions are `SIGNOFF PASS`. Both tops are `SIGNOFF OPEN`: every
 timing, electrical, routing, DRC-deck and function item passes, and two items stay open, each the sign-off
@@ -82,6 +82,37 @@ moved pin (run 13).
 
 Run 20 reproduced run 19 exactly: the same sign-off figures to the last digit (`runs/signoff.csv` unchanged by
 its record), the same ECO reports and byte-identical layout pictures.
+
+## The tip: run 23 (the flow of commit 8a09892)
+
+Figures from run 23 (`runs/23_kernel_tree_tops_closed.rst`): `SIGNOFF_RECORD=1 make signoff` on commit 8a09892
+in the build folder of runs 20 and 22, whose stages rerun by content (every stage from the partitions' ECO on,
+and the tops from synthesis on, ran again; the partitions' stages before their ECO are run 22's kernel and run
+20's lane, built from the same inputs). It was not a clean checkout with an empty build folder.
+`make ci` on a clean clone of 8a09892, empty HOME: 18 passed, 0 failed, 1,024 s (beside the run, at low
+priority); later commits change only documents and run records.
+
+| level | base revision | narrowed revision |
+|---|---|---|
+| `grd_lane` | `SIGNOFF PASS` (27 passed; setup +58.3 ps, hold +9.3 ps) | `SIGNOFF PASS` (29 passed; +15.7 ps, +8.6 ps) |
+| `grd_kernel` | `SIGNOFF PASS` (27 passed; +33.5 ps, +7.8 ps; cell area 5,541.3 um2, 7.42 mW) | `SIGNOFF PASS` (29 passed; +40.7 ps, +5.4 ps) |
+| `gyantse_grd` | `SIGNOFF FAIL` (26 passed; setup +5.85 ps, hold +0.67 ps; failed: electrical, one pin at 336.6 ps against the 320 ps slew limit; open: ir, lvs) | `SIGNOFF FAIL` (26 passed; +5.13 ps, +1.30 ps; failed: electrical, one pin at 366.1 ps; clocks, 21 clock pins over 60 ps of slew at TT, worst 124.2 ps; open: ir, lvs) |
+
+- The kernel's whole-block gate at ICGx4 and its BUFx12f/BUFx8 tree take its views' insertion at SS from
+  380.0 to 432.7 ps down to 301.6 to 314.8 ps, its hold cells from 4,006 to 3,391 and its cell area by 2.7%.
+- Run 22's two top failures are fixed at their causes: a pclk branch that crossed the kernel on the global
+  route (157 gcell edges of overflow, 3 shorts in detailed routing) by a step that moves clock buffers round a
+  partition, with a guard that stops the global route stage on any route through a partition; and the routed
+  ECO's retry after DRT-1231, which now reads the pin from its log. Both tops then routed with 0 violations
+  and their ECOs passed.
+- The new failures: the detour step moved two APB clock leaves away from their registers, which put 115 and
+  180 um of unbuffered wire on the clock (the narrowed clock slew); and two long wires, from `u_lane0`'s
+  `drn_data[220]` (base) and into the slew step's own buffer `slew_along_6` (narrowed), read over the slew
+  limit after routing. Flat timing of the narrowed revision misses setup by 14.3 ps on 2 endpoints
+  (`u_lane1/drn_req` into `u_drain.grant[3]`), where sign-off on the lane's view reads +5.1 ps; base flat
+  timing passes (+4.9 ps, +0.7 ps).
+- Own checks on run 23's data otherwise pass: scan shift at every level, macro drop 0.75%, wells, four-state,
+  pins.
 
 ## Building
 
@@ -157,27 +188,31 @@ Closed:
   (`doc/pins_base.rst`, `doc/pins_narrowed.rst`) and the port budgets of each (`doc/port_budgets_base.rst`,
   `doc/port_budgets_narrowed.rst`) generated from it (`make handoff-docs`).
 - Review findings R1 to R10 and S1 to S4 show their covering test or run (`doc/design_review.rst`).
+- Run 22's two top failures, at their causes (run 23): the global route stage stops on any route below M7
+  through a partition (`flow/gyantse_grd/grt_guard.tcl`; it fails on run 22's narrowed global route), and the
+  routed ECO's retry after DRT-1231 reads the pin from its log and routes clean (`flow/lib/hold_eco.tcl`).
 - Flat timing takes sign-off's port references and times the gated registers in `shift`: it reads the same
   figures as sign-off at every level boundary (run 20).
 
 Open:
-- Both tops stand `SIGNOFF OPEN` on the two `tool:` rows alone: the command's drop model, which puts each
+- Release 1.0's tops stand `SIGNOFF OPEN` on the two `tool:` rows alone (run 23's tops read the same rows with
+  signoff 1.6d: drop 2.25/2.60% base and 2.35/2.71% narrowed, 3,052 wells read untapped; the own checks stand in
+  and pass again): the command's drop model, which puts each
   partition's whole current into one node per pin shape (`scripts/check_macro_ir.py` stands in and passes,
   0.75%), and its well tracing, which reads the partitions' n-wells untapped in the merged GDS while their own
   whole runs pass the item (`scripts/check_partition_wells.py` stands in and passes). Only `SIGNOFF PASS` is
   signed off, so the design is not.
-- Clock latency: the kernel's own insertion still sets the top's mean arrival (specification, section 7.6).
-  Run 21 measured, outside the flow, a whole-block gate at ICGx4 and a tree of BUFx12f and BUFx8 in the kernel:
-  mean insertion 470 to 362 ps at the tree's estimate and 282 fewer hold buffers. Run 22 put it into the flow
-  (`runs/22_kernel_tree_in_flow.rst`): the kernel's views read about 80 ps less insertion at SS, its hold cells
-  fell from 4,006 to 3,391 and its standard cells from 39,052 to 38,434 (base), and the sign-off command passed every kernel item but the comparison with the recorded figures (cell area
-  -2.7%, power 7.85 to 7.42 mW); but the base
-  top's routed ECO then left 6 `vis_` hold misses at FF (-8.9 ps) when its delay-cell route stopped on a pin
-  without an access point, and the narrowed top's detailed route held 3 violations, so the run was stopped
-  and the change taken out of the flow again. Read after the stop: the 65 `vis_` pin registers stood on four leaves, 612 to
-  652 ps on the routed top, and their window, met at +14.3 ps at the tree's estimate, read -42.5 ps after
-  routing; why the two differ that much was not established. The window has to hold on the routed top before
-  the change is tried again.
+- The tops on the tip's flow (run 23): `SIGNOFF FAIL` on slew, one pin each (336.6 ps base, 366.1 ps narrowed,
+  against 320 ps), and in the narrowed revision on clock slew (21 pins, worst 124.2 ps against 60 ps at TT),
+  which the new clock detour step causes by moving two APB clock leaves away from their registers; and flat
+  timing of the narrowed revision misses setup between levels by 14.3 ps on 2 endpoints. Next: the detour step
+  puts a buffer at the partition's corner in front of the moved load instead of moving it, the slew step at
+  global route is held to what the routed wires read, the narrowed flat-timing miss is read, and one whole
+  `make signoff` runs from a clean checkout. Until then release 1.0 (run 20) is the last release, with the
+  kernel's earlier tree.
+- The `vis_` window at global route still reads setup short by up to 14.8 ps while the same bits keep about 24
+  to 38 ps of hold at the fast corner (run 23, narrowed top; base -13.4 ps); the routed ECO's swaps and delay cells close it (base +5.9/+0.7 ps, narrowed +5.1/+1.3 ps).
+  Why the global route's estimate and the routed figures differ by up to 33 ps on these paths was not read.
 - `make signoff` runs up to four builds side by side (`SIGNOFF_JOBS`, default 4); in run 20 the four partitions'
   detailed routes together used 46.2 of 48.3 GB. A machine with less memory needs `SIGNOFF_JOBS=2`.
 - No limit was found to misstate the requirements.
