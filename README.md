@@ -32,7 +32,7 @@ and tree back into the flow, with fixes for the two top failures that took it ou
 flow whole (section below): the tops meet timing and route clean on it but fail the sign-off command on slew.
 Release 1.0 stays the last release, and its figures below stay run 20's; the tip's figures are run 23's.
 
-**The design is not signed off.** All four partitions are `SIGNOFF PASS`. Both tops are `SIGNOFF OPEN`: every
+**The design is not signed off.** In release 1.0 all four partitions are `SIGNOFF PASS`. Both tops are `SIGNOFF OPEN`: every
 timing, electrical, routing, DRC-deck and function item passes, and two items stay open, each the sign-off
 command's own reading, which it cannot yet judge for this design (`tool:` rows in `signoff/pending`, each with
 an own check that stands in and passes). Only `SIGNOFF PASS` is signed off.
@@ -90,7 +90,8 @@ in the build folder of runs 20 and 22, whose stages rerun by content (every stag
 and the tops from synthesis on, ran again; the partitions' stages before their ECO are run 22's kernel and run
 20's lane, built from the same inputs). It was not a clean checkout with an empty build folder.
 `make ci` on a clean clone of 8a09892, empty HOME: 18 passed, 0 failed, 1,024 s (beside the run, at low
-priority); later commits change only documents and run records.
+priority); later commits change only documents and run records. The run's recorded figures (`--record`) were
+not kept: `runs/signoff.csv` still holds release 1.0's.
 
 | level | base revision | narrowed revision |
 |---|---|---|
@@ -209,7 +210,8 @@ Open:
   puts a buffer at the partition's corner in front of the moved load instead of moving it, the slew step at
   global route is held to what the routed wires read, the narrowed flat-timing miss is read, and one whole
   `make signoff` runs from a clean checkout. Until then release 1.0 (run 20) is the last release, with the
-  kernel's earlier tree.
+  kernel's earlier tree. Since `runs/signoff.csv` holds release 1.0's figures, the kernel's `record` item fails
+  at the tip unless the run records (`SIGNOFF_RECORD=1`), as run 22 showed.
 - The `vis_` window at global route still reads setup short by up to 14.8 ps while the same bits keep about 24
   to 38 ps of hold at the fast corner (run 23, narrowed top; base -13.4 ps); the routed ECO's swaps and delay cells close it (base +5.9/+0.7 ps, narrowed +5.1/+1.3 ps).
   Why the global route's estimate and the routed figures differ by up to 33 ps on these paths was not read.
