@@ -185,4 +185,4 @@ the last release. Next: the detour step puts a buffer at the corner, the slew st
 the narrowed flat-timing miss is read, and the whole ``make signoff`` runs again from a clean checkout.
 
 CI: ``.ci/run`` on a clean clone of 8a09892, empty HOME, beside the run at low priority: 18 passed, 0 failed,
-1,024 s.
+1,024 s; on a clean clone of 9740f84 (this record's first version), 18 passed, 0 failed, 790 s.
