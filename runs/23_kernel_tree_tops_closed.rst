@@ -1,6 +1,6 @@
-=====================================================================================
+========================================================================================
 Run 23: the kernel's stronger gate and tree, with the tops' route and ECO failures fixed
-=====================================================================================
+========================================================================================
 
 Run 22 put the kernel's whole-block gate at ICGx4 and its BUFx12f/BUFx8 tree into the flow; the kernel passed,
 but the base top's routed ECO stopped on a pin without an access point and the narrowed top's detailed route
@@ -173,6 +173,14 @@ Causes of the new failures, as read from the final databases:
 - Narrowed slew: ``slew_along_6``, a buffer that the same slew step put along a long wire, has 366.1 ps at its
   own input: the wire in front of it is still too long for its driver.
 
+One look at the buffer-at-the-corner variant was taken after the run, outside the flow, on this run's narrowed
+tree-stage database (SS libraries, placement estimate, the func constraints as sign-off reads them): with
+the two moved buffers put back and a BUFx12f inserted in front of each at the kernel's north-west corner
+(``insert_buffer -location``), the worst slew at pclk's 87 clock pins read 89.1 ps, on a leaf that the step does
+not touch, against 94.1 ps at ``u_apb.request`` as built; ``wire5839``'s input read 105.5 ps against 151.5 ps.
+The placement estimate does not follow a wire round the kernel (with both buffers back on the straight line
+and no corner buffer it read 89.1 ps too), so it cannot show the routed figure, which only a run can.
+
 Both slew misses are long wires whose slew the global route's estimate read well under the limit; the fix
 belongs in that slew step (a threshold that holds what the routed wires read, or buffers on each long leg),
 checked against the routed figures. None of the three was tried in this run.
@@ -185,4 +193,5 @@ the last release. Next: the detour step puts a buffer at the corner, the slew st
 the narrowed flat-timing miss is read, and the whole ``make signoff`` runs again from a clean checkout.
 
 CI: ``.ci/run`` on a clean clone of 8a09892, empty HOME, beside the run at low priority: 18 passed, 0 failed,
-1,024 s; on a clean clone of 9740f84 (this record's first version), 18 passed, 0 failed, 790 s.
+1,024 s; on a clean clone of 9740f84 (this record's first version), 18 passed, 0 failed, 790 s; on a clean
+clone of 70f493f, 18 passed, 0 failed, 707 s.

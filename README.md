@@ -90,8 +90,8 @@ in the build folder of runs 20 and 22, whose stages rerun by content (every stag
 and the tops from synthesis on, ran again; the partitions' stages before their ECO are run 22's kernel and run
 20's lane, built from the same inputs). It was not a clean checkout with an empty build folder.
 `make ci` on a clean clone of 8a09892, empty HOME: 18 passed, 0 failed, 1,024 s (beside the run, at low
-priority); on a clean clone of 9740f84 (run 23's record), 18 passed, 0 failed, 790 s; later commits change only
-documents and run records. The run's recorded figures (`--record`) were
+priority); on a clean clone of 9740f84 (run 23's record), 18 passed, 0 failed, 790 s; on a clean clone of
+70f493f, 18 passed, 0 failed, 707 s; later commits change only run 23's record and this README. The run's recorded figures (`--record`) were
 not kept: `runs/signoff.csv` still holds release 1.0's.
 
 | level | base revision | narrowed revision |
