@@ -247,12 +247,12 @@ estimate_parasitics -placement
 # kernel (157 gcell edges of overflow) and detailed routing held 3 shorts
 # with the kernel's M6 obstruction and supply pin through 60 iterations.
 # A clock net's load that is a buffer or inverter across a hard block from
-# its driver moves to a corner of the block, margin um outside it: the
-# corner from which both its input and its own loads' centre are reached
-# by an L-shaped route clear of every hard block, over the shortest
-# Manhattan distance. A register across a block, or a buffer that no corner
-# serves, is reported and left (the global route's guard, grt_guard.tcl,
-# stops the flow if its route then runs through a partition).
+# its driver is led round a corner of the block, margin um outside it: the
+# corner from which both the driver and the load are reached by L-shaped
+# routes clear of every hard block, over the shortest Manhattan distance
+# (grd_clock_block_detours below). A register across a block, or a buffer
+# that no corner serves, is reported and left (the global route's guard,
+# grt_guard.tcl, stops the flow if its route then runs through a partition).
 proc grd_clock_block_boxes {} {
   set boxes {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -306,16 +306,78 @@ proc grd_clock_outside {boxes x y} {
   }
   return [list $x $y]
 }
-proc grd_clock_block_detours {margin} {
+# The bend of a clear L-shaped route between two points: horizontal first
+# if that is clear, else vertical first, else none
+proc grd_clock_l_bend {boxes x0 y0 x1 y1} {
+  if {![grd_clock_segment_hits $boxes 0 $y0 $x0 $x1] && ![grd_clock_segment_hits $boxes 1 $x1 $y0 $y1]} {
+    return [list $x1 $y0]
+  }
+  if {![grd_clock_segment_hits $boxes 1 $x0 $y0 $y1] && ![grd_clock_segment_hits $boxes 0 $y1 $x0 $x1]} {
+    return [list $x0 $y1]
+  }
+  return ""
+}
+# Points every spacing (or less) along a polyline, its ends left out
+proc grd_clock_leg_points {points spacing} {
+  set length 0.0
+  for {set i 1} {$i < [llength $points]} {incr i} {
+    lassign [lindex $points [expr {$i - 1}]] x0 y0
+    lassign [lindex $points $i] x1 y1
+    set length [expr {$length + abs($x1 - $x0) + abs($y1 - $y0)}]
+  }
+  set n [expr {int(ceil($length / double($spacing)))}]
+  set result {}
+  for {set k 1} {$k < $n} {incr k} {
+    set at [expr {$k * $length / $n}]
+    for {set i 1} {$i < [llength $points]} {incr i} {
+      lassign [lindex $points [expr {$i - 1}]] x0 y0
+      lassign [lindex $points $i] x1 y1
+      set piece [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+      if {$at <= $piece && $piece > 0} {
+        set f [expr {$at / $piece}]
+        lappend result [list [expr {round($x0 + $f * ($x1 - $x0))}] [expr {round($y0 + $f * ($y1 - $y0))}]]
+        break
+      }
+      set at [expr {$at - $piece}]
+    }
+  }
+  return $result
+}
+# Run 23's narrowed top had this step move the load buffer itself to the
+# corner: the APB registers that it clocked were then 100 um from it, and 21
+# pclk clock pins read up to 124.2 ps of slew at TT against 60 ps. The load
+# buffer now stays beside its registers, and a chain of clock buffers leads
+# from the driver round the corner to it: one at the corner, which pins the
+# route to the clear L, and more along either leg, so that no piece of wire
+# is longer than spacing um.
+proc grd_clock_block_detours {margin spacing master_name} {
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
   set gap   [expr {round($margin * $dbu)}]
+  set step  [expr {round($spacing * $dbu)}]
   set boxes [grd_clock_block_boxes]
   if {[llength $boxes] < 5} {
     error "GRD: [llength $boxes] hard blocks found, five partitions and the FIFO macro expected"
   }
-  set moved 0
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "GRD: no master $master_name"
+  }
+  set half_w [expr {[$master getWidth] / 2}]
+  set half_h [expr {[$master getHeight] / 2}]
+  # A corner must lie in the core with room for the buffer: the narrowed
+  # top's kernel ends 0.5 um below the core's north edge, and a buffer at
+  # its north corners could not be legalised (DPL-0036)
+  set core  [$block getCoreArea]
+  set lo_x  [expr {[$core xMin] + 2 * $half_w}]
+  set hi_x  [expr {[$core xMax] - 2 * $half_w}]
+  set lo_y  [expr {[$core yMin] + 2 * $half_h}]
+  set hi_y  [expr {[$core yMax] - 2 * $half_h}]
+  set chains 0
+  set added 0
   set registers 0
+  # The loads to lead round first, so that no net changes while its loads are read
+  set work {}
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
     set driver [$net getFirstOutput]
@@ -334,61 +396,82 @@ proc grd_clock_block_detours {margin} {
       if {[grd_clock_l_clear $boxes $dx $dy $sx $sy]} continue
       set name [[$inst getMaster] getName]
       if {![string match BUF* $name] && ![string match INV* $name]} {
-        puts [format "GRD: clock net %s reaches %s across a hard block from its driver (not moved)" \
+        puts [format "GRD: clock net %s reaches %s across a hard block from its driver (left)" \
           [$net getName] [[$term getMTerm] getName]]
         incr registers
         continue
       }
-      # The centre of the buffer's own loads
-      set out ""
-      foreach pin [$inst getITerms] {
-        if {[$pin isOutputSignal]} { set out [$pin getNet] }
-      }
-      if {$out eq "" || $out eq "NULL"} continue
-      set tx 0.0
-      set ty 0.0
-      set n 0
-      foreach load [$out getITerms] {
-        if {![$load isInputSignal]} continue
-        lassign [$load getAvgXY] found lx ly
-        if {!$found} continue
-        set tx [expr {$tx + $lx}]
-        set ty [expr {$ty + $ly}]
-        incr n
-      }
-      if {$n == 0} continue
-      lassign [grd_clock_outside $boxes [expr {round($tx / $n)}] [expr {round($ty / $n)}]] tx ty
-      # Corners of every block that the straight line meets
-      set best ""
-      foreach box $boxes {
-        lassign $box bx0 by0 bx1 by1
-        foreach {cx cy} [list [expr {$bx0 - $gap}] [expr {$by0 - $gap}] [expr {$bx1 + $gap}] [expr {$by0 - $gap}] \
-                             [expr {$bx0 - $gap}] [expr {$by1 + $gap}] [expr {$bx1 + $gap}] [expr {$by1 + $gap}]] {
-          if {![grd_clock_l_clear $boxes $dx $dy $cx $cy] || ![grd_clock_l_clear $boxes $cx $cy $tx $ty]} continue
-          set cost [expr {abs($cx - $dx) + abs($cy - $dy) + abs($tx - $cx) + abs($ty - $cy)}]
-          if {$best eq "" || $cost < [lindex $best 0]} {
-            set best [list $cost $cx $cy]
-          }
-        }
-      }
-      if {$best eq ""} {
-        puts "GRD: no corner clears the route of [$net getName] to [$inst getName] (not moved)"
-        incr registers
-        continue
-      }
-      lassign $best cost cx cy
-      puts [format "GRD: clock buffer %s on %s moved from (%.1f, %.1f) to a block corner (%.1f, %.1f) um, %.0f um of route" \
-        [$inst getName] [$net getName] [expr {$sx / double($dbu)}] [expr {$sy / double($dbu)}] \
-        [expr {$cx / double($dbu)}] [expr {$cy / double($dbu)}] [expr {$cost / double($dbu)}]]
-      $inst setLocation $cx $cy
-      $inst setPlacementStatus PLACED
-      incr moved
+      lappend work [list $net $term $inst $dx $dy $sx $sy]
     }
   }
-  return [list $moved $registers]
+  foreach item $work {
+    lassign $item net term inst dx dy sx sy
+    # Corners of every block from which the driver and the load are both
+    # reached by clear L-shaped routes
+    set best ""
+    foreach box $boxes {
+      lassign $box bx0 by0 bx1 by1
+      foreach {cx cy} [list [expr {$bx0 - $gap}] [expr {$by0 - $gap}] [expr {$bx1 + $gap}] [expr {$by0 - $gap}] \
+                           [expr {$bx0 - $gap}] [expr {$by1 + $gap}] [expr {$bx1 + $gap}] [expr {$by1 + $gap}]] {
+        if {$cx < $lo_x || $cx > $hi_x || $cy < $lo_y || $cy > $hi_y} continue
+        set first  [grd_clock_l_bend $boxes $dx $dy $cx $cy]
+        set second [grd_clock_l_bend $boxes $cx $cy $sx $sy]
+        if {$first eq "" || $second eq ""} continue
+        set cost [expr {abs($cx - $dx) + abs($cy - $dy) + abs($sx - $cx) + abs($sy - $cy)}]
+        if {$best eq "" || $cost < [lindex $best 0]} {
+          set best [list $cost $cx $cy $first $second]
+        }
+      }
+    }
+    if {$best eq ""} {
+      puts "GRD: no corner clears the route of [$net getName] to [$inst getName] (left)"
+      incr registers
+      continue
+    }
+    lassign $best cost cx cy first second
+    # Along the leg from the driver, at the corner, along the leg to the load
+    set points [concat [grd_clock_leg_points [list [list $dx $dy] $first [list $cx $cy]] $step] \
+                  [list [list $cx $cy]] \
+                  [grd_clock_leg_points [list [list $cx $cy] $second [list $sx $sy]] $step]]
+    # The chain, from the driver's net to the load
+    set from $net
+    set names {}
+    foreach point $points {
+      lassign $point px py
+      set buffer_name [format "clkdetour_%d_%s" $added [$inst getName]]
+      set buffer [odb::dbInst_create $block $master $buffer_name]
+      set to [odb::dbNet_create $block "net_$buffer_name"]
+      $to setSigType CLOCK
+      if {[$net getNonDefaultRule] ne "NULL"} {
+        $to setNonDefaultRule [$net getNonDefaultRule]
+      }
+      foreach pin [$buffer getITerms] {
+        set type [[$pin getMTerm] getSigType]
+        if {$type eq "POWER" || $type eq "GROUND"} {
+          grd_clock_supply $pin $type
+        } elseif {[$pin isOutputSignal]} {
+          $pin connect $to
+        } else {
+          $pin connect $from
+        }
+      }
+      $buffer setLocation [expr {$px - $half_w}] [expr {$py - $half_h}]
+      $buffer setPlacementStatus PLACED
+      lappend names $buffer_name
+      set from $to
+      incr added
+    }
+    $term disconnect
+    $term connect $from
+    incr chains
+    puts [format "GRD: clock load %s on %s led round a block by the corner (%.1f, %.1f) um, %.0f um of route, %d buffers: %s" \
+      [$inst getName] [$net getName] [expr {$cx / double($dbu)}] [expr {$cy / double($dbu)}] \
+      [expr {$cost / double($dbu)}] [llength $names] [join $names]]
+  }
+  return [list $chains $added $registers]
 }
-lassign [grd_clock_block_detours 3.0] detours across
-puts "GRD: $detours clock buffers moved round hard blocks, $across clock pins across a block left as they are"
+lassign [grd_clock_block_detours 3.0 80.0 BUFx12f_ASAP7_75t_L] detours added across
+puts "GRD: $detours clock loads led round hard blocks by $added buffers, $across clock pins across a block left as they are"
 estimate_parasitics -placement
 
 set result [catch { detailed_placement } message]

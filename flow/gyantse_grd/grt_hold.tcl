@@ -57,18 +57,27 @@ if {$result != 0} {
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_grd_hold.rpt
 estimate_parasitics -global_routing
 
-# Slew: two rounds on the nets near the limit (buffers along long wires,
+# Slew: rounds on the nets near the limit (buffers along long wires,
 # stronger drivers), each routed, before the vis_ window, which times the
-# drivers it ends with
+# drivers it ends with. Run 23 stopped after two rounds, the second of which
+# still found 94 nets (narrowed) over 250 ps and made 11 drivers stronger,
+# whose larger input loads nothing timed again: the routed narrowed top
+# read 366.1 ps at slew_along_6/A, which the second round had made a
+# BUFx12f. Rounds now go on until one changes nothing, five at most.
 if {[catch {
-  foreach round {1 2} {
+  set round 0
+  while {$round < 5} {
+    incr round
     global_route -start_incremental
-    if {[grd_slew_fix 250.0 60.0] > 0 && [catch { detailed_placement } message]} {
+    set changed [grd_slew_fix 250.0 60.0 210.0]
+    if {$changed > 0 && [catch { detailed_placement } message]} {
       error "detailed placement after the slew repair failed: $message"
     }
     global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_slew_fix_$round.rpt
     estimate_parasitics -global_routing
+    if {$changed == 0} break
   }
+  puts "GRD: slew repair at global route ended after $round rounds"
 } message]} {
   puts "GRD: slew repair at global route failed: $::errorInfo"
   error $message
@@ -82,6 +91,9 @@ if {[catch { grd_vis_window 35.0 5 1 12.0 } message]} {
   puts "GRD: vis window at global route failed: $::errorInfo"
   error $message
 }
+
+# What the vis_ window left over the slew step's threshold, for the log
+grd_slew_report 250.0
 
 # The vis_ long wires, routed on the clock's layer range, are signal nets
 # again (global_route.tcl)

@@ -850,17 +850,53 @@ proc grd_slew_spot {dx dy cx cy step margin halo} {
   return [lrange $best 2 3]
 }
 
+# Signal input pins over threshold ps, counted and the worst named
+proc grd_slew_report {threshold} {
+  set count 0
+  set worst 0.0
+  set worst_pin ""
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+      if {$pin eq ""} continue
+      set slew [get_property $pin slew_max]
+      if {$slew eq "" || $slew <= $threshold} continue
+      incr count
+      if {$slew > $worst} {
+        set worst $slew
+        set worst_pin [get_full_name $pin]
+      }
+    }
+  }
+  puts [format "GRD: %d signal pins over %.0f ps of slew%s" $count $threshold \
+    [expr {$count ? [format ", worst %.1f ps at %s" $worst $worst_pin] : ""}]]
+  return $count
+}
+
 # Strength order of the buffers that the repair leaves as they are
 set ::grd_slew_strong {BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
 
-proc grd_slew_fix {threshold reach} {
+# A net that a partition's output pin drives is taken from block_threshold
+# ps on (threshold if none is given): run 23's routed base top read 336.6 ps
+# at _14468_/A2 on drn_data[220], which u_lane0 drives round the kernel and
+# which the global route had put at 236.3 ps. Of the pins over 200 ps at
+# global route, routing raised the worst by a factor of 1.42 (base) and 1.46
+# (narrowed), the median by 0.91 to 0.92.
+proc grd_slew_fix {threshold reach {block_threshold ""}} {
   set block  [ord::get_db_block]
   set dbu    [$block getDbUnitsPerMicron]
   set along  [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
   if {$along eq "NULL"} {
     error "GRD: no master BUFx6f_ASAP7_75t_L"
   }
+  if {$block_threshold eq ""} {
+    set block_threshold $threshold
+  }
   set nets [dict create]
+  set block_driven [dict create]
   foreach inst [$block getInsts] {
     foreach iterm [$inst getITerms] {
       if {![$iterm isInputSignal]} continue
@@ -869,7 +905,13 @@ proc grd_slew_fix {threshold reach} {
       set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
       if {$pin eq ""} continue
       set slew [get_property $pin slew_max]
-      if {$slew ne "" && $slew > $threshold} {
+      if {![dict exists $block_driven [$net getName]]} {
+        set first [$net getFirstOutput]
+        dict set block_driven [$net getName] \
+          [expr {$first ne "NULL" && [[[$first getInst] getMaster] isBlock]}]
+      }
+      set limit [expr {[dict get $block_driven [$net getName]] ? $block_threshold : $threshold}]
+      if {$slew ne "" && $slew > $limit} {
         if {![dict exists $nets [$net getName]] || [dict get $nets [$net getName]] < $slew} {
           dict set nets [$net getName] $slew
         }
@@ -989,6 +1031,6 @@ proc grd_slew_fix {threshold reach} {
     incr inserted
     puts [format "GRD: slew %.0f ps on %s: BUFx6f %s beside driver %s" $slew $name $buffer [$inst getName]]
   }
-  puts "GRD: slew repair: [dict size $nets] nets over $threshold ps, $along_count buffers along the wire, $swapped drivers made stronger, $inserted buffers beside their drivers, $left left"
+  puts "GRD: slew repair: [dict size $nets] nets over $threshold ps ($block_threshold ps from a partition), $along_count buffers along the wire, $swapped drivers made stronger, $inserted buffers beside their drivers, $left left"
   return [expr {$swapped + $inserted + $along_count}]
 }
