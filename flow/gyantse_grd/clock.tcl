@@ -110,6 +110,48 @@ proc grd_clock_leaf_upsize {min_sinks target} {
 puts "GRD: [grd_clock_leaf_upsize 25 BUFx12f] clock leaf buffers of 25 sinks or more made BUFx12f"
 estimate_parasitics -placement
 
+# A partition's clock pin is driven beside it. The partitions' timing views
+# are written with no transition on their clock pin, and their arcs are
+# indexed by output load alone, so the top reads a partition's clock-to-
+# output delay as if its clock pin had a sharp edge. In run 23 the skew step
+# had put buffers beside three or four of the five pins (20 to 28 ps of slew
+# at SS), while a tree buffer drove u_lane1's pin from afar together with
+# two other loads (95.4 ps base, 154.6 ps narrowed at the tree's estimate;
+# 165.1 ps after routing in the narrowed top, and u_lane3 98.4 ps). Flat
+# timing then read u_lane1's outputs 24.5 ps later than sign-off on the
+# lane's view did, and missed setup by 14.3 ps from u_lane1/drn_req into
+# u_drain.grant[3], where sign-off read +14.4 ps. A pin over threshold ps
+# at SS gets one buffer at the pin (legalised beside it), ahead of the skew
+# step, which then sees and balances the arrival that the view will give.
+proc grd_clock_pin_drive {threshold buffer_cell} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || ![string match grd_* [[$inst getMaster] getName]]} continue
+    set pin [get_pins -quiet [$inst getName]/clk]
+    if {$pin eq ""} {
+      error "GRD: partition [$inst getName] has no clk pin"
+    }
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $threshold} continue
+    set before [get_property $pin arrival_max_rise]
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    if {!$found} {
+      error "GRD: no position for [get_full_name $pin]"
+    }
+    insert_buffer -buffer_cell $buffer_cell -load_pins [list $pin] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name "grd_clkpin_buf_[$inst getName]" -net_name "grd_clkpin_net_[$inst getName]"
+    estimate_parasitics -placement
+    puts [format "GRD: clock pin %s: %.1f ps of slew at SS, a %s beside it: %.1f ps of slew, arrival %.1f to %.1f ps" \
+      [get_full_name $pin] $slew $buffer_cell [get_property $pin slew_max] $before [get_property $pin arrival_max_rise]]
+    incr count
+  }
+  return $count
+}
+puts "GRD: [grd_clock_pin_drive 40.0 BUFx12f_ASAP7_75t_R] partition clock pins driven beside them"
+
 # Planned skew at the partitions', the FIFO macro's and the clock gates'
 # clock pins (skew.tcl), legalised before the repair sees it.
 source [file join [file dirname [info script]] skew.tcl]
