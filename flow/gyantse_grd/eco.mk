@@ -29,7 +29,7 @@ GRD_TOP_ECO_JOBS     ?= 4
 GRD_TOP_ECO_KEY      = margin=$(GRD_TOP_ECO_MARGIN) rounds=$(GRD_TOP_ECO_ROUNDS) \
                        insert=$(GRD_TOP_ECO_INSERT) setup=$(GRD_TOP_ECO_SETUP) jobs=$(GRD_TOP_ECO_JOBS)
 GRD_TOP_ECO_INPUTS   = $(GRD_TOP_STAGES)/route.hash $(GRD_TOP_FLOW)/eco.mk $(GRD_TOP_SIGNOFF) \
-                       $(GRD_TOP_FLOW)/clock_eco.tcl \
+                       $(GRD_TOP_FLOW)/clock_eco.tcl $(GRD_TOP_FLOW)/eco_reroute.tcl \
                        $(addprefix $(GRD_TOP_ROOT)/flow/lib/,hold_eco.py hold_eco.tcl) \
                        $(wildcard $(GRD_TOP_ROOT)/constraints/gyantse_grd_*.sdc)
 
@@ -60,30 +60,55 @@ GRD_TOP_CLOCK_ECO    = env CLOCK_ECO_ODB=$(GRD_TOP_RESULTS)/5_4_hold_eco.odb CLO
                        CLOCK_ECO_SDC="$(GRD_TOP_FUNC_SDC)" CLOCK_ECO_SWAPS=$(GRD_TOP_ECO_WORK)/clock_swaps.txt \
                        CLOCK_ECO_OUTPUT=$(GRD_TOP_RESULTS)/5_route.odb
 
-$(GRD_TOP_STAGES)/eco.done: $(GRD_TOP_STAGES)/route.done $(GRD_TOP_STAGES)/eco.hash
-	rm -rf $(GRD_TOP_ECO_WORK)
-	mkdir -p $(GRD_TOP_ECO_WORK)
-	python3 $(GRD_TOP_ROOT)/flow/lib/hold_eco.py \
+# The hold ECO's arguments but for the input, the work folder and the log
+GRD_TOP_HOLD_ECO     = python3 $(GRD_TOP_ROOT)/flow/lib/hold_eco.py \
 	  --config $(GRD_TOP_SIGNOFF) --root $(GRD_TOP_ROOT) \
 	  --platform $(FLOW_HOME)/platforms/asap7 \
-	  --input $(GRD_TOP_RESULTS)/5_3_fillcell.odb --output $(GRD_TOP_RESULTS)/5_4_hold_eco.odb \
+	  --output $(GRD_TOP_RESULTS)/5_4_hold_eco.odb \
 	  --libs-slow "$(call GRD_TOP_VALUE,SLOW_LIB_FILES)" --libs-fast "$(call GRD_TOP_VALUE,FAST_LIB_FILES)" \
 	  --signal-layers $(call GRD_TOP_VALUE,MIN_ROUTING_LAYER)-$(call GRD_TOP_VALUE,MAX_ROUTING_LAYER) \
 	  --clock-layers $(call GRD_TOP_VALUE,MIN_CLK_ROUTING_LAYER)-$(call GRD_TOP_VALUE,MAX_ROUTING_LAYER) \
 	  --margin $(GRD_TOP_ECO_MARGIN) $(GRD_TOP_ECO_SETUP) $(GRD_TOP_ECO_INSERT) --rounds $(GRD_TOP_ECO_ROUNDS) \
-	  --jobs $(GRD_TOP_ECO_JOBS) \
-	  --work $(GRD_TOP_ECO_WORK) --report $(GRD_TOP_REPORTS)/5_4_hold_eco.rpt \
+	  --jobs $(GRD_TOP_ECO_JOBS) --report $(GRD_TOP_REPORTS)/5_4_hold_eco.rpt
+# When the delay cells' incremental route ends with violations (run 24's
+# narrowed top: 7, after 64 iterations), eco_reroute.tcl takes the wires off
+# the nets that the markers name and the nets of the cells beside them and
+# routes again; the hold ECO then runs once more on that database, in
+# retry/, whose extraction the clock ECO below then reads.
+GRD_TOP_ECO_REROUTE  = env ECO_ODB=$(GRD_TOP_ECO_WORK)/inserted.odb ECO_DRC=$(GRD_TOP_ECO_WORK)/insert_drc.rpt \
+	  ECO_OUTPUT=$(GRD_TOP_ECO_WORK)/rerouted.odb ECO_REPORT=$(GRD_TOP_ECO_WORK)/reroute_drc.rpt \
+	  ECO_SIGNAL_LAYERS=$(call GRD_TOP_VALUE,MIN_ROUTING_LAYER)-$(call GRD_TOP_VALUE,MAX_ROUTING_LAYER) \
+	  ECO_CLOCK_LAYERS=$(call GRD_TOP_VALUE,MIN_CLK_ROUTING_LAYER)-$(call GRD_TOP_VALUE,MAX_ROUTING_LAYER) \
+	  ECO_THREADS=$(GRD_TOP_ECO_JOBS) \
+	  openroad -exit -no_init -no_splash $(GRD_TOP_FLOW)/eco_reroute.tcl
+# The folder whose extraction matches 5_4_hold_eco.odb
+GRD_TOP_ECO_SPEF     = dir=$(GRD_TOP_ECO_WORK); test -d $$dir/retry && dir=$$dir/retry; \
+	  spef=$$dir/inserted.spef; test -f $$spef || spef=$$dir/input.spef
+
+$(GRD_TOP_STAGES)/eco.done: $(GRD_TOP_STAGES)/route.done $(GRD_TOP_STAGES)/eco.hash
+	rm -rf $(GRD_TOP_ECO_WORK)
+	mkdir -p $(GRD_TOP_ECO_WORK)
+	$(GRD_TOP_HOLD_ECO) --input $(GRD_TOP_RESULTS)/5_3_fillcell.odb --work $(GRD_TOP_ECO_WORK) \
 	  > $(GRD_TOP_ECO_WORK)/hold_eco.log 2>&1; \
-	status=$$?; tail -n 1 $(GRD_TOP_ECO_WORK)/hold_eco.log; \
-	if [ $$status -ne 0 ] && ! tail -n 1 $(GRD_TOP_ECO_WORK)/hold_eco.log | grep -Eq '^ECO FAIL (hold|setup) -?[0-9.]+ ps in '; then \
-	  echo "gyantse_grd: hold ECO failed, log $(GRD_TOP_ECO_WORK)/hold_eco.log" >&2; exit 1; \
+	status=$$?; log=$(GRD_TOP_ECO_WORK)/hold_eco.log; tail -n 1 $$log; \
+	if [ $$status -ne 0 ] && tail -n 1 $$log | grep -Eq '^ECO FAIL detailed route after the delay cells left [0-9]+ violations'; then \
+	  $(GRD_TOP_ECO_REROUTE) > $(GRD_TOP_ECO_WORK)/reroute.log 2>&1 || \
+	    { tail -n 1 $(GRD_TOP_ECO_WORK)/reroute.log; echo "gyantse_grd: ECO reroute failed, log $(GRD_TOP_ECO_WORK)/reroute.log" >&2; exit 1; }; \
+	  grep '^ECO REROUTE' $(GRD_TOP_ECO_WORK)/reroute.log; \
+	  mkdir -p $(GRD_TOP_ECO_WORK)/retry; \
+	  $(GRD_TOP_HOLD_ECO) --input $(GRD_TOP_ECO_WORK)/rerouted.odb --work $(GRD_TOP_ECO_WORK)/retry \
+	    > $(GRD_TOP_ECO_WORK)/retry/hold_eco.log 2>&1; \
+	  status=$$?; log=$(GRD_TOP_ECO_WORK)/retry/hold_eco.log; tail -n 1 $$log; \
+	fi; \
+	if [ $$status -ne 0 ] && ! tail -n 1 $$log | grep -Eq '^ECO FAIL (hold|setup) -?[0-9.]+ ps in '; then \
+	  echo "gyantse_grd: hold ECO failed, log $$log" >&2; exit 1; \
 	fi
-	spef=$(GRD_TOP_ECO_WORK)/inserted.spef; test -f $$spef || spef=$(GRD_TOP_ECO_WORK)/input.spef; \
+	$(GRD_TOP_ECO_SPEF); \
 	$(GRD_TOP_CLOCK_ECO) CLOCK_ECO_STEP=propose CLOCK_ECO_CORNER=FF CLOCK_ECO_ROLE=fast \
 	  CLOCK_ECO_LIBS=$(GRD_TOP_ECO_WORK)/libraries_fast.txt \
 	  openroad -exit -no_init -no_splash -threads 1 $(GRD_TOP_FLOW)/clock_eco.tcl > $(GRD_TOP_ECO_WORK)/clock_eco_propose.log 2>&1
 	grep '^CLOCK ECO' $(GRD_TOP_ECO_WORK)/clock_eco_propose.log
-	spef=$(GRD_TOP_ECO_WORK)/inserted.spef; test -f $$spef || spef=$(GRD_TOP_ECO_WORK)/input.spef; \
+	$(GRD_TOP_ECO_SPEF); \
 	$(GRD_TOP_CLOCK_ECO) CLOCK_ECO_STEP=check CLOCK_ECO_CORNER=SS CLOCK_ECO_ROLE=slow \
 	  CLOCK_ECO_LIBS=$(GRD_TOP_ECO_WORK)/libraries_slow.txt \
 	  openroad -exit -no_init -no_splash -threads 1 $(GRD_TOP_FLOW)/clock_eco.tcl > $(GRD_TOP_ECO_WORK)/clock_eco_check.log 2>&1
