@@ -693,8 +693,13 @@ the narrowed top's detailed route held 3 violations, where a branch of pclk's tr
 fixed both causes and kept the change in the flow: both tops then met timing (setup +5.9 and +5.1 ps, hold +0.7
 and +1.3 ps, the ``vis_`` window closed by the routed ECO's swaps and delay cells) and routed clean, and failed
 the sign-off command on three slew pins of long wires and, in the narrowed revision, on the clock slew of the
-two APB clock leaves that the new detour step moved round the kernel. Release 1.0 keeps the kernel's earlier
-tree.
+two APB clock leaves that the new detour step moved round the kernel. Run 24 fixed those causes in the top's
+flow: a clock load across a partition is led round its corner by a chain of buffers and stays beside its
+registers; a partition's clock pin that the tree drives from afar (over 40 ps of slew at SS) gets a buffer beside
+it, since the partitions' views, written with a sharp clock edge, read their outputs 24.5 ps early where the
+pin's edge was slow; and the global route's slew rounds run until none changes anything. The base top then
+stood at ``SIGNOFF OPEN`` on the two ``tool:`` rows alone (setup +2.37 ps, hold +2.16 ps, clock slew 53.1 ps at
+TT), with flat timing in agreement. Release 1.0 keeps the kernel's earlier tree.
 
 The ``vis_`` pin registers are the tightest port class: 330 ps inside for setup at SS and no hold budget at FF,
 with derate on both clock paths. They stand together 25 um west of the west channel with their pins' buffers at

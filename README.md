@@ -28,9 +28,9 @@ then ran the sign-off command whole at every level and the project's own checks 
 `make ci` (`.ci/run`) on a clean clone of 878a5bf, with an empty HOME: 18 checks passed, 808 s.
 
 **The flow at the tip is not release 1.0's.** Commits c6bb3b2 to 8a09892 put the kernel's stronger clock gate
-and tree back into the flow, with fixes for the two top failures that took it out after run 22. Run 23 ran that
-flow whole (section below): the tops meet timing and route clean on it but fail the sign-off command on slew.
-Release 1.0 stays the last release, and its figures below stay run 20's; the tip's figures are run 23's.
+and tree back into the flow (run 23), and commits 51b3492 to ccc4643 fix the top failures that run 23 found on
+it. Run 24 ran the tops on that flow (section below). Release 1.0 stays the last release, and its figures below
+stay run 20's; the tip's figures are run 24's.
 
 **The design is not signed off.** In release 1.0 all four partitions are `SIGNOFF PASS`. Both tops are `SIGNOFF OPEN`: every
 timing, electrical, routing, DRC-deck and function item passes, and two items stay open, each the sign-off
@@ -83,38 +83,40 @@ moved pin (run 13).
 Run 20 reproduced run 19 exactly: the same sign-off figures to the last digit (`runs/signoff.csv` unchanged by
 its record), the same ECO reports and byte-identical layout pictures.
 
-## The tip: run 23 (the flow of commit 8a09892)
+## The tip: run 24 (the flow of commit ccc4643)
 
-Figures from run 23 (`runs/23_kernel_tree_tops_closed.rst`): `SIGNOFF_RECORD=1 make signoff` on commit 8a09892
-in the build folder of runs 20 and 22, whose stages rerun by content (every stage from the partitions' ECO on,
-and the tops from synthesis on, ran again; the partitions' stages before their ECO are run 22's kernel and run
-20's lane, built from the same inputs). It was not a clean checkout with an empty build folder.
-`make ci` on a clean clone of 8a09892, empty HOME: 18 passed, 0 failed, 1,024 s (beside the run, at low
-priority); on a clean clone of 9740f84 (run 23's record), 18 passed, 0 failed, 790 s; on a clean clone of
-70f493f, 18 passed, 0 failed, 707 s; later commits change only run 23's record and this README. The run's recorded figures (`--record`) were
-not kept: `runs/signoff.csv` still holds release 1.0's.
+Figures from run 24 (`runs/24_top_clock_pins_slew.rst`): `SIGNOFF_RECORD=1 make signoff` on commits
+51b3492 to ccc4643 in the build folder of runs 20 to 23, whose stages rerun by content (only the tops ran again,
+from the tree stage on); the tops' sign-off runs and own checks were then started by hand, one revision at a
+time, as `scripts/signoff.sh` runs them, without its partition runs. It was not a clean checkout with an empty
+build folder. The partitions' figures are run 23's (their inputs did not change). `make ci` on a clean clone of
+ccc4643, empty HOME: 18 passed, 0 failed, 1,080 s; later commits change only run 24's record and this README.
+The run's recorded figures (`--record`) were not kept: `runs/signoff.csv` still holds release 1.0's.
 
 | level | base revision | narrowed revision |
 |---|---|---|
-| `grd_lane` | `SIGNOFF PASS` (27 passed; setup +58.3 ps, hold +9.3 ps) | `SIGNOFF PASS` (29 passed; +15.7 ps, +8.6 ps) |
-| `grd_kernel` | `SIGNOFF PASS` (27 passed; +33.5 ps, +7.8 ps; cell area 5,541.3 um2, 7.42 mW) | `SIGNOFF PASS` (29 passed; +40.7 ps, +5.4 ps) |
-| `gyantse_grd` | `SIGNOFF FAIL` (26 passed; setup +5.85 ps, hold +0.67 ps; failed: electrical, one pin at 336.6 ps against the 320 ps slew limit; open: ir, lvs) | `SIGNOFF FAIL` (26 passed; +5.13 ps, +1.30 ps; failed: electrical, one pin at 366.1 ps; clocks, 21 clock pins over 60 ps of slew at TT, worst 124.2 ps; open: ir, lvs) |
+| `grd_lane` | `SIGNOFF PASS` (run 23: 27 passed; setup +58.3 ps, hold +9.3 ps) | `SIGNOFF PASS` (run 23: 29 passed; +15.7 ps, +8.6 ps) |
+| `grd_kernel` | `SIGNOFF PASS` (run 23: 27 passed; +33.5 ps, +7.8 ps; cell area 5,541.3 um2, 7.42 mW) | `SIGNOFF PASS` (run 23: 29 passed; +40.7 ps, +5.4 ps) |
+| `gyantse_grd` | `SIGNOFF OPEN` (27 passed; setup +2.37 ps, hold +2.16 ps, clock slew 53.1 ps at TT; open: ir, lvs, the two `tool:` rows) | `SIGNOFF FAIL` so far (run still going when this was written: ir, lvs, mutants and the DRC deck not ended; setup and hold pass; failed: electrical, 2 pins at 357.0 and 338.2 ps against 320 ps; clocks, 29 clock pins over 60 ps at TT, worst 103.3 ps, on one pclk leaf) |
 
-- The kernel's whole-block gate at ICGx4 and its BUFx12f/BUFx8 tree take its views' insertion at SS from
-  380.0 to 432.7 ps down to 301.6 to 314.8 ps, its hold cells from 4,006 to 3,391 and its cell area by 2.7%.
-- Run 22's two top failures are fixed at their causes: a pclk branch that crossed the kernel on the global
-  route (157 gcell edges of overflow, 3 shorts in detailed routing) by a step that moves clock buffers round a
-  partition, with a guard that stops the global route stage on any route through a partition; and the routed
-  ECO's retry after DRT-1231, which now reads the pin from its log. Both tops then routed with 0 violations
-  and their ECOs passed.
-- The new failures: the detour step moved two APB clock leaves away from their registers, which put 115 and
-  180 um of unbuffered wire on the clock (the narrowed clock slew); and two long wires, from `u_lane0`'s
-  `drn_data[220]` (base) and into the slew step's own buffer `slew_along_6` (narrowed), read over the slew
-  limit after routing. Flat timing of the narrowed revision misses setup by 14.3 ps on 2 endpoints
-  (`u_lane1/drn_req` into `u_drain.grant[3]`), where sign-off on the lane's view reads +5.1 ps; base flat
-  timing passes (+4.9 ps, +0.7 ps).
-- Own checks on run 23's data otherwise pass: scan shift at every level, macro drop 0.75%, wells, four-state,
-  pins.
+- Three causes of run 23's top failures are fixed in the top's flow: the clock detour step leads a clock load
+  across a partition round its corner by a chain of buffers and leaves the load beside its registers (narrowed
+  clock slew, 124.2 ps in run 23); a partition clock pin driven from afar gets a buffer beside it, since the
+  partitions' views read their outputs as if the clock edge were sharp (flat timing of the narrowed revision
+  read `u_lane1`'s outputs 24.5 ps later than sign-off in run 23); and the global route's slew step runs its
+  rounds until one changes nothing, with nets from partition outputs taken from 210 ps (run 23's routed slew
+  misses, 336.6 and 366.1 ps).
+- The base top is back at `SIGNOFF OPEN` on the two `tool:` rows alone, now on the kernel's shorter tree:
+  electrical and clocks pass, routing and the DRC deck pass with 0 violations. Flat timing agrees with sign-off
+  (+2.4 ps, +2.2 ps, no violating path). Own checks pass: scan shift at every level, macro drop 0.75%, wells.
+- The narrowed top still fails: slew at two D pins of the output slice (357.0 ps at SS), and clock slew on one
+  pclk leaf (`clkbuf_3_2_0_pclk`, 46 um from its registers; 29 pins over 60 ps at TT, worst 103.3 ps).
+  Own checks pass: scan shift at every level, macro drop 0.75%, wells; four-state and pin comparison pass.
+- The narrowed top's routed ECO left 7 violations after its delay cells' incremental route; a new step
+  (`flow/gyantse_grd/eco_reroute.tcl`) takes the marked nets' wires off and routes again (0 violations), and
+  the ECO then runs once more on that database.
+- The slew step's rounds did not settle (five rounds, about 70 to 80 nets each): from the second round on it
+  also counts nets whose driver's own input is slow, and adds buffers to them (a weakness, listed below).
 
 ## Building
 
@@ -193,6 +195,11 @@ Closed:
 - Run 22's two top failures, at their causes (run 23): the global route stage stops on any route below M7
   through a partition (`flow/gyantse_grd/grt_guard.tcl`; it fails on run 22's narrowed global route), and the
   routed ECO's retry after DRT-1231 reads the pin from its log and routes clean (`flow/lib/hold_eco.tcl`).
+- Run 23's top failures, at their causes (run 24): the clock detour step leads a load round a partition by a
+  chain of buffers (`flow/gyantse_grd/clock.tcl`), a partition clock pin driven from afar gets a buffer beside
+  it (same file), and the slew step's rounds go on until none changes anything (`grt_hold.tcl`,
+  `port_hold.tcl`). The base top on the kernel's shorter tree is `SIGNOFF OPEN` on the two `tool:` rows alone
+  (setup +2.37 ps, hold +2.16 ps), and flat timing reads the same figures.
 - Flat timing takes sign-off's port references and times the gated registers in `shift`: it reads the same
   figures as sign-off at every level boundary (run 20).
 
@@ -204,15 +211,19 @@ Open:
   0.75%), and its well tracing, which reads the partitions' n-wells untapped in the merged GDS while their own
   whole runs pass the item (`scripts/check_partition_wells.py` stands in and passes). Only `SIGNOFF PASS` is
   signed off, so the design is not.
-- The tops on the tip's flow (run 23): `SIGNOFF FAIL` on slew, one pin each (336.6 ps base, 366.1 ps narrowed,
-  against 320 ps), and in the narrowed revision on clock slew (21 pins, worst 124.2 ps against 60 ps at TT),
-  which the new clock detour step causes by moving two APB clock leaves away from their registers; and flat
-  timing of the narrowed revision misses setup between levels by 14.3 ps on 2 endpoints. Next: the detour step
-  puts a buffer at the partition's corner in front of the moved load instead of moving it, the slew step at
-  global route is held to what the routed wires read, the narrowed flat-timing miss is read, and one whole
-  `make signoff` runs from a clean checkout. Until then release 1.0 (run 20) is the last release, with the
-  kernel's earlier tree. Since `runs/signoff.csv` holds release 1.0's figures, the kernel's `record` item fails
-  at the tip unless the run records (`SIGNOFF_RECORD=1`), as run 22 showed.
+- The tops on the tip's flow (run 24): the base top is `SIGNOFF OPEN` on the two `tool:` rows alone;
+  the narrowed top fails on slew at two pins of the output slice (357.0 and 338.2 ps), which the global
+  route's estimate does not hold, and on clock slew at one pclk leaf whose buffer stands 46 um from its 29
+  registers in the channel south of the kernel (worst 103.3 ps at TT). Until one whole `make signoff` runs from a clean checkout, release 1.0 (run 20) is the last
+  release, with the kernel's earlier tree. Since `runs/signoff.csv` holds release 1.0's figures, the kernel's
+  `record` item fails at the tip unless the run records (`SIGNOFF_RECORD=1`), as run 22 showed.
+- The global route's slew step (`grd_slew_fix`) counts a net whose driver has a slow edge at its own input as a
+  net of its own, and buffers it although the same round repairs the net before it: in run 24 its five rounds
+  each found about as many nets (narrowed: 316 buffers along wires, against 199 in run 23). A net whose driver's
+  input is over the threshold should wait for the next round. Not changed yet.
+- The routed ECO's incremental route of its delay cells can end with violations where the top is crowded (run
+  24's narrowed top, south of the kernel); the reroute step then clears them (`flow/gyantse_grd/eco_reroute.tcl`),
+  at the cost of a second detailed route and a second ECO pass.
 - The `vis_` window at global route still reads setup short by up to 14.8 ps while the same bits keep about 24
   to 38 ps of hold at the fast corner (run 23, narrowed top; base -13.4 ps); the routed ECO's swaps and delay cells close it (base +5.9/+0.7 ps, narrowed +5.1/+1.3 ps).
   Why the global route's estimate and the routed figures differ by up to 33 ps on these paths was not read.
