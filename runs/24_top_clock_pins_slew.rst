@@ -96,7 +96,7 @@ second ``make signoff``             03:43 to 05:46  tops from the tree stage; st
 third ``make signoff``              05:57 to 08:13  tops from the ECO stage (commit ccc4643); base final
                                                     stage done 06:48, narrowed 08:13 (after the reroute)
 base top sign-off, own checks       06:59 to 07:49  by hand, as below
-narrowed top sign-off, own checks   08:13 to        by hand, as below
+narrowed top sign-off, own checks   08:13 to 09:02  by hand, as below
 ==================================  ==============  ==========================================================
 
 Results
@@ -183,20 +183,43 @@ BC, no violating path: the same figures as sign-off's. Figures (``scripts/figure
 a mean of 595.8 ps at SS (spread 80.2 ps), port registers 579.7 to 620.0 ps, the lanes' clock pins at 369.9 to
 393.6 ps and the kernel's at 372.9 ps; pclk's registers 109.2 to 124.8 ps.
 
-Narrowed top (08:13 on): the whole sign-off run reads, so far, ``FAIL`` on two items, every other item that has
-ended passing (setup, hold, corners, crossings, constrained, exceptions, sdc, grid, equivalence, frozen netlist,
-bench, gate simulation, coverage, power, macros):
+Narrowed top (08:13 to 09:02): ``SIGNOFF FAIL``, 26 passed; failed: clocks, electrical; open: ir, lvs (the
+``tool:`` rows, worst rail 2.71%). Setup +5.98 ps (func SS), hold +1.19 ps (func FF); the DRC deck and every
+other item pass (cell area 3,137.9 um2, 384.12 mW). The two failures:
 
 - electrical: slew over 320 ps at two D pins of the output slice, ``u_drain.tile_tdata[176]$_DFF_P_/D``
   (357.0 ps at SS, 332.8 ps at TT) and ``u_drain.tile_tdata[156]$_DFF_P_/D`` (338.2 ps at SS). In run 23 the
   nearest pins of that slice read 302.3 ps (``tile_tdata[160]``) and 300.8 ps (``tile_tdata[201]``) routed,
   against 206.8 and 174.7 ps at global route: the largest gaps between the estimate and the routed figure found
-  in that run. The global route's threshold does not hold them. Not read further in this run.
+  in that run. In this run's global-route database (outside the flow), ``tile_tdata[176]``'s net is one wire
+  from a BUFx6f at (247.7, 119.7 um) to the register at (441.0, 150.5 um), 224 um apart, which the estimate put
+  at 185.3 ps; ``tile_tdata[156]``'s, from (266.9, 102.2 um) to (441.0, 146.2 um), at 199.7 ps. Both lay under
+  the step's 250 ps, so it never saw them; routed, they read 357.0 and 338.2 ps. A wire of that length wants a
+  buffer whatever the estimate reads; the step has no such rule yet.
 - clocks: clock slew over 60 ps at TT on 29 of 3,977 clock pins, worst 103.3 ps at
   ``u_apb.request_data[7]$_DFFE_PP_/CLK``. Read on sign-off's TT database: every pclk register over 60 ps (19
   of them) hangs on ``clknet_3_2_0_pclk``, whose leaf ``clkbuf_3_2_0_pclk`` (BUFx12f, 10.0 ps at its output)
   stands at the kernel's west edge (172.9, 181.2 um) while its registers lie some 46 um south, at y 134 to
-  137 um, x 154 to 177 um, in the channel between the kernel and the south lanes. The detour chains of this
-  run leave the same corner of the kernel down that channel (``clkdetour_0`` at (171.4, 183.3 um)). Whether
-  run 23's 21 pins over included this net's registers, and how its route ran, was not read.
+  137 um, x 154 to 177 um, in the channel between the kernel and the south lanes. The tree stage already
+  placed it so in run 23: on both runs' tree-stage databases the leaf stands at the same spot and its 19 loads
+  read up to 89.1 ps at SS on the placement's estimate, the worst pclk leaf there (outside the flow). The
+  tree builder's leaf is too far from its registers; the leaf split step (``grd_clock_leaf_split``) looks only
+  at the registers' spread (23 x 2 um here), not at the buffer's distance from them. How this net's route ran,
+  and whether run 23's 21 pins over included its registers, was not read.
 
+Own checks on the narrowed top's final data: scan shift ``PASS`` at every level, ``MACRO IR PASS`` (worst
+0.75%), ``WELLS PASS``. Flat timing: setup +5.9 ps and hold +1.2 ps, both modes at WC and BC, no violating
+path; run 23's miss between levels (-14.3 ps from ``u_lane1/drn_req``) is gone, with ``u_lane1``'s clock pin
+now driven beside it. Figures: the top's registers at a mean of 603.8 ps at SS (spread 62.0 ps), the lanes'
+clock pins at 378.8 to 409.9 ps and the kernel's at 417.9 ps; pclk's registers 106.3 to 269.4 ps, the latest
+being those behind the detour chains.
+
+So the base top on the kernel's shorter tree is back where release 1.0 stood, ``SIGNOFF OPEN`` on the two
+``tool:`` rows alone, and flat timing agrees with sign-off in both revisions. The narrowed top fails on two long
+output-slice wires that the slew step never saw and on one pclk leaf that stands far from its registers, both
+present in run 23's databases. Next: the slew step buffers a wire by its length as well as by its estimate and
+lets a net wait for the repair of its driver's input; the tree stage brings a leaf buffer to its registers; then
+one whole ``make signoff`` from a clean checkout for release 1.1. Release 1.0 (run 20) stays the last release.
+
+CI: ``.ci/run`` on a clean clone of ccc4643 (the flow of this run), empty HOME: 18 passed, 0 failed, 1,080 s; on a
+clean clone of 2dda5be (this record's first version), 18 passed, 0 failed, 1,036 s.

@@ -20,8 +20,8 @@ recorded figures); its top row is the routed ECO's own figures after its setup s
 its delay-cell route; its narrowed row is the detailed route stopped with 3 violations. The change was taken out
 of the flow after it. Run 23's rows are that run's whole sign-off runs: the kernel's figures are run 22's, and
 both tops met timing and routed clean but failed the sign-off command on slew (both) and clock slew (narrowed). Run
-24's rows are the tops' whole sign-off runs on the new top flow; the narrowed row's setup and hold passed, but
-the narrowed top failed on slew (two pins) and clock slew (one pclk leaf).
+24's rows are the tops' whole sign-off runs on the new top flow: the base top stood open on the two tool rows
+alone; the narrowed top failed on slew (two pins) and clock slew (one pclk leaf).
 
 ===  =============================  =============  =========  ========  ====  =========  ===  ===========
 Run  Level and change               Stage reached  WNS        TNS       Hold  Overflow   DRC  Area (um2)
@@ -77,5 +77,5 @@ Run  Level and change               Stage reached  WNS        TNS       Hold  Ov
 23   top, detour, ECO route retry   GDS, sign-off  +5.9 ps    0         +0.7  0 GRT      0    die 126,719
 23   top, narrowed, same            GDS, sign-off  +5.1 ps    0         +1.3  0 GRT      0    die 121,601
 24   top, detour chain, pin drive   GDS, sign-off  +2.4 ps    0         +2.2  0 GRT      0    die 126,719
-24   top, narrowed, ECO reroute     GDS, sign-off  pass                 pass  0 GRT      0    die 121,601
+24   top, narrowed, ECO reroute     GDS, sign-off  +6.0 ps    0         +1.2  0 GRT      0    die 121,601
 ===  =============================  =============  =========  ========  ====  =========  ===  ===========

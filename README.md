@@ -90,14 +90,15 @@ Figures from run 24 (`runs/24_top_clock_pins_slew.rst`): `SIGNOFF_RECORD=1 make 
 from the tree stage on); the tops' sign-off runs and own checks were then started by hand, one revision at a
 time, as `scripts/signoff.sh` runs them, without its partition runs. It was not a clean checkout with an empty
 build folder. The partitions' figures are run 23's (their inputs did not change). `make ci` on a clean clone of
-ccc4643, empty HOME: 18 passed, 0 failed, 1,080 s; later commits change only run 24's record and this README.
+ccc4643, empty HOME: 18 passed, 0 failed, 1,080 s; on a clean clone of 2dda5be (run 24's record), 18 passed,
+0 failed, 1,036 s; later commits change only run 24's record and this README.
 The run's recorded figures (`--record`) were not kept: `runs/signoff.csv` still holds release 1.0's.
 
 | level | base revision | narrowed revision |
 |---|---|---|
 | `grd_lane` | `SIGNOFF PASS` (run 23: 27 passed; setup +58.3 ps, hold +9.3 ps) | `SIGNOFF PASS` (run 23: 29 passed; +15.7 ps, +8.6 ps) |
 | `grd_kernel` | `SIGNOFF PASS` (run 23: 27 passed; +33.5 ps, +7.8 ps; cell area 5,541.3 um2, 7.42 mW) | `SIGNOFF PASS` (run 23: 29 passed; +40.7 ps, +5.4 ps) |
-| `gyantse_grd` | `SIGNOFF OPEN` (27 passed; setup +2.37 ps, hold +2.16 ps, clock slew 53.1 ps at TT; open: ir, lvs, the two `tool:` rows) | `SIGNOFF FAIL` so far (run still going when this was written: ir, lvs, mutants and the DRC deck not ended; setup and hold pass; failed: electrical, 2 pins at 357.0 and 338.2 ps against 320 ps; clocks, 29 clock pins over 60 ps at TT, worst 103.3 ps, on one pclk leaf) |
+| `gyantse_grd` | `SIGNOFF OPEN` (27 passed; setup +2.37 ps, hold +2.16 ps, clock slew 53.1 ps at TT; open: ir, lvs, the two `tool:` rows) | `SIGNOFF FAIL` (26 passed; setup +5.98 ps, hold +1.19 ps; failed: electrical, 2 pins at 357.0 and 338.2 ps against 320 ps; clocks, 29 clock pins over 60 ps at TT, worst 103.3 ps, on one pclk leaf; open: ir, lvs) |
 
 - Three causes of run 23's top failures are fixed in the top's flow: the clock detour step leads a clock load
   across a partition round its corner by a chain of buffers and leaves the load beside its registers (narrowed
@@ -111,7 +112,9 @@ The run's recorded figures (`--record`) were not kept: `runs/signoff.csv` still 
   (+2.4 ps, +2.2 ps, no violating path). Own checks pass: scan shift at every level, macro drop 0.75%, wells.
 - The narrowed top still fails: slew at two D pins of the output slice (357.0 ps at SS), and clock slew on one
   pclk leaf (`clkbuf_3_2_0_pclk`, 46 um from its registers; 29 pins over 60 ps at TT, worst 103.3 ps).
-  Own checks pass: scan shift at every level, macro drop 0.75%, wells; four-state and pin comparison pass.
+  Flat timing now agrees with sign-off (+5.9 ps, +1.2 ps, no violating path; run 23's -14.3 ps between levels
+  is gone). Own checks pass: scan shift at every level, macro drop 0.75%, wells; four-state and pin comparison
+  pass.
 - The narrowed top's routed ECO left 7 violations after its delay cells' incremental route; a new step
   (`flow/gyantse_grd/eco_reroute.tcl`) takes the marked nets' wires off and routes again (0 violations), and
   the ECO then runs once more on that database.
