@@ -207,8 +207,8 @@ Closed:
   figures as sign-off at every level boundary (run 20).
 
 Open:
-- Release 1.0's tops stand `SIGNOFF OPEN` on the two `tool:` rows alone (run 23's tops read the same rows with
-  signoff 1.6d: drop 2.25/2.60% base and 2.35/2.71% narrowed, 3,052 wells read untapped; the own checks stand in
+- Release 1.0's tops stand `SIGNOFF OPEN` on the two `tool:` rows alone (run 24's tops read the same rows with
+  signoff 1.6d, worst rail 2.60% base and 2.71% narrowed, the wells item open in both; the own checks stand in
   and pass again): the command's drop model, which puts each
   partition's whole current into one node per pin shape (`scripts/check_macro_ir.py` stands in and passes,
   0.75%), and its well tracing, which reads the partitions' n-wells untapped in the merged GDS while their own
@@ -227,8 +227,9 @@ Open:
 - The routed ECO's incremental route of its delay cells can end with violations where the top is crowded (run
   24's narrowed top, south of the kernel); the reroute step then clears them (`flow/gyantse_grd/eco_reroute.tcl`),
   at the cost of a second detailed route and a second ECO pass.
-- The `vis_` window at global route still reads setup short by up to 14.8 ps while the same bits keep about 24
-  to 38 ps of hold at the fast corner (run 23, narrowed top; base -13.4 ps); the routed ECO's swaps and delay cells close it (base +5.9/+0.7 ps, narrowed +5.1/+1.3 ps).
+- The `vis_` window at global route still reads setup short (run 24: -15.0 ps base, -14.9 ps narrowed; run 23:
+  -13.4 and -14.8 ps, with 24 to 38 ps of hold at the fast corner); the routed ECO's swaps and delay cells close
+  it (run 24: base +2.4/+2.2 ps, narrowed +6.0/+1.2 ps).
   Why the global route's estimate and the routed figures differ by up to 33 ps on these paths was not read.
 - `make signoff` runs up to four builds side by side (`SIGNOFF_JOBS`, default 4); in run 20 the four partitions'
   detailed routes together used 46.2 of 48.3 GB. A machine with less memory needs `SIGNOFF_JOBS=2`.
