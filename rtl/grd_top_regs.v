@@ -76,7 +76,9 @@ module grd_top_regs (
   wire       hit_ro      = hit_status || hit_dropped || hit_overrun || hit_builds;
   wire       mapped      = hit_table || hit_ctrl || hit_ro;
 
-  wire       table_ok    = !enable && idle;
+  // Once a table write has set tables_held, dispatch is held and no build can
+  // start, so the rest of the load is accepted while words wait in the FIFO.
+  wire       table_ok    = !enable && (idle || tables_held);
   wire       write_error = !mapped || hit_ro || (hit_table && !table_ok);
   wire       table_go    = execute && request_write && hit_table && table_ok;
   wire       ctrl_go     = execute && request_write && hit_ctrl;
