@@ -13,13 +13,14 @@ create_clock -name clk -period $shift_period [get_ports clk]
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold  8  [all_clocks]
 
-# Shift holds scan enable high.
-set_case_analysis 1 [get_ports scan_en]
+# Scan enable is an input of this mode like the others, so its paths to the
+# scan flops' SE pins and the clock gates' test enables are timed at the
+# shift period; no case analysis holds it.
 
 # ----------------------------------------------------------------------------
 # Drivers and loads
 # ----------------------------------------------------------------------------
-set data_inputs [get_ports {rst_n iss_valid iss_data[*] iss_drain iss_hold iss_way[*] kbc_valid kbc_way[*] kbc_addr[*] kbc_data[*] drn_credit drn_flush scan_in[*]}]
+set data_inputs [get_ports {rst_n iss_valid iss_data[*] iss_drain iss_hold iss_way[*] kbc_valid kbc_way[*] kbc_addr[*] kbc_data[*] drn_credit drn_flush scan_en scan_in[*]}]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R $data_inputs
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [get_ports clk]
 set_load 5 [all_outputs]

@@ -98,6 +98,12 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
   # Scan enable settles long before a shift clock, and the shift mode times
   # it at the shift period; here it would only load the clock gates' setup.
   set_false_path -setup -from [get_ports scan_en]
+  # Its hold checks stay, against both clocks as in the shift mode, so that
+  # its paths get hold repair.
+  set_input_delay {*}$core_outside    -max 0 [get_ports scan_en]
+  set_input_delay {*}$core_outside    -min 0 [get_ports scan_en]
+  set_input_delay {*}$apb_outside_ref -max 0 -add_delay [get_ports scan_en]
+  set_input_delay {*}$apb_outside_ref -min 0 -add_delay [get_ports scan_en]
   # The chain ports keep only their hold checks here, so that the chain ends
   # get hold repair: the APB chain's ports, referenced to clk, would read as
   # 540 ps setup misses.

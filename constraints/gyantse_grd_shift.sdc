@@ -15,9 +15,7 @@ create_clock -name pclk -period $shift_period [get_ports pclk]
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold  8  [all_clocks]
 
-# Shift holds scan enable high and both resets released.
-set_case_analysis 1 [get_ports scan_en]
-# Same mode setting, for the core reset.
+# Shift holds both resets released.
 set_case_analysis 1 [get_ports rst_n]
 # Same mode setting, for the APB reset.
 set_case_analysis 1 [get_ports presetn]
@@ -54,6 +52,18 @@ set_input_delay  {*}$apb_outside_ref -max $shift_outside $apb_inputs
 set_input_delay  {*}$apb_outside_ref -min 0              $apb_inputs
 set_output_delay {*}$apb_outside_ref -max $shift_outside $apb_outputs
 set_output_delay {*}$apb_outside_ref -min 0              $apb_outputs
+
+# ----------------------------------------------------------------------------
+# Scan enable
+# ----------------------------------------------------------------------------
+# Scan enable is an input of this mode, timed at the shift period to the scan
+# flops' SE pins and the clock gates' test enables on both clocks. It reaches
+# registers of both clocks, so it takes a delay against each; the crossing
+# bounds below cover the pairs of different clocks.
+set_input_delay  {*}$core_outside -max $shift_outside [get_ports scan_en]
+set_input_delay  {*}$core_outside -min 0              [get_ports scan_en]
+set_input_delay  {*}$apb_outside_ref -max $shift_outside -add_delay [get_ports scan_en]
+set_input_delay  {*}$apb_outside_ref -min 0              -add_delay [get_ports scan_en]
 
 # ----------------------------------------------------------------------------
 # Crossings between clk and pclk
