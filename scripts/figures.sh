@@ -305,12 +305,18 @@ misses=""
       "$(value "$level" cells_slvt)" "$(share "$(value "$level" cells_slvt)" "$(value "$level" cells_logic)")" \
       "$(value "$level" cell_area)" "$(value "$level" macro_area)" "$(value "$level" free_area)" \
       "$(value "$level" utilization_cells)" "$(value "$level" utilization_macros)"
+    if [ $((100 * $(value "$level" cells_slvt))) -gt $((slvt_limit * $(value "$level" cells_logic))) ]; then
+      misses="$misses, $level SLVT $(share "$(value "$level" cells_slvt)" "$(value "$level" cells_logic)")% over ${slvt_limit}%"
+    fi
     total_all=$((total_all + count * $(value "$level" cells_all)))
     total_logic=$((total_logic + count * $(value "$level" cells_logic)))
     total_slvt=$((total_slvt + count * $(value "$level" cells_slvt)))
   done
   printf "| %-11s | %6s | %12d | %12d | %9d | %7s | %11s | %11s | %11s | %10s | %11s |\n" \
     total "" "$total_all" "$total_logic" "$total_slvt" "$(share "$total_slvt" "$total_logic")" "" "" "" "" ""
+  if [ $((100 * total_slvt)) -gt $((slvt_limit * total_logic)) ]; then
+    misses="$misses, block SLVT $(share "$total_slvt" "$total_logic")% over ${slvt_limit}%"
+  fi
   echo
   echo "cells (all): standard cells with fill, tap and decap; cells (std): without them."
   echo "SLVT %: cells whose master ends in _SL over cells (std); limit ${slvt_limit}%."
