@@ -52,10 +52,10 @@ named as in Gyantse-GRD specification, section 9.2.
 +-------+--------------------------------------------+-----------+--------------------------------------+------------------------+--------------------------------+
 | R7    | Stream A leaves bins 40 to 43 cached. New  | medium    | Credits flow only once ``ENABLE`` is | ``tables``             | Pass                           |
 |       | ``PHASE`` and ``W_STEP`` values written    |           | set. Table writes are accepted only  |                        |                                |
-|       | between streams are accepted, and stream B |           | while disabled and idle, else        |                        |                                |
-|       | hits the old kernels. After reset the      |           | PSLVERR, and an accepted write       |                        |                                |
-|       | first miss builds from tables never        |           | invalidates all tags.                |                        |                                |
-|       | loaded.                                    |           |                                      |                        |                                |
+|       | between streams are accepted, and stream B |           | while disabled and either idle or    |                        |                                |
+|       | hits the old kernels. After reset the      |           | held by an earlier write, else       |                        |                                |
+|       | first miss builds from tables never        |           | PSLVERR, and an accepted write       |                        |                                |
+|       | loaded.                                    |           | invalidates all tags.                |                        |                                |
 +-------+--------------------------------------------+-----------+--------------------------------------+------------------------+--------------------------------+
 | R8    | With a registered ready across the         | medium    | A credit-based ``drn_`` interface    | ``backpressure``       | Pass                           |
 |       | partition boundary, a drain under          |           | and an 8-entry output FIFO after the |                        |                                |
@@ -123,12 +123,12 @@ named as in Gyantse-GRD specification, section 9.2.
 |       |                                            |           |                                      |                        | to 200 ps late (runs 07 to 09) |
 |       |                                            |           |                                      |                        |                                |
 +-------+--------------------------------------------+-----------+--------------------------------------+------------------------+--------------------------------+
-| S1    | ``ENABLE`` is cleared with 20 visibilities | high      | Table writes are accepted only while | ``tables``             | Pass                           |
-|       | still in the FIFO, and the tables are      |           | ``ENABLE`` = 0 and ``IDLE`` = 1. An  |                        |                                |
-|       | rewritten. The kernel is idle, so the      |           | accepted write sets ``TABLES_HELD``, |                        |                                |
-|       | writes are accepted, and the waiting       |           | which holds dispatch until           |                        |                                |
-|       | visibilities build from the new tables.    |           | ``ENABLE`` is written 1.             |                        |                                |
-|       | Words sent with held credits are           |           |                                      |                        |                                |
+| S1    | ``ENABLE`` is cleared with 20 visibilities | high      | Table writes are accepted while      | ``tables``, and its    | Pass                           |
+|       | still in the FIFO, and the tables are      |           | ``ENABLE`` = 0 and either ``IDLE`` = | case of a word sent    |                                |
+|       | rewritten. The kernel is idle, so the      |           | 1 or ``TABLES_HELD`` = 1. An         | with a held credit     |                                |
+|       | writes are accepted, and the waiting       |           | accepted write sets ``TABLES_HELD``, | after the first write  |                                |
+|       | visibilities build from the new tables.    |           | which holds dispatch until           | of a load              |                                |
+|       | Words sent with held credits are           |           | ``ENABLE`` is written 1.             |                        |                                |
 |       | dispatched before the load ends.           |           |                                      |                        |                                |
 +-------+--------------------------------------------+-----------+--------------------------------------+------------------------+--------------------------------+
 | S2    | The sender holds 40 credits when           | high      | An ``owed`` counter, 64 after reset, | ``credits``            | Pass                           |

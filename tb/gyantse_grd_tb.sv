@@ -151,6 +151,7 @@ module gyantse_grd_tb;
   // Register shadow
   bit          enable           = 1'b0;
   bit          tables_held      = 1'b0;
+  int          words_waiting    = 0;
   int unsigned dropped_count    = 0;
   int unsigned overrun_count    = 0;
   int unsigned inrange_count    = 0;
@@ -767,7 +768,8 @@ module gyantse_grd_tb;
     if (address == CTRL) begin
       enable = data[0];
       if (data[0]) begin
-        tables_held = 1'b0;
+        tables_held   = 1'b0;
+        words_waiting = 0;
       end else begin
         credit_stop = cycle + 3;
       end
@@ -856,6 +858,7 @@ module gyantse_grd_tb;
     credit_stop    = -1;
     enable         = 1'b0;
     tables_held    = 1'b0;
+    words_waiting  = 0;
     dropped_count  = 0;
     overrun_count  = 0;
     inrange_count  = 0;
@@ -1273,6 +1276,13 @@ module gyantse_grd_tb;
     model_vis(word);
     send_vis(word, 1'b0);
 
+    // Sent on a held credit while the tables are held, the word waits in the FIFO
+    if (tables_held && in_range(word)) begin
+      words_waiting++;
+      build_probe_armed = 1'b0;
+      apb_expect(1'b0, STATUS, '0, 1'b0, 1'b1, 32'hA, "STATUS with a word waiting for ENABLE in the FIFO");
+    end
+
     // The first word after a table load or a core reset misses with the core idle
     if (build_probe_armed && in_range(word) && !in_window) begin
       build_probe_armed = 1'b0;
@@ -1314,6 +1324,7 @@ module gyantse_grd_tb;
     logic [31:0] value;
     bit          error;
     int          segment;
+    string       label;
 
     segment = 0;
     start_epoch(0);
@@ -1330,12 +1341,20 @@ module gyantse_grd_tb;
           program_vis(payload);
         end
         OP_WRITE: begin
-          apb_expect(1'b1, payload[43:32], payload[31:0], 1'b0, 1'b0, '0, $sformatf("program record %0d", pc));
+          label = $sformatf("program record %0d", pc);
+          if (words_waiting == 1) begin
+            label = {label, " with a word waiting in the FIFO"};
+          end else if (words_waiting > 1) begin
+            label = $sformatf("%s with %0d words waiting in the FIFO", label, words_waiting);
+          end
+          apb_expect(1'b1, payload[43:32], payload[31:0], 1'b0, 1'b0, '0, label);
 
-          // Nothing was sent since the core took the table write, so it is still idle
+          // Only words that wait for ENABLE were sent since the core took the
+          // table write, so the core is idle unless one waits
           if (is_table(payload[43:32]) &&
               !(program_memory[pc+1][79:72] == OP_WRITE && is_table(program_memory[pc+1][43:32]))) begin
-            apb_expect(1'b0, STATUS, '0, 1'b0, 1'b1, 32'hB, $sformatf("STATUS after table load at record %0d", pc));
+            apb_expect(1'b0, STATUS, '0, 1'b0, 1'b1, words_waiting > 0 ? 32'hA : 32'hB,
+                       $sformatf("STATUS after table load at record %0d", pc));
           end
         end
         OP_WRITE_ERR: begin
