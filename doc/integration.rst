@@ -121,6 +121,10 @@ Clock     ``func``           ``shift``  Ports timed against it
 ``pclk``  10 ns              10 ns      APB, chain 23
 ========  =================  =========  ====================================
 
+In ``shift`` ``scan_en`` is timed against both clocks. Either clock may run slower than its rated period,
+``clk`` up to 8 ns and ``pclk`` up to 25 ns, at any ratio and phase. The minimum reset lengths, counted in
+``pclk`` periods, hold over that range.
+
 4.2 Insertion delay
 -------------------
 

@@ -76,7 +76,7 @@ two counters in the core domain, ``owed`` (credits still to be returned) and ``h
 holds). They follow these rules.
 
 #. A core reset sets ``owed`` to 64 and ``held`` to 0.
-#. ``vis_credit`` pulses, at most once per cycle, while ``owed`` > 0, ``CTRL.ENABLE`` = 1 and
+#. ``vis_credit`` pulses in every cycle while ``owed`` > 0, ``CTRL.ENABLE`` = 1 and
    ``STATUS.CLEARED`` = 1. Each pulse decrements ``owed`` and increments ``held``.
 #. A word that arrives while ``held`` = 0 is dropped and counts in ``OVERRUN``. It changes neither counter
    and is not checked further.
@@ -110,7 +110,8 @@ beat is transferred. ``tile_tready`` may be low for any number of cycles, and no
 
 A tile is 256 beats, n = 0 to 255, in order. ``tile_tuser`` holds the tile index on every beat, and
 ``tile_tlast`` is 1 on beat 255 only. Beats of different tiles never interleave, although ``tile_tvalid`` may
-be low between beats of one tile. Tiles of one lane leave in the order they were drained, and the order
+be low between beats of one tile. With ``tile_tready`` held at 1, the 256 beats of a tile leave on 256
+consecutive cycles. Tiles of one lane leave in the order they were drained, and the order
 across lanes is free. A tile index appears again whenever a lane reopens it, and the memory fabric adds the
 copies.
 
@@ -145,12 +146,14 @@ Offset      Name          Access     Reset value  Fields
                                                   command and a write of 0 has no effect. It reads 1 while the
                                                   command is pending.
 0x004       ``STATUS``    ro         0x0000_0000  [0] ``IDLE``, the FIFO is empty, no dispatch is in flight, no
-                                                  build is pending or running and every lane is idle. [1]
-                                                  ``CLEARED``, every lane has cleared its banks. [2] ``BUILD``,
-                                                  a build is pending or running. [3] ``TABLES_HELD``, a table
-                                                  write was accepted since ``ENABLE`` was last set. The value
-                                                  becomes 0x0000_0003 once the lanes have cleared, about 130
-                                                  cycles after the reset.
+                                                  build is pending or running and every lane is idle. ``IDLE``
+                                                  does not cover tile beats that wait in the output FIFO and
+                                                  slice. [1] ``CLEARED``, every lane has cleared its banks. [2]
+                                                  ``BUILD``, a build is pending or running. [3]
+                                                  ``TABLES_HELD``, a table write was accepted since ``ENABLE``
+                                                  was last set. It reads 0x0000_0000 until the lanes have
+                                                  cleared, about 130 cycles after the reset, and then
+                                                  0x0000_0003.
 0x008       ``DROPPED``   ro         0x0000_0000  Words dropped for ``u0`` or ``v0`` > 24, wrapping at 2^32.
 0x00C       ``OVERRUN``   ro         0x0000_0000  Words received without a credit, wrapping at 2^32.
 0x010       ``BUILDS``    ro         0x0000_0000  Builds started, wrapping at 2^32.
@@ -162,17 +165,21 @@ Offset      Name          Access     Reset value  Fields
 ==========  ============  =========  ===========  ==============================================================
 
 Reads of a write-only register return 0. Every register but ``ID`` is core-side, and an access to it crosses
-to ``clk`` through a request and acknowledge handshake and takes about 4 to 7 ``pclk`` cycles. ``ID`` is
-read without the handshake.
+to ``clk`` through a request and acknowledge handshake and takes 6 ``pclk`` cycles, setup and completing cycles
+included, with both clocks at their rated periods, and longer with a slower ``clk``. ``ID``, unmapped addresses
+and accesses while the core is in reset take 3.
 
 4.2 Table-class writes
 ----------------------
 
-A write to ``W_ORIGIN``, ``W_STEP``, ``PHASE`` or ``TAPER`` is accepted only while ``ENABLE`` = 0 and
-``IDLE`` = 1. An accepted write reaches the kernel, invalidates all four cache tags and sets ``TABLES_HELD``.
+A write to ``W_ORIGIN``, ``W_STEP``, ``PHASE`` or ``TAPER`` is accepted while ``ENABLE`` = 0 and either
+``IDLE`` = 1 or ``TABLES_HELD`` = 1. An accepted write reaches the kernel, invalidates all four cache tags and
+sets ``TABLES_HELD``.
 While ``TABLES_HELD`` is 1 no visibility is dispatched. A write of ``CTRL`` with ``ENABLE`` = 1 clears
 ``TABLES_HELD``, and the next visibility misses and builds its bin from the new tables. A table-class write at
-any other time completes with PSLVERR and has no effect.
+any other time completes with PSLVERR and has no effect. The core takes a table write at one ``clk`` edge within
+its transfer. A word that arrived before that edge counts towards ``IDLE``, and one that arrives at that edge or
+later waits in the FIFO until ``ENABLE`` is written 1.
 
 4.3 PSLVERR
 -----------
@@ -184,7 +191,7 @@ Access         Case
 =============  ===========================================================
 read or write  Unmapped address.
 write          ``STATUS``, ``DROPPED``, ``OVERRUN``, ``BUILDS`` or ``ID``.
-write          Table class while ``ENABLE`` = 1 or ``IDLE`` = 0.
+write          Table class while ``ENABLE`` = 1, or ``IDLE`` = 0 and ``TABLES_HELD`` = 0.
 read or write  Any register but ``ID`` while the core is in reset.
 =============  ===========================================================
 
@@ -207,11 +214,14 @@ specification, section 5.2.
      - ``rst_n`` alone
      - ``presetn`` alone
    * - ``vis_``
-     - ``vis_credit`` is 0 and words are ignored and not counted. The sender must drop its credits when
-       ``rst_n`` is asserted. Credits flow again once ``ENABLE`` has been written 1 and the lanes have cleared.
+     - ``vis_credit`` can still be 1 at the first two ``clk`` edges after the assertion and is 0 from then
+       on. The sender ignores ``vis_credit`` while ``rst_n`` is low. Words are ignored and not counted. The
+       sender must drop its credits when ``rst_n`` is asserted. Credits flow again once ``ENABLE`` has been
+       written 1 and the lanes have cleared.
      - Unaffected.
    * - ``tile_``
-     - ``tile_tvalid`` is 0. A tile being sent is cut without ``tile_tlast``, and open tiles are lost.
+     - ``tile_tvalid`` can still be 1 at the first two ``clk`` edges after the assertion and is 0 from
+       then on. A tile being sent is cut without ``tile_tlast``, and open tiles are lost.
      - Unaffected.
    * - APB
      - ``ID`` reads normally. Other accesses complete with PSLVERR. ``CTRL`` and the counters read 0
@@ -236,7 +246,9 @@ rewrites such a register.
      - Asserted in the setup cycle or while waiting
      - Asserted in the completing cycle
    * - ``rst_n``
-     - The access completes with PSLVERR within 4 ``pclk`` cycles. A table register holds the old or the new
+     - The access completes with PSLVERR within 4 ``pclk`` cycles, unless it would have completed within 3
+       ``pclk`` cycles of the assertion, because the APB side sees the reset through a two-flop synchronizer.
+       Such an access completes as it would without the reset. A table register holds the old or the new
        value. The other core-side registers are reset.
      - The access completes as it would without the reset.
    * - ``presetn``
@@ -261,8 +273,8 @@ Reset        Outcome
              ``rst_n`` rising completes either normally or with PSLVERR and no effect, because the APB side sees
              the release through a two-flop synchronizer. Later accesses complete normally. ``ID`` reads
              normally. A word on ``vis_`` is dropped, because the sender holds no credit. It is counted in
-             ``OVERRUN`` if it arrives after the core has left reset, two ``clk`` edges after ``rst_n`` rises,
-             and is ignored before. ``tile_tvalid`` stays 0 until a lane drains a tile.
+             ``OVERRUN`` if it arrives at the fourth ``clk`` edge after ``rst_n`` rises or later, and is
+             ignored before. ``tile_tvalid`` stays 0 until a lane drains a tile.
 ``presetn``  An access whose setup cycle is the first ``pclk`` cycle after ``presetn`` rises is held with
              ``pready`` low until the APB side leaves reset two ``pclk`` edges later, and then completes
              normally. ``vis_`` and ``tile_`` are unaffected.
@@ -281,12 +293,15 @@ Table write against a build                 PSLVERR and no effect, because ``IDL
 Table write against ``ENABLE``              PSLVERR and no effect while ``ENABLE`` = 1. APB carries one transfer at a
                                             time, so a table write and a ``CTRL`` write never overlap.
 Words sent after an accepted table write    They enter the FIFO with the sender's held credits and wait there until
-                                            ``ENABLE`` is written 1. Further table writes then complete with PSLVERR,
-                                            because ``IDLE`` is 0.
+                                            ``ENABLE`` is written 1. Further table writes are still accepted, because
+                                            dispatch is held.
 Drain command against the stream            The command waits until the block is empty. Visibilities that arrive while
                                             it is pending are processed first and belong to the tiles it drains. A
                                             visibility arriving after the flush opens a fresh tile, also with the index
                                             just drained. A second request while one is pending has no further effect.
+                                            The command is pending from the ``clk`` edge at which the core takes the
+                                            ``CTRL`` write, within its transfer, to the edge at which ``CTRL.DRAIN``
+                                            falls.
 Miss against a referenced way               A way with accepted visibilities that have not read all their taps is never
                                             rebuilt. The miss waits, with all issue held, until the least recently used
                                             unreferenced way is free.

@@ -129,8 +129,8 @@ The issue stage captures ``iss_data`` and ``iss_drain`` when ``iss_valid`` is as
 word is pushed with ``iss_way`` into the two-entry queue if ``iss_hold`` is 0, and dropped if it is 1. A
 visibility is started when the lane is free, and its start frees a queue entry with an ``iss_credit`` pulse.
 
-A visibility with the drain-first flag first drains the open tile, exactly as the drain command does. The
-visibility's tile then becomes the open tile. The footprint is walked one column at a time, ``j`` = 0 to 7,
+A visibility with the drain-first flag first drains the open tile, exactly as the drain command does. It
+starts, and frees its queue entry, once the drain has ended. The visibility's tile then becomes the open tile. The footprint is walked one column at a time, ``j`` = 0 to 7,
 with ``POINTS`` consecutive rows per cycle starting at row 0, so a column takes ceil(8 / ``POINTS``) cycles.
 Each cycle reads one cache word and the bank words of the current cells. The complex multiply takes two
 stages, and the bank read data is registered before the adder. The sums are written back a few cycles later,
@@ -418,7 +418,8 @@ top APB                    1       ``pclk``  [23]
 =========================  ======  ========  ===============================
 
 Each partition has ``scan_en``, ``scan_in[3:0]`` and ``scan_out[3:0]``. In the RTL ``scan_out`` is tied to 0
-and ``scan_in`` is unread. In ``shift``, ``scan_en`` is 1 and ``rst_n`` is 1 by case analysis. In ``func``,
+and ``scan_in`` is unread. In ``shift``, ``rst_n`` is 1 by case analysis, and ``scan_en`` is an input timed
+at the shift period like the others, to the scan flops and to the clock gates' test enables. In ``func``,
 ``scan_en`` is 0 and the scan ports carry no data.
 
 6 Floorplan
