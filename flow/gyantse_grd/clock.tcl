@@ -277,6 +277,73 @@ proc grd_clock_supply {pin type} {
 puts "GRD: [grd_clock_leaf_split pclk 60.0] pclk leaves split"
 estimate_parasitics -placement
 
+# A leaf of the named clock whose buffer stands more than reach um from its
+# sinks' centre is moved to that centre. In run 24's narrowed top the tree
+# builder's branch point for clkbuf_3_2_0_pclk lay inside the kernel, and the
+# buffer was pushed out to the kernel's west edge (172.9, 181.2 um), 46 um
+# north of its 19 registers (x 154 to 177 um, y 134 to 137 um): 29 clock
+# pins read 70 to 103 ps of slew at TT against 60 ps. The longer input
+# wire is the parent's, which the detour step below leads round a block if
+# it has to. A centre inside a hard block is reported and left.
+proc grd_clock_leaf_centre {clock reach} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set boxes [grd_clock_block_boxes]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match "clkbuf_*_$clock" [$inst getName]]} continue
+    set out ""
+    foreach term [$inst getITerms] {
+      if {[$term isOutputSignal]} { set out [$term getNet] }
+    }
+    if {$out eq "" || $out eq "NULL"} continue
+    set sinks 0
+    set cx 0.0
+    set cy 0.0
+    set leaf 1
+    foreach term [$out getITerms] {
+      if {![$term isInputSignal]} continue
+      if {[string match clkload* [[$term getInst] getName]]} continue
+      set master [[$term getInst] getMaster]
+      if {[string match BUF* [$master getName]] || [string match INV* [$master getName]]} {
+        set leaf 0
+        break
+      }
+      lassign [$term getAvgXY] found x y
+      set cx [expr {$cx + $x}]
+      set cy [expr {$cy + $y}]
+      incr sinks
+    }
+    if {!$leaf || $sinks == 0} continue
+    set cx [expr {round($cx / $sinks)}]
+    set cy [expr {round($cy / $sinks)}]
+    set box [$inst getBBox]
+    set bx [expr {([$box xMin] + [$box xMax]) / 2}]
+    set by [expr {([$box yMin] + [$box yMax]) / 2}]
+    set distance [expr {(abs($cx - $bx) + abs($cy - $by)) / double($dbu)}]
+    if {$distance <= $reach} continue
+    set inside 0
+    foreach hard $boxes {
+      lassign $hard x0 y0 x1 y1
+      set halo [expr {2 * $dbu}]
+      if {$cx > $x0 - $halo && $cx < $x1 + $halo && $cy > $y0 - $halo && $cy < $y1 + $halo} {
+        set inside 1
+      }
+    }
+    if {$inside} {
+      puts [format "GRD: %s leaf %s stands %.0f um from its %d sinks, whose centre lies in a hard block: left" \
+        $clock [$inst getName] $distance $sinks]
+      continue
+    }
+    $inst setLocation [expr {$cx - ([$box xMax] - [$box xMin]) / 2}] [expr {$cy - ([$box yMax] - [$box yMin]) / 2}]
+    $inst setPlacementStatus PLACED
+    puts [format "GRD: %s leaf %s moved %.0f um to the centre of its %d sinks (%.1f, %.1f) um" \
+      $clock [$inst getName] $distance $sinks [expr {$cx / double($dbu)}] [expr {$cy / double($dbu)}]]
+    incr moved
+  }
+  return $moved
+}
+
 # Clock buffers that the tree builder's obstruction step pushed to the far
 # side of a partition. In run 22's narrowed top the H-tree of pclk, whose 87
 # registers lie west and east of the kernel, had its branch points inside
@@ -512,6 +579,9 @@ proc grd_clock_block_detours {margin spacing master_name} {
   }
   return [list $chains $added $registers]
 }
+puts "GRD: [grd_clock_leaf_centre pclk 20.0] pclk leaves moved to their sinks' centre"
+estimate_parasitics -placement
+
 lassign [grd_clock_block_detours 3.0 80.0 BUFx12f_ASAP7_75t_L] detours added across
 puts "GRD: $detours clock loads led round hard blocks by $added buffers, $across clock pins across a block left as they are"
 estimate_parasitics -placement

@@ -69,7 +69,7 @@ if {[catch {
   while {$round < 5} {
     incr round
     global_route -start_incremental
-    set changed [grd_slew_fix 250.0 60.0 210.0]
+    set changed [grd_slew_fix 250.0 60.0 210.0 150.0 0.7]
     if {$changed > 0 && [catch { detailed_placement } message]} {
       error "detailed placement after the slew repair failed: $message"
     }

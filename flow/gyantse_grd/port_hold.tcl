@@ -885,7 +885,15 @@ set ::grd_slew_strong {BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
 # which the global route had put at 236.3 ps. Of the pins over 200 ps at
 # global route, routing raised the worst by a factor of 1.42 (base) and 1.46
 # (narrowed), the median by 0.91 to 0.92.
-proc grd_slew_fix {threshold reach {block_threshold ""}} {
+#
+# A net whose driver reaches a load more than long_um away is taken from
+# long_share of its threshold on: run 24's narrowed top read 357.0 and
+# 338.2 ps routed at u_drain.tile_tdata[176] and [156], on 224 um wires that
+# the global route had put at 185 and 200 ps. A net whose driver has an
+# input net in the same round waits for the next round, unless that net
+# was left as it was: run 24's rounds re-buffered such nets each time
+# (narrowed 117, 80, 79, 79 and 79 nets, 316 buffers along wires).
+proc grd_slew_fix {threshold reach {block_threshold ""} {long_um 0.0} {long_share 1.0}} {
   set block  [ord::get_db_block]
   set dbu    [$block getDbUnitsPerMicron]
   set along  [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
@@ -896,6 +904,7 @@ proc grd_slew_fix {threshold reach {block_threshold ""}} {
     set block_threshold $threshold
   }
   set nets [dict create]
+  set near [dict create]
   set block_driven [dict create]
   foreach inst [$block getInsts] {
     foreach iterm [$inst getITerms] {
@@ -915,122 +924,189 @@ proc grd_slew_fix {threshold reach {block_threshold ""}} {
         if {![dict exists $nets [$net getName]] || [dict get $nets [$net getName]] < $slew} {
           dict set nets [$net getName] $slew
         }
+      } elseif {$long_um > 0.0 && $slew ne "" && $slew > $long_share * $limit} {
+        if {![dict exists $near [$net getName]] || [dict get $near [$net getName]] < $slew} {
+          dict set near [$net getName] $slew
+        }
       }
     }
+  }
+
+  # Long wires near the threshold
+  set long_count 0
+  dict for {name slew} $near {
+    if {[dict exists $nets $name]} continue
+    set net [$block findNet $name]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    lassign [$driver getAvgXY] found dx dy
+    set far 0.0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [$iterm getAvgXY] found lx ly
+      set far [expr {max($far, (abs($lx - $dx) + abs($ly - $dy)) / double($dbu))}]
+    }
+    if {$far <= $long_um} continue
+    dict set nets $name $slew
+    incr long_count
+    puts [format "GRD: slew %.0f ps on %s, a load %.0f um from its driver: taken as a long wire" $slew $name $far]
   }
   set swapped 0
   set inserted 0
   set along_count 0
   set left 0
-  dict for {name slew} $nets {
-    set net [$block findNet $name]
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      puts [format "GRD: slew %.0f ps on %s, driven by a pin: left" $slew $name]
-      incr left
-      continue
-    }
-    set inst   [$driver getInst]
-    set master [[$inst getMaster] getName]
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} { lappend loads $iterm }
-    }
-    lassign [$driver getAvgXY] found dx dy
-    set far 0.0
-    foreach load $loads {
-      lassign [$load getAvgXY] found lx ly
-      set far [expr {max($far, (abs($lx - $dx) + abs($ly - $dy)) / double($dbu))}]
-    }
-    set kept_net [expr {[$net isDoNotTouch] || [llength [$net getBTerms]] > 0 || [llength $loads] == 0}]
-    if {!$kept_net && $far > $reach} {
-      # Loads within half the reach stay on the driver
-      set far_loads {}
-      set cx 0.0
-      set cy 0.0
-      foreach load $loads {
-        lassign [$load getAvgXY] found lx ly
-        if {(abs($lx - $dx) + abs($ly - $dy)) / double($dbu) <= $reach / 2.0} continue
-        lappend far_loads $load
-        set cx [expr {$cx + $lx}]
-        set cy [expr {$cy + $ly}]
+  set waited 0
+  set changed_nets [dict create]
+  set waits [dict create]
+  set deferred {}
+  foreach pass {first second} {
+    set queue [expr {$pass eq "first" ? [dict keys $nets] : $deferred}]
+    foreach name $queue {
+      set slew [dict get $nets $name]
+      set net [$block findNet $name]
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        puts [format "GRD: slew %.0f ps on %s, driven by a pin: left" $slew $name]
+        incr left
+        continue
       }
-      set cx [expr {$cx / [llength $far_loads]}]
-      set cy [expr {$cy / [llength $far_loads]}]
-      set spot ""
-      foreach fraction {0.5 0.6 0.4 0.7 0.3 0.8 0.2} {
-        set x [expr {$dx + $fraction * ($cx - $dx)}]
-        set y [expr {$dy + $fraction * ($cy - $dy)}]
-        if {![grd_slew_blocked $x $y 2.0]} {
-          set spot [list $x $y $fraction]
-          break
+      set inst   [$driver getInst]
+      set master [[$inst getMaster] getName]
+
+      # Driver input in the same round
+      if {$pass eq "first" && ![[$inst getMaster] isBlock]} {
+        set upstream {}
+        foreach iterm [$inst getITerms] {
+          if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+          set input_name [[$iterm getNet] getName]
+          if {$input_name ne $name && [dict exists $nets $input_name]} {
+            lappend upstream $input_name
+          }
         }
-      }
-      if {$spot eq ""} {
-        set free [grd_slew_spot $dx $dy $cx $cy 2.0 30.0 2.0]
-        if {$free ne ""} {
-          lassign $free x y
-          set buffer [grd_slew_buffer $net $far_loads $along $x $y slew_round]
-          incr along_count
-          puts [format "GRD: slew %.0f ps on %s (farthest load %.0f um from %s): its line crosses a block, BUFx6f %s at the free spot (%.1f, %.1f) um to %d loads" \
-            $slew $name $far [$inst getName] $buffer [expr {$x / $dbu}] [expr {$y / $dbu}] [llength $far_loads]]
+        if {[llength $upstream]} {
+          lappend deferred $name
+          dict set waits $name $upstream
           continue
         }
       }
-      if {$spot ne ""} {
-        lassign $spot x y fraction
-        set buffer [grd_slew_buffer $net $far_loads $along $x $y slew_along]
-        incr along_count
-        puts [format "GRD: slew %.0f ps on %s (farthest load %.0f um from %s): BUFx6f %s at %.1f of the way to %d loads, (%.1f, %.1f) um" \
-          $slew $name $far [$inst getName] $buffer $fraction [llength $far_loads] [expr {$x / $dbu}] [expr {$y / $dbu}]]
+      if {$pass eq "second"} {
+        set pending ""
+        foreach input_name [dict get $waits $name] {
+          if {[dict exists $changed_nets $input_name]} {
+            set pending $input_name
+          }
+        }
+        if {$pending ne ""} {
+          puts [format "GRD: slew %.0f ps on %s: waits, its driver's input net %s changed this round" $slew $name $pending]
+          incr waited
+          continue
+        }
+      }
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads $iterm }
+      }
+      lassign [$driver getAvgXY] found dx dy
+      set far 0.0
+      foreach load $loads {
+        lassign [$load getAvgXY] found lx ly
+        set far [expr {max($far, (abs($lx - $dx) + abs($ly - $dy)) / double($dbu))}]
+      }
+      set kept_net [expr {[$net isDoNotTouch] || [llength [$net getBTerms]] > 0 || [llength $loads] == 0}]
+      if {!$kept_net && $far > $reach} {
+        # Loads within half the reach stay on the driver
+        set far_loads {}
+        set cx 0.0
+        set cy 0.0
+        foreach load $loads {
+          lassign [$load getAvgXY] found lx ly
+          if {(abs($lx - $dx) + abs($ly - $dy)) / double($dbu) <= $reach / 2.0} continue
+          lappend far_loads $load
+          set cx [expr {$cx + $lx}]
+          set cy [expr {$cy + $ly}]
+        }
+        set cx [expr {$cx / [llength $far_loads]}]
+        set cy [expr {$cy / [llength $far_loads]}]
+        set spot ""
+        foreach fraction {0.5 0.6 0.4 0.7 0.3 0.8 0.2} {
+          set x [expr {$dx + $fraction * ($cx - $dx)}]
+          set y [expr {$dy + $fraction * ($cy - $dy)}]
+          if {![grd_slew_blocked $x $y 2.0]} {
+            set spot [list $x $y $fraction]
+            break
+          }
+        }
+        if {$spot eq ""} {
+          set free [grd_slew_spot $dx $dy $cx $cy 2.0 30.0 2.0]
+          if {$free ne ""} {
+            lassign $free x y
+            set buffer [grd_slew_buffer $net $far_loads $along $x $y slew_round]
+            incr along_count
+            dict set changed_nets $name 1
+            puts [format "GRD: slew %.0f ps on %s (farthest load %.0f um from %s): its line crosses a block, BUFx6f %s at the free spot (%.1f, %.1f) um to %d loads" \
+              $slew $name $far [$inst getName] $buffer [expr {$x / $dbu}] [expr {$y / $dbu}] [llength $far_loads]]
+            continue
+          }
+        }
+        if {$spot ne ""} {
+          lassign $spot x y fraction
+          set buffer [grd_slew_buffer $net $far_loads $along $x $y slew_along]
+          incr along_count
+          dict set changed_nets $name 1
+          puts [format "GRD: slew %.0f ps on %s (farthest load %.0f um from %s): BUFx6f %s at %.1f of the way to %d loads, (%.1f, %.1f) um" \
+            $slew $name $far [$inst getName] $buffer $fraction [llength $far_loads] [expr {$x / $dbu}] [expr {$y / $dbu}]]
+          continue
+        }
+        puts [format "GRD: slew %.0f ps on %s: no free spot along its %.0f um" $slew $name $far]
+      }
+      set strength ""
+      regexp {^(BUFx\d+f?|HB\dxp67)_ASAP7_75t_([LRS]L?)} $master -> strength flavour
+      if {$strength ne "" && $strength ni $::grd_slew_strong && ![[$inst getMaster] isBlock]} {
+        set flavour_name [expr {$flavour eq "SL" ? "SL" : $flavour}]
+        set strong [[ord::get_db] findMaster BUFx6f_ASAP7_75t_$flavour_name]
+        if {$strong eq "NULL"} {
+          error "GRD: no master BUFx6f_ASAP7_75t_$flavour_name"
+        }
+        set kept [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        $inst swapMaster $strong
+        $inst setDoNotTouch $kept
+        incr swapped
+        dict set changed_nets $name 1
+        puts [format "GRD: slew %.0f ps on %s: %s from %s to %s" $slew $name [$inst getName] $master [$strong getName]]
         continue
       }
-      puts [format "GRD: slew %.0f ps on %s: no free spot along its %.0f um" $slew $name $far]
-    }
-    set strength ""
-    regexp {^(BUFx\d+f?|HB\dxp67)_ASAP7_75t_([LRS]L?)} $master -> strength flavour
-    if {$strength ne "" && $strength ni $::grd_slew_strong && ![[$inst getMaster] isBlock]} {
-      set flavour_name [expr {$flavour eq "SL" ? "SL" : $flavour}]
-      set strong [[ord::get_db] findMaster BUFx6f_ASAP7_75t_$flavour_name]
-      if {$strong eq "NULL"} {
-        error "GRD: no master BUFx6f_ASAP7_75t_$flavour_name"
+      if {$kept_net} {
+        puts [format "GRD: slew %.0f ps on %s, a kept net or one that reaches a pin: left" $slew $name]
+        incr left
+        continue
       }
-      set kept [$inst isDoNotTouch]
-      $inst setDoNotTouch 0
-      $inst swapMaster $strong
-      $inst setDoNotTouch $kept
-      incr swapped
-      puts [format "GRD: slew %.0f ps on %s: %s from %s to %s" $slew $name [$inst getName] $master [$strong getName]]
-      continue
-    }
-    if {$kept_net} {
-      puts [format "GRD: slew %.0f ps on %s, a kept net or one that reaches a pin: left" $slew $name]
-      incr left
-      continue
-    }
-    set order {BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f}
-    if {$strength ne "" && [lsearch $order $strength] >= 0 && $strength ne "BUFx12f" && ![[$inst getMaster] isBlock]} {
-      set strong [[ord::get_db] findMaster BUFx12f_ASAP7_75t_$flavour]
-      if {$strong eq "NULL"} {
-        error "GRD: no master BUFx12f_ASAP7_75t_$flavour"
+      set order {BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f}
+      if {$strength ne "" && [lsearch $order $strength] >= 0 && $strength ne "BUFx12f" && ![[$inst getMaster] isBlock]} {
+        set strong [[ord::get_db] findMaster BUFx12f_ASAP7_75t_$flavour]
+        if {$strong eq "NULL"} {
+          error "GRD: no master BUFx12f_ASAP7_75t_$flavour"
+        }
+        set kept [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        $inst swapMaster $strong
+        $inst setDoNotTouch $kept
+        incr swapped
+        dict set changed_nets $name 1
+        puts [format "GRD: slew %.0f ps on %s: %s from %s to %s (%d loads within %.0f um)" $slew $name [$inst getName] $master [$strong getName] [llength $loads] $far]
+        continue
       }
-      set kept [$inst isDoNotTouch]
-      $inst setDoNotTouch 0
-      $inst swapMaster $strong
-      $inst setDoNotTouch $kept
-      incr swapped
-      puts [format "GRD: slew %.0f ps on %s: %s from %s to %s (%d loads within %.0f um)" $slew $name [$inst getName] $master [$strong getName] [llength $loads] $far]
-      continue
+      if {$strength ne ""} {
+        puts [format "GRD: slew %.0f ps on %s, driven by %s from %.0f um: left" $slew $name $master $far]
+        incr left
+        continue
+      }
+      set buffer [grd_slew_buffer $net $loads $along $dx $dy slew_drive]
+      incr inserted
+      dict set changed_nets $name 1
+      puts [format "GRD: slew %.0f ps on %s: BUFx6f %s beside driver %s" $slew $name $buffer [$inst getName]]
     }
-    if {$strength ne ""} {
-      puts [format "GRD: slew %.0f ps on %s, driven by %s from %.0f um: left" $slew $name $master $far]
-      incr left
-      continue
-    }
-    set buffer [grd_slew_buffer $net $loads $along $dx $dy slew_drive]
-    incr inserted
-    puts [format "GRD: slew %.0f ps on %s: BUFx6f %s beside driver %s" $slew $name $buffer [$inst getName]]
   }
-  puts "GRD: slew repair: [dict size $nets] nets over $threshold ps ($block_threshold ps from a partition), $along_count buffers along the wire, $swapped drivers made stronger, $inserted buffers beside their drivers, $left left"
+  puts "GRD: slew repair: [dict size $nets] nets over $threshold ps ($block_threshold ps from a partition; $long_count long wires from $long_share of it), $along_count buffers along the wire, $swapped drivers made stronger, $inserted buffers beside their drivers, $waited waiting for their driver's input, $left left"
   return [expr {$swapped + $inserted + $along_count}]
 }
