@@ -1,41 +1,49 @@
 #!/usr/bin/env python3
 # ============================================================================
-# check_macro_ir.py : top-level static drop at macro pins
+# check_macro_ir.py : top-level static drop at cells and macro pins
 # ============================================================================
 import argparse
 import gzip
 import json
 import math
-import operator
 import os
 import re
 import subprocess
 import sys
 import tomllib
 
+# The vector sums run on one thread: the machine is shared with flow runs.
+for variable in ("OMP_NUM_THREADS", "OPENBLAS_NUM_THREADS", "MKL_NUM_THREADS"):
+    os.environ.setdefault(variable, "1")
+
+import numpy as np
+
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
 DEFAULT_ODB       = "build/gyantse_grd/results/asap7/gyantse_grd/base/6_final.odb"
 DEFAULT_LIMITS    = "signoff/gyantse_grd.limits.toml"
-DEFAULT_INSTANCES = "build/signoff/gyantse_grd/power/instances.tsv"
+DEFAULT_SIGNOFF   = "build/signoff"
 DEFAULT_SCRATCH   = "build/macro_ir"
+TOP_REPORTS       = "gyantse_grd{suffix}"
+INSTANCE_TABLE    = "power/instances.tsv"
 PARTITION_REPORTS = {
-    "grd_lane":   "build/signoff/grd_lane{suffix}/report.json",
-    "grd_kernel": "build/signoff/grd_kernel{suffix}/report.json",
+    "grd_lane":   "grd_lane{suffix}/report.json",
+    "grd_kernel": "grd_kernel{suffix}/report.json",
 }
-# Sign-off folders of a derived revision carry its name (gyantse_grd-narrowed)
-REPORT_SUFFIX     = ""
 NETS              = ("VDD", "VSS")
 SOURCE_LAYER      = "M7"
+RAIL_LAYER        = "M1"
 SET_RC            = "setRC.tcl"
 TECH_LEF          = "lef/asap7_tech_1x_201209.lef"
 SUPPLY_LIBERTY    = "lib/NLDM/asap7sc7p5t_SIMPLE_RVT_TT_nldm_211120.lib.gz"
 SEGMENT_UM        = 0.5
-MARGIN_PITCHES    = 2.5
+BUCKET_UM         = 2.0
 CG_TOLERANCE      = 1e-10
 CG_ITERATIONS     = 20000
 RESIDUAL_LIMIT    = 1e-6
-OPENROAD_TIMEOUT  = 300
+OPENROAD_TIMEOUT  = 600
+PLACED            = ("PLACED", "FIRM", "LOCKED", "COVER")
+LISTED            = 3
 GROUND            = 0
 
 
@@ -150,7 +158,7 @@ def dump_database(odb_path, scratch):
         os.remove(out_path)
     helper = os.path.join(ROOT, "scripts", "macro_ir_dump.py")
     environment = dict(os.environ, MACRO_IR_ODB=odb_path, MACRO_IR_OUT=out_path, MACRO_IR_NETS=" ".join(NETS))
-    command = ["openroad", "-python", "-no_splash", "-exit", helper]
+    command = ["openroad", "-python", "-no_splash", "-exit", "-threads", "1", helper]
     with open(log_path, "w") as log:
         try:
             result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, env=environment,
@@ -175,6 +183,8 @@ class Geometry:
         self.sources = {net: [] for net in NETS}
         self.macros = []
         self.pins = []
+        self.cells = {}
+        self.cell_pins = {}
         with open(path) as handle:
             for number, line in enumerate(handle, 1):
                 fields = line.rstrip("\n").split("\t")
@@ -186,6 +196,8 @@ class Geometry:
             raise CheckError(f"{path}: no units or die area")
         if not self.macros:
             raise CheckError(f"{path}: no macro instances")
+        if not self.cells:
+            raise CheckError(f"{path}: no standard cells")
 
     def record(self, fields):
         kind = fields[0]
@@ -213,6 +225,13 @@ class Geometry:
         elif kind == "pin":
             self.pins.append({"inst": fields[1], "term": fields[2], "net": fields[3], "layer": fields[4],
                               "box": box(fields[5])})
+        elif kind == "cell":
+            if fields[3] not in ("logic", "physical"):
+                raise ValueError(fields[3])
+            self.cells[fields[1]] = {"master": fields[2], "logic": fields[3] == "logic", "status": fields[4],
+                                     "box": box(fields[5])}
+        elif kind == "cellpin":
+            self.cell_pins.setdefault(fields[1], []).append((fields[3], fields[4], box(fields[5])))
 
 
 def cut_sizes(text):
@@ -245,32 +264,63 @@ def inside(rect, outer):
     return outer[0] <= rect[0] and outer[1] <= rect[1] and rect[2] <= outer[2] and rect[3] <= outer[3]
 
 
+def listed(names):
+    names = sorted(names)
+    text = ", ".join(names[:LISTED])
+    return text + (f" and {len(names) - LISTED} more" if len(names) > LISTED else "")
+
+
 # ----------------------------------------------------------------------------
-# Macro currents
+# Powers
 # ----------------------------------------------------------------------------
-def macro_powers(geometry, limits, instances_path):
-    partition_mw = {}
+def read_power_table(path):
+    lines = read_text(path, "instance power table").splitlines()
+    header = lines[0].split("\t") if lines else []
+    if "instance" not in header or "cell" not in header or "total_w" not in header:
+        raise CheckError(f"{path}: no instance, cell and total_w columns")
+    name_column = header.index("instance")
+    cell_column = header.index("cell")
+    power_column = header.index("total_w")
+    rows = {}
+    for number, line in enumerate(lines[1:], 2):
+        if not line.strip():
+            continue
+        fields = line.split("\t")
+        if len(fields) != len(header):
+            raise CheckError(f"{path}:{number}: {len(fields)} fields where the header has {len(header)}")
+        name = fields[name_column].replace("\\", "")
+        try:
+            watts = float(fields[power_column])
+        except ValueError:
+            raise CheckError(f"{path}:{number}: unreadable total_w '{fields[power_column]}'")
+        if not math.isfinite(watts) or watts < 0:
+            raise CheckError(f"{path}:{number}: total_w {watts} of {name}")
+        if name in rows:
+            raise CheckError(f"{path}:{number}: second row for {name}")
+        rows[name] = (fields[cell_column], watts)
+    if not rows:
+        raise CheckError(f"{path}: no rows")
+    return rows
+
+
+def partition_powers(signoff, suffix):
+    powers = {}
     for master, report in PARTITION_REPORTS.items():
-        path = project_path(report.format(suffix=REPORT_SUFFIX))
+        path = os.path.join(signoff, report.format(suffix=suffix))
         try:
             with open(path) as handle:
-                partition_mw[master] = float(json.load(handle)["figures"]["power_mw"])
+                powers[master] = float(json.load(handle)["figures"]["power_mw"])
         except FileNotFoundError:
             raise CheckError(f"no sign-off report {path}")
         except (ValueError, KeyError, TypeError):
             raise CheckError(f"{path}: no figures.power_mw")
+        if not math.isfinite(powers[master]) or powers[master] <= 0:
+            raise CheckError(f"{path}: power_mw {powers[master]}")
+    return powers
 
-    rows = {}
-    text = read_text(instances_path, "instance power table").splitlines()
-    header = text[0].split("\t") if text else []
-    if "instance" not in header or "cell" not in header or "total_w" not in header:
-        raise CheckError(f"{instances_path}: no instance, cell and total_w columns")
-    for line in text[1:]:
-        fields = line.split("\t")
-        if len(fields) == len(header):
-            rows[fields[header.index("instance")].replace("\\", "")] = fields
+
+def macro_powers(geometry, limits, rows, partition_mw, table_path):
     extra_mw = limits.get("power", {}).get("macro_mw", {})
-
     powers = {}
     for macro in geometry.macros:
         name = macro["name"].replace("\\", "")
@@ -279,27 +329,64 @@ def macro_powers(geometry, limits, instances_path):
             powers[macro["name"]] = partition_mw[master]
             continue
         if name not in rows:
-            raise CheckError(f"{instances_path}: no power for macro {name}")
-        fields = rows[name]
-        if fields[header.index("cell")] != master:
-            raise CheckError(f"{instances_path}: {name} is {fields[header.index('cell')]}, not {master}")
+            raise CheckError(f"{table_path}: no power for macro {name}")
+        cell, watts = rows[name]
+        if cell != master:
+            raise CheckError(f"{table_path}: {name} is {cell}, not {master}")
         if master not in extra_mw:
             raise CheckError(f"limits: no power.macro_mw for {master}")
         try:
-            powers[macro["name"]] = float(fields[header.index("total_w")]) * 1e3 + float(extra_mw[master])
-        except ValueError:
-            raise CheckError(f"{instances_path}: unreadable total_w for {name}")
+            powers[macro["name"]] = watts * 1e3 + float(extra_mw[master])
+        except (TypeError, ValueError):
+            raise CheckError(f"limits: unreadable power.macro_mw for {master}")
     return powers
 
 
+# Physical cells (taps, fillers, decaps) without a row draw nothing; every logic cell needs its row.
+def cell_powers(geometry, rows, table_path):
+    powers = {}
+    missing = []
+    unplaced = []
+    mismatched = []
+    idle = 0
+    for name, cell in geometry.cells.items():
+        key = name.replace("\\", "")
+        if key not in rows:
+            if cell["logic"]:
+                missing.append(key)
+            else:
+                idle += 1
+            continue
+        master, watts = rows[key]
+        if master != cell["master"]:
+            mismatched.append(f"{key} ({master}, not {cell['master']})")
+            continue
+        if watts > 0 and cell["status"] not in PLACED:
+            unplaced.append(key)
+        powers[name] = watts
+    if missing:
+        raise CheckError(f"{table_path}: no power for {len(missing)} cells: {listed(missing)}")
+    if mismatched:
+        raise CheckError(f"{table_path}: {len(mismatched)} rows of another cell: {listed(mismatched)}")
+    if unplaced:
+        raise CheckError(f"{len(unplaced)} cells with power are not placed: {listed(unplaced)}")
+
+    known = {name.replace("\\", "") for name in geometry.cells}
+    known.update(macro["name"].replace("\\", "") for macro in geometry.macros)
+    strangers = [name for name in rows if name not in known]
+    if strangers:
+        raise CheckError(f"{table_path}: {len(strangers)} rows name no instance of the database: "
+                         f"{listed(strangers)}")
+    return powers, idle
+
+
 # ----------------------------------------------------------------------------
-# Resistor network of one net around one macro
+# Resistor network of one net over the whole top
 # ----------------------------------------------------------------------------
 class Shape:
-    __slots__ = ("index", "layer", "rect", "kind", "via", "node", "axis", "stops", "nodes")
+    __slots__ = ("layer", "rect", "kind", "via", "node", "axis", "stops", "nodes")
 
-    def __init__(self, index, layer, rect, kind, via=None):
-        self.index = index
+    def __init__(self, layer, rect, kind, via=None):
         self.layer = layer
         self.rect = rect
         self.kind = kind
@@ -311,28 +398,31 @@ class Shape:
 
 
 class Network:
-    def __init__(self, geometry, resistance, net, macro, margin, segment_um):
+    def __init__(self, geometry, resistance, net, segment_um, loads):
         self.geometry = geometry
         self.resistance = resistance
         self.net = net
-        self.macro = macro
         self.dbu = geometry.dbu
         self.segment = int(round(segment_um * self.dbu))
-        outline = macro["box"]
-        self.window = clip((outline[0] - margin, outline[1] - margin, outline[2] + margin, outline[3] + margin),
-                           geometry.die)
+        self.window = geometry.die
         self.shapes = []
         self.vias = []
         self.points = [(None, 0, 0)]
         self.parent = [0]
-        self.resistors = []
+        self.first = []
+        self.second = []
+        self.ohms = []
         self.injection = {}
+        self.macro_pins = {}
+        self.taps = []
+        self.cell_node = {}
         self.collect()
+        self.attach(loads)
         self.connect()
 
-    # shapes in the window
+    # shapes on the die
     def add_shape(self, layer, rect, kind, via=None):
-        shape = Shape(len(self.shapes), layer, rect, kind, via)
+        shape = Shape(layer, rect, kind, via)
         self.shapes.append(shape)
         return shape
 
@@ -344,8 +434,6 @@ class Network:
             part = clip(rect, self.window)
             if part:
                 self.add_shape(SOURCE_LAYER, part, "source")
-        if not any(shape.kind == "source" for shape in self.shapes):
-            raise CheckError(f"{self.net}: no {SOURCE_LAYER} source in the window of {self.macro['name']}")
 
         for layer, rect in self.geometry.wires[self.net]:
             part = clip(rect, self.window)
@@ -359,18 +447,14 @@ class Network:
             if part and layer != SOURCE_LAYER:
                 self.add_shape(layer, part, "wire")
 
-        self.target_pins = []
         for pin in self.geometry.pins:
             if pin["net"] != self.net:
                 continue
             part = clip(pin["box"], self.window)
-            if part is None:
-                continue
+            if part != pin["box"]:
+                raise CheckError(f"{pin['inst']}: {self.net} pin shape outside the die")
             shape = self.add_shape(pin["layer"], part, "pin")
-            if pin["inst"] == self.macro["name"]:
-                if part != pin["box"]:
-                    raise CheckError(f"{self.macro['name']}: pin shape outside its own window")
-                self.target_pins.append(shape)
+            self.macro_pins.setdefault(pin["inst"], []).append(shape)
 
         for number, via in enumerate(self.geometry.vias[self.net]):
             self.add_via(number, via)
@@ -401,26 +485,54 @@ class Network:
             if len(enclosures) == 2:
                 self.vias.append((enclosures[0], enclosures[1], ohms))
 
-    # same-layer overlaps
+    # cells onto the rails
+    def attach(self, loads):
+        bucket = int(BUCKET_UM * self.dbu)
+        rails = {}
+        for shape in self.shapes:
+            if shape.kind == "wire" and shape.layer == RAIL_LAYER:
+                for j in range(shape.rect[1] // bucket, shape.rect[3] // bucket + 1):
+                    rails.setdefault(j, []).append(shape)
+        stranded = []
+        for name, amps in loads:
+            boxes = [rect for net, layer, rect in self.geometry.cell_pins.get(name, ())
+                     if net == self.net and layer == RAIL_LAYER]
+            best = None
+            for rect in boxes:
+                for j in range(rect[1] // bucket, rect[3] // bucket + 1):
+                    for rail in rails.get(j, ()):
+                        x0 = max(rect[0], rail.rect[0])
+                        y0 = max(rect[1], rail.rect[1])
+                        x1 = min(rect[2], rail.rect[2])
+                        y1 = min(rect[3], rail.rect[3])
+                        if x0 >= x1 or y0 >= y1:
+                            continue
+                        area = (x1 - x0) * (y1 - y0)
+                        if best is None or area > best[0]:
+                            best = (area, rail, ((x0 + x1) // 2, (y0 + y1) // 2))
+            if best is None:
+                stranded.append(name)
+                continue
+            self.taps.append((name, best[1], best[2], amps))
+        if stranded:
+            raise CheckError(f"{self.net}: {len(stranded)} cells touch no {RAIL_LAYER} rail of the net: "
+                             f"{listed(stranded)}")
+
+    # same-layer overlaps, each pair found once in the bucket of its lower-left corner
     def overlaps(self):
-        cell = 2 * self.dbu
+        cell = int(BUCKET_UM * self.dbu)
         buckets = {}
         for shape in self.shapes:
             x0, y0, x1, y1 = shape.rect
             for i in range(x0 // cell, x1 // cell + 1):
                 for j in range(y0 // cell, y1 // cell + 1):
-                    buckets.setdefault((shape.layer, i, j), []).append(shape.index)
-        seen = set()
+                    buckets.setdefault((shape.layer, i, j), []).append(shape)
         pairs = []
-        for members in buckets.values():
+        for (layer, i, j), members in buckets.items():
             for first in range(len(members)):
-                a = self.shapes[members[first]]
+                a = members[first]
                 for second in range(first + 1, len(members)):
-                    b = self.shapes[members[second]]
-                    key = (a.index, b.index) if a.index < b.index else (b.index, a.index)
-                    if key in seen:
-                        continue
-                    seen.add(key)
+                    b = members[second]
                     if a.kind == "source" and b.kind == "source":
                         continue
                     if a.via is not None and a.via == b.via:
@@ -429,7 +541,7 @@ class Network:
                     y0 = max(a.rect[1], b.rect[1])
                     x1 = min(a.rect[2], b.rect[2])
                     y1 = min(a.rect[3], b.rect[3])
-                    if x0 > x1 or y0 > y1:
+                    if x0 > x1 or y0 > y1 or x0 // cell != i or y0 // cell != j:
                         continue
                     if (a.kind == "enclosure" or b.kind == "enclosure") and (x0 == x1 or y0 == y1):
                         continue
@@ -464,8 +576,6 @@ class Network:
 
     def connect(self):
         pairs = self.overlaps()
-        self.centre = ((self.macro["box"][0] + self.macro["box"][2]) // 2,
-                       (self.macro["box"][1] + self.macro["box"][3]) // 2)
 
         for shape in self.shapes:
             if shape.kind == "source":
@@ -476,12 +586,18 @@ class Network:
                 continue
             shape.axis = "x" if (x1 - x0) >= (y1 - y0) else "y"
             shape.stops = {x0, x1} if shape.axis == "x" else {y0, y1}
-            if shape in self.target_pins:
-                shape.stops.add(self.position(shape, self.centre))
+        for macro in self.geometry.macros:
+            centre = self.centre(macro)
+            for shape in self.macro_pins.get(macro["name"], ()):
+                if shape.stops is not None:
+                    shape.stops.add(self.position(shape, centre))
         for a, b, point in pairs:
             for shape in (a, b):
                 if shape.stops is not None:
                     shape.stops.add(self.position(shape, point))
+        for name, rail, point, amps in self.taps:
+            if rail.stops is not None:
+                rail.stops.add(self.position(rail, point))
 
         for shape in self.shapes:
             if shape.stops is None:
@@ -499,7 +615,8 @@ class Network:
             middle = (y0 + y1) // 2 if shape.axis == "x" else (x0 + x1) // 2
             width = (y1 - y0) if shape.axis == "x" else (x1 - x0)
             if width <= 0:
-                raise CheckError(f"{self.net}: zero-width shape on {shape.layer} at {um(self.dbu, x0)}, {um(self.dbu, y0)}")
+                raise CheckError(f"{self.net}: zero-width shape on {shape.layer} at "
+                                 f"{um(self.dbu, x0)}, {um(self.dbu, y0)}")
             sheet = self.resistance.sheet(shape.layer)
             shape.nodes = {}
             previous = None
@@ -508,7 +625,7 @@ class Network:
                 node = self.new_node(shape.layer, *xy)
                 shape.nodes[stop] = node
                 if previous is not None:
-                    self.resistors.append((shape.nodes[previous], node, sheet * (stop - previous) / width))
+                    self.add_resistor(shape.nodes[previous], node, sheet * (stop - previous) / width)
                 previous = stop
             shape.stops = fine
 
@@ -518,7 +635,18 @@ class Network:
         for a, b, point in pairs:
             self.merge(self.node_at(a, point), self.node_at(b, point))
         for lower, upper, ohms in self.vias:
-            self.resistors.append((self.node_at(lower, None), self.node_at(upper, None), ohms))
+            self.add_resistor(self.node_at(lower, None), self.node_at(upper, None), ohms)
+        for name, rail, point, amps in self.taps:
+            self.cell_node[name] = self.node_at(rail, point)
+
+    def add_resistor(self, a, b, ohms):
+        self.first.append(a)
+        self.second.append(b)
+        self.ohms.append(ohms)
+
+    def centre(self, macro):
+        outline = macro["box"]
+        return ((outline[0] + outline[2]) // 2, (outline[1] + outline[3]) // 2)
 
     def find(self, node):
         root = node
@@ -537,26 +665,27 @@ class Network:
             a, b = b, a
         self.parent[b] = a
 
-    # macro current on its pins
-    def inject(self, amps, point_model):
-        if not self.target_pins:
-            raise CheckError(f"{self.macro['name']}: no {self.net} pin shapes")
-        self.injection = {}
+    # macro currents on their pins, cell currents at their taps
+    def inject(self, macro, amps, point_model):
+        pins = self.macro_pins.get(macro["name"])
+        if not pins:
+            raise CheckError(f"{macro['name']}: no {self.net} pin shapes")
+        centre = self.centre(macro)
         # The point model ties the pin shapes' centre nodes into one terminal, as the solver does.
         if point_model:
-            terminal = self.node_at(self.target_pins[0], self.centre)
-            for shape in self.target_pins[1:]:
-                self.merge(terminal, self.node_at(shape, self.centre))
+            terminal = self.node_at(pins[0], centre)
+            for shape in pins[1:]:
+                self.merge(terminal, self.node_at(shape, centre))
             self.add_current(terminal, amps)
             return
         lengths = []
-        for shape in self.target_pins:
+        for shape in pins:
             x0, y0, x1, y1 = shape.rect
             lengths.append(max(x1 - x0, y1 - y0))
         total = sum(lengths)
         if total <= 0:
-            raise CheckError(f"{self.macro['name']}: {self.net} pin shapes have no length")
-        for shape, length in zip(self.target_pins, lengths):
+            raise CheckError(f"{macro['name']}: {self.net} pin shapes have no length")
+        for shape, length in zip(pins, lengths):
             if shape.stops is None:
                 self.add_current(shape.node, amps * length / total)
                 continue
@@ -565,8 +694,19 @@ class Network:
                 self.add_current(shape.nodes[first], half)
                 self.add_current(shape.nodes[second], half)
 
+    def inject_cells(self):
+        for name, rail, point, amps in self.taps:
+            self.add_current(self.cell_node[name], amps)
+
     def add_current(self, node, amps):
         self.injection[node] = self.injection.get(node, 0.0) + amps
+
+    def pin_nodes(self, shape):
+        return [shape.node] if shape.stops is None else list(shape.nodes.values())
+
+    def where(self, node):
+        layer, x, y = self.points[node]
+        return f"{layer} ({um(self.dbu, x)}, {um(self.dbu, y)})"
 
 
 def um(dbu, value):
@@ -577,205 +717,157 @@ def um(dbu, value):
 # Solver
 # ----------------------------------------------------------------------------
 def solve(network):
-    find = network.find
-    neighbours = {}
-    to_ground = {}
-    for a, b, ohms in network.resistors:
-        if ohms <= 0:
-            raise CheckError(f"{network.net}: non-positive resistance {ohms}")
-        a = find(a)
-        b = find(b)
-        if a == b:
-            continue
-        conductance = 1.0 / ohms
-        if a == GROUND or b == GROUND:
-            other = b if a == GROUND else a
-            to_ground[other] = to_ground.get(other, 0.0) + conductance
-            neighbours.setdefault(other, {})
-            continue
-        row = neighbours.setdefault(a, {})
-        row[b] = row.get(b, 0.0) + conductance
-        row = neighbours.setdefault(b, {})
-        row[a] = row.get(a, 0.0) + conductance
-    injection = {}
-    for node, amps in network.injection.items():
-        root = find(node)
-        if root == GROUND:
-            continue
-        injection[root] = injection.get(root, 0.0) + amps
+    roots = np.array(network.parent, dtype=np.int64)
+    while True:
+        jumped = roots[roots]
+        if np.array_equal(jumped, roots):
+            break
+        roots = jumped
+    ohms = np.array(network.ohms)
+    if len(ohms) == 0 or not (ohms > 0).all():
+        raise CheckError(f"{network.net}: no resistors or a non-positive resistance")
+    first = roots[np.array(network.first, dtype=np.int64)]
+    second = roots[np.array(network.second, dtype=np.int64)]
+    keep = first != second
+    first, second, conductance = first[keep], second[keep], 1.0 / ohms[keep]
+    count = len(roots)
 
     # reachable from the sources
-    reached = set(to_ground)
-    frontier = list(to_ground)
-    while frontier:
-        node = frontier.pop()
-        for other in neighbours[node]:
-            if other not in reached:
-                reached.add(other)
-                frontier.append(other)
-    for shape in network.target_pins:
-        nodes = [shape.node] if shape.stops is None else list(shape.nodes.values())
-        if not any(find(node) in reached or find(node) == GROUND for node in nodes):
-            layer, x, y = network.points[nodes[0]]
-            raise CheckError(f"{network.macro['name']}: {network.net} pin shape on {layer} at "
-                             f"({um(network.dbu, x)}, {um(network.dbu, y)}) has no via path to a source")
-    for node in injection:
-        if node not in reached:
-            raise CheckError(f"{network.macro['name']}: {network.net} current on a floating node")
+    ends = np.concatenate((first, second))
+    others = np.concatenate((second, first))
+    order = np.argsort(ends, kind="stable")
+    others = others[order]
+    starts = np.zeros(count + 1, dtype=np.int64)
+    starts[1:] = np.cumsum(np.bincount(ends, minlength=count))
+    reached = np.zeros(count, dtype=bool)
+    reached[GROUND] = True
+    frontier = np.array([GROUND], dtype=np.int64)
+    while frontier.size:
+        low = starts[frontier]
+        sizes = starts[frontier + 1] - low
+        offsets = np.repeat(low - np.cumsum(sizes) + sizes, sizes) + np.arange(sizes.sum())
+        following = np.unique(others[offsets])
+        following = following[~reached[following]]
+        reached[following] = True
+        frontier = following
 
-    rows = {node: dict(neighbours[node]) for node in reached}
-    grounds = {node: to_ground.get(node, 0.0) for node in reached}
-    currents = {node: injection.get(node, 0.0) for node in reached}
+    for name, pins in network.macro_pins.items():
+        for shape in pins:
+            nodes = network.pin_nodes(shape)
+            if not reached[roots[nodes]].any():
+                raise CheckError(f"{name}: {network.net} pin shape at {network.where(nodes[0])} "
+                                 f"has no via path to a source")
+    floating = [name for name, node in network.cell_node.items() if not reached[roots[node]]]
+    if floating:
+        raise CheckError(f"{network.net}: {len(floating)} cells on rails with no via path to a source: "
+                         f"{listed(floating)}")
+    injected = np.array(list(network.injection), dtype=np.int64)
+    amps = np.array(list(network.injection.values()))
+    if injected.size and not reached[roots[injected]].all():
+        raise CheckError(f"{network.net}: current on a floating node")
 
-    # series and stub reduction
-    eliminated = []
-    queue = [node for node in rows if len(rows[node]) <= 2]
-    alive = set(rows)
-    while queue:
-        node = queue.pop()
-        if node not in alive or len(rows[node]) > 2:
-            continue
-        row = rows[node]
-        total = sum(row.values()) + grounds[node]
-        if total <= 0:
-            raise CheckError(f"{network.net}: isolated node in the reduction")
-        links = list(row.items())
-        for other, conductance in links:
-            del rows[other][node]
-            grounds[other] += conductance * grounds[node] / total
-            currents[other] += currents[node] * conductance / total
-        if len(links) == 2:
-            (a, ga), (b, gb) = links
-            bridge = ga * gb / total
-            rows[a][b] = rows[a].get(b, 0.0) + bridge
-            rows[b][a] = rows[b].get(a, 0.0) + bridge
-        eliminated.append((node, total, links, currents[node]))
-        alive.discard(node)
-        del rows[node]
-        for other, _ in links:
-            if len(rows[other]) <= 2:
-                queue.append(other)
-
-    # conjugate gradient on the rest
-    order = sorted(alive)
-    index = {node: position for position, node in enumerate(order)}
-    diagonal = [sum(rows[node].values()) + grounds[node] for node in order]
-    columns = [[index[other] for other in rows[node]] for node in order]
-    values = [list(rows[node].values()) for node in order]
-    rhs = [currents[node] for node in order]
-    solution, iterations = conjugate_gradient(diagonal, columns, values, rhs, network)
-
-    volts = {GROUND: 0.0}
-    for node, value in zip(order, solution):
-        volts[node] = value
-    for node, total, links, amps in reversed(eliminated):
-        volts[node] = (amps + sum(conductance * volts[other] for other, conductance in links)) / total
-
-    # residual on the whole network
-    worst = 0.0
-    for node in reached:
-        flow = to_ground.get(node, 0.0) * volts[node]
-        for other, conductance in neighbours[node].items():
-            flow += conductance * (volts[node] - volts[other])
-        worst = max(worst, abs(flow - injection.get(node, 0.0)))
-    supplied = sum(injection.values())
-    if supplied <= 0 or worst > RESIDUAL_LIMIT * supplied:
-        raise CheckError(f"{network.macro['name']} {network.net}: solution residual {worst:.3g} A "
-                         f"against {supplied:.3g} A injected")
-    return volts, {"nodes": len(reached), "solved": len(order), "iterations": iterations}
-
-
-def conjugate_gradient(diagonal, columns, values, rhs, network):
-    size = len(rhs)
-    if size == 0:
-        return [], 0
-    getter = [operator.itemgetter(*row) if len(row) > 1 else None for row in columns]
+    # conductance matrix of the reached nodes, ground folded into the diagonal
+    unknowns = np.flatnonzero(reached)
+    unknowns = unknowns[unknowns != GROUND]
+    index = np.full(count, -1, dtype=np.int64)
+    index[unknowns] = np.arange(len(unknowns))
+    size = len(unknowns)
+    live = reached[first]
+    first, second, conductance = first[live], second[live], conductance[live]
+    to_ground = (first == GROUND) | (second == GROUND)
+    grounded = np.where(first[to_ground] == GROUND, second[to_ground], first[to_ground])
+    diagonal = np.bincount(index[grounded], weights=conductance[to_ground], minlength=size)
+    rows = index[first[~to_ground]]
+    columns = index[second[~to_ground]]
+    values = conductance[~to_ground]
+    diagonal += np.bincount(rows, weights=values, minlength=size)
+    diagonal += np.bincount(columns, weights=values, minlength=size)
+    targets = index[roots[injected]] if injected.size else np.zeros(0, dtype=np.int64)
+    rhs = np.bincount(targets[targets >= 0], weights=amps[targets >= 0], minlength=size)
 
     def multiply(vector):
-        result = [0.0] * size
-        for i in range(size):
-            row = columns[i]
-            if not row:
-                result[i] = diagonal[i] * vector[i]
-            elif len(row) == 1:
-                result[i] = diagonal[i] * vector[i] - values[i][0] * vector[row[0]]
-            else:
-                result[i] = diagonal[i] * vector[i] - sum(map(operator.mul, values[i], getter[i](vector)))
-        return result
+        return (diagonal * vector - np.bincount(rows, weights=values * vector[columns], minlength=size)
+                - np.bincount(columns, weights=values * vector[rows], minlength=size))
 
-    inverse = [1.0 / value for value in diagonal]
-    solution = [0.0] * size
-    residual = list(rhs)
-    scaled = [r * d for r, d in zip(residual, inverse)]
-    direction = list(scaled)
-    product = sum(map(operator.mul, residual, scaled))
-    target = CG_TOLERANCE * math.sqrt(sum(r * r for r in rhs))
+    solution, iterations = conjugate_gradient(multiply, diagonal, rhs, network.net)
+
+    # residual on the whole network
+    worst = float(np.abs(multiply(solution) - rhs).max())
+    supplied = float(amps.sum())
+    if supplied <= 0 or worst > RESIDUAL_LIMIT * supplied:
+        raise CheckError(f"{network.net}: solution residual {worst:.3g} A against {supplied:.3g} A injected")
+
+    volts = np.zeros(count)
+    volts[unknowns] = solution
+    volts[~reached] = np.nan
+    statistics = {"nodes": count, "solved": size, "iterations": iterations, "residual": worst,
+                  "amps": supplied}
+    return volts[roots], statistics
+
+
+def conjugate_gradient(multiply, diagonal, rhs, net):
+    inverse = 1.0 / diagonal
+    solution = np.zeros_like(rhs)
+    residual = rhs.copy()
+    scaled = residual * inverse
+    direction = scaled.copy()
+    product = residual @ scaled
+    target = CG_TOLERANCE * np.linalg.norm(rhs)
     if target == 0:
         return solution, 0
     for iteration in range(1, CG_ITERATIONS + 1):
         image = multiply(direction)
-        step = product / sum(map(operator.mul, direction, image))
-        solution = [x + step * p for x, p in zip(solution, direction)]
-        residual = [r - step * q for r, q in zip(residual, image)]
-        if math.sqrt(sum(r * r for r in residual)) <= target:
+        step = product / (direction @ image)
+        solution += step * direction
+        residual -= step * image
+        if np.linalg.norm(residual) <= target:
             return solution, iteration
-        scaled = [r * d for r, d in zip(residual, inverse)]
-        following = sum(map(operator.mul, residual, scaled))
-        ratio = following / product
+        scaled = residual * inverse
+        following = residual @ scaled
+        direction = scaled + (following / product) * direction
         product = following
-        direction = [z + ratio * p for z, p in zip(scaled, direction)]
-    raise CheckError(f"{network.macro['name']} {network.net}: conjugate gradient not converged "
-                     f"after {CG_ITERATIONS} iterations")
+    raise CheckError(f"{net}: conjugate gradient not converged after {CG_ITERATIONS} iterations, "
+                     f"residual {np.linalg.norm(residual):.3g} A against {target:.3g} A")
 
 
 # ----------------------------------------------------------------------------
 # Check
 # ----------------------------------------------------------------------------
-def source_pitch(geometry, net):
-    centres = sorted({(rect[0] + rect[2]) // 2 for layer, rect in geometry.sources[net] if layer == SOURCE_LAYER})
-    steps = [b - a for a, b in zip(centres, centres[1:]) if b > a]
-    if not steps:
-        raise CheckError(f"{net}: fewer than two {SOURCE_LAYER} sources")
-    return min(steps)
-
-
 def parse_arguments():
     parser = argparse.ArgumentParser(
-        description="Static drop of the top's own supply wiring at macro and partition pins.",
-        usage="%(prog)s [options]\n       %(prog)s --macro u_lane0 --scale-current 5")
+        description="Static drop of the top's own supply wiring at its cells and at macro and partition pins.",
+        usage="%(prog)s [options]\n       %(prog)s --scale-current 4")
     parser.add_argument("--revision", choices=("base", "narrowed"), default="base",
                         help="revision whose final database and sign-off reports are read by default")
     parser.add_argument("--odb", default=None, help="default: the revision's final top database")
     parser.add_argument("--limits", default=DEFAULT_LIMITS)
+    parser.add_argument("--signoff", default=DEFAULT_SIGNOFF,
+                        help="folder of the sign-off runs, for the partitions' reports and the power table")
     parser.add_argument("--instances", default=None, help="default: the revision's sign-off power table")
     parser.add_argument("--platform", default=None, help="platform directory (default $FLOW_HOME/platforms/asap7)")
     parser.add_argument("--scratch", default=DEFAULT_SCRATCH)
-    parser.add_argument("--margin-pitches", type=float, default=MARGIN_PITCHES,
-                        help=f"window margin in {SOURCE_LAYER} pitches, at least 2")
     parser.add_argument("--segment", type=float, default=SEGMENT_UM, help="longest wire segment, um")
-    parser.add_argument("--scale-current", type=float, default=1.0, help="multiply every macro current")
+    parser.add_argument("--scale-current", type=float, default=1.0, help="multiply every current")
     parser.add_argument("--point-model", action="store_true",
-                        help="all current at one node per pin shape at the macro centre")
-    parser.add_argument("--macro", action="append", help="check only this instance (repeatable)")
+                        help="each macro's current at one node per pin shape at the macro centre")
     return parser.parse_args()
 
 
 def main():
     arguments = parse_arguments()
-    if arguments.margin_pitches < 2:
-        raise CheckError("--margin-pitches must be at least 2")
     if not 0 < arguments.segment <= 1.0:
         raise CheckError("--segment must be in (0, 1] um")
     if arguments.scale_current <= 0:
         raise CheckError("--scale-current must be positive")
 
-    global REPORT_SUFFIX
+    # Sign-off folders of a derived revision carry its name (gyantse_grd-narrowed)
     derived = arguments.revision != "base"
-    REPORT_SUFFIX = "-" + arguments.revision if derived else ""
+    suffix = "-" + arguments.revision if derived else ""
+    signoff = project_path(arguments.signoff)
     if arguments.odb is None:
         arguments.odb = DEFAULT_ODB.replace("/base/", f"/{arguments.revision}/")
     if arguments.instances is None:
-        arguments.instances = DEFAULT_INSTANCES.replace("/gyantse_grd/", f"/gyantse_grd{REPORT_SUFFIX}/")
+        arguments.instances = os.path.join(signoff, TOP_REPORTS.format(suffix=suffix), INSTANCE_TABLE)
     if derived and arguments.scratch == DEFAULT_SCRATCH:
         arguments.scratch = f"{DEFAULT_SCRATCH}_{arguments.revision}"
 
@@ -797,55 +889,78 @@ def main():
     except (tomllib.TOMLDecodeError, KeyError, TypeError, ValueError):
         raise CheckError(f"{limits_path}: no readable limits.ir_drop_pct")
 
+    # Powers
+    table_path = project_path(arguments.instances)
+    rows = read_power_table(table_path)
+    partition_mw = partition_powers(signoff, suffix)
     scratch = project_path(arguments.scratch)
     geometry = Geometry(dump_database(project_path(arguments.odb), scratch))
-    powers = macro_powers(geometry, limits, project_path(arguments.instances))
-    macros = geometry.macros
-    if arguments.macro:
-        macros = [macro for macro in macros if macro["name"] in arguments.macro]
-        missing = set(arguments.macro) - {macro["name"] for macro in macros}
-        if missing:
-            raise CheckError("no macro " + ", ".join(sorted(missing)))
     for pin in geometry.pins:
         if pin["net"] == "-":
             raise CheckError(f"{pin['inst']}: supply pin {pin['term']} is not connected")
+    macro_mw = macro_powers(geometry, limits, rows, partition_mw, table_path)
+    cell_w, idle = cell_powers(geometry, rows, table_path)
+    scale = arguments.scale_current / volts
+    loads = [(name, watts * scale) for name, watts in cell_w.items() if watts > 0]
+    if not loads:
+        raise CheckError(f"{table_path}: no cell draws current")
+    loose = [name for name, amps in loads
+             if any(net == "-" for net, layer, rect in geometry.cell_pins.get(name, ()))]
+    if loose:
+        raise CheckError(f"{len(loose)} cells with power have a supply pin on no net: {listed(loose)}")
 
+    partitions = [macro["name"] for macro in geometry.macros if macro["master"] in partition_mw]
+    partition_total = sum(macro_mw[name] for name in partitions)
     model = "point" if arguments.point_model else "spread"
-    print(f"supply {volts:.3f} V, limit {limit_pct:.2f}%, current model {model}, "
+    print(f"supply {volts:.3f} V, limit {limit_pct:.2f}%, macro current model {model}, "
           f"scale {arguments.scale_current:g}, segment {arguments.segment:g} um")
-    print(f"{'macro':<24} {'master':<18} {'net':<4} {'mA':>8} {'mV':>8} {'%':>6}  {'worst at':<24} "
-          f"{'nodes':>7} {'solved':>7} {'cg':>5}")
+    print(f"power {partition_total:.2f} mW in {len(partitions)} partitions, "
+          f"{sum(macro_mw.values()) - partition_total:.2f} mW in {len(macro_mw) - len(partitions)} macros, "
+          f"{sum(cell_w.values()) * 1e3:.2f} mW in {len(loads)} cells on {RAIL_LAYER} rails "
+          f"({idle} physical cells without a row draw nothing)")
 
+    # Networks
     results = []
     for net in NETS:
-        margin = int(math.ceil(arguments.margin_pitches * source_pitch(geometry, net)))
-        for macro in macros:
-            amps = powers[macro["name"]] * 1e-3 / volts * arguments.scale_current
-            network = Network(geometry, resistance, net, macro, margin, arguments.segment)
-            network.inject(amps, arguments.point_model)
-            solution, statistics = solve(network)
-            worst_node = None
-            worst = -1.0
-            for shape in network.target_pins:
-                nodes = [shape.node] if shape.stops is None else shape.nodes.values()
-                for node in nodes:
-                    value = solution.get(network.find(node), 0.0)
-                    if value > worst:
-                        worst = value
-                        worst_node = node
-            layer, x, y = network.points[worst_node]
-            percent = 100.0 * worst / volts
-            where = f"{layer} ({um(geometry.dbu, x)}, {um(geometry.dbu, y)})"
-            print(f"{macro['name']:<24} {macro['master']:<18} {net:<4} {amps * 1e3:8.2f} {worst * 1e3:8.3f} "
-                  f"{percent:6.3f}  {where:<24} {statistics['nodes']:7d} {statistics['solved']:7d} "
-                  f"{statistics['iterations']:5d}")
-            results.append((percent, macro["name"], net))
+        network = Network(geometry, resistance, net, arguments.segment, loads)
+        for macro in geometry.macros:
+            network.inject(macro, macro_mw[macro["name"]] * 1e-3 * scale, arguments.point_model)
+        network.inject_cells()
+        drop, statistics = solve(network)
+        print(f"{net}: {statistics['nodes']} nodes, {statistics['solved']} solved, "
+              f"{statistics['iterations']} cg iterations, {statistics['amps'] * 1e3:.2f} mA in, "
+              f"residual {statistics['residual']:.2g} A")
 
-    percent, name, net = max(results)
+        # macro and partition pins
+        print(f"  {'macro':<24} {'master':<18} {'mA':>8} {'mV':>8} {'%':>6}  worst at")
+        worst_macro = None
+        for macro in geometry.macros:
+            nodes = [node for shape in network.macro_pins[macro["name"]] for node in network.pin_nodes(shape)]
+            node = max(nodes, key=lambda node: drop[node])
+            where = network.where(node)
+            amps = macro_mw[macro["name"]] * 1e-3 * scale
+            print(f"  {macro['name']:<24} {macro['master']:<18} {amps * 1e3:8.2f} {drop[node] * 1e3:8.3f} "
+                  f"{100.0 * drop[node] / volts:6.3f}  {where}")
+            if worst_macro is None or drop[node] > worst_macro[0]:
+                worst_macro = (drop[node], macro["name"], where)
+
+        # top cells
+        name, node = max(network.cell_node.items(), key=lambda item: drop[item[1]])
+        worst_cell = (drop[node], name, f"({geometry.cells[name]['master']}) {network.where(node)}")
+
+        for label, (value, name, where) in (("cells", worst_cell), ("macros", worst_macro)):
+            percent = 100.0 * value / volts
+            verdict = "over" if percent > limit_pct else "within"
+            print(f"{net} {label:<6} worst {value * 1e3:7.3f} mV {percent:6.3f}%, {verdict} {limit_pct:.2f}%, "
+                  f"at {name} {where}")
+            results.append((percent, name, net))
+        del network
+
+    percent, where, net = max(results)
     if percent > limit_pct:
-        print(f"MACRO IR FAIL worst {percent:.2f}% at {name} {net}, limit {limit_pct:.2f}%")
+        print(f"MACRO IR FAIL worst {percent:.2f}% at {where} {net}, limit {limit_pct:.2f}%")
         return 1
-    print(f"MACRO IR PASS worst {percent:.2f}%")
+    print(f"MACRO IR PASS worst {percent:.2f}% at {where} {net}, limit {limit_pct:.2f}%")
     return 0
 
 

@@ -1,5 +1,5 @@
 # ============================================================================
-# macro_ir_dump.py : supply wiring and macro pins from a database
+# macro_ir_dump.py : supply wiring, macro and cell pins from a database
 # ============================================================================
 import os
 import sys
@@ -23,6 +23,25 @@ def corners(transform, x0, y0, x1, y1):
 
 def box_text(box):
     return " ".join(str(value) for value in box)
+
+
+def supply_pins(inst, record):
+    records = []
+    transform = inst.getTransform()
+    for iterm in inst.getITerms():
+        mterm = iterm.getMTerm()
+        if mterm.getSigType() not in ("POWER", "GROUND"):
+            continue
+        net = iterm.getNet()
+        net_name = net.getName() if net is not None else "-"
+        for mpin in mterm.getMPins():
+            for shape in mpin.getGeometry():
+                if shape.getTechLayer() is None:
+                    continue
+                box = corners(transform, shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())
+                records.append(f"{record}\t{inst.getName()}\t{mterm.getName()}\t{net_name}\t"
+                               f"{shape.getTechLayer().getName()}\t{box_text(box)}")
+    return records
 
 
 # ----------------------------------------------------------------------------
@@ -111,20 +130,21 @@ for inst in block.getInsts():
     bbox = inst.getBBox()
     lines.append(f"macro\t{inst.getName()}\t{master.getName()}\t"
                  f"{bbox.xMin()} {bbox.yMin()} {bbox.xMax()} {bbox.yMax()}")
-    transform = inst.getTransform()
-    for iterm in inst.getITerms():
-        mterm = iterm.getMTerm()
-        if mterm.getSigType() not in ("POWER", "GROUND"):
-            continue
-        net = iterm.getNet()
-        net_name = net.getName() if net is not None else "-"
-        for mpin in mterm.getMPins():
-            for shape in mpin.getGeometry():
-                if shape.getTechLayer() is None:
-                    continue
-                box = corners(transform, shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())
-                lines.append(f"pin\t{inst.getName()}\t{mterm.getName()}\t{net_name}\t"
-                             f"{shape.getTechLayer().getName()}\t{box_text(box)}")
+    lines.extend(supply_pins(inst, "pin"))
+
+# ----------------------------------------------------------------------------
+# Standard cells and their supply pins
+# ----------------------------------------------------------------------------
+# A cell without signal pins (tap, filler, decap) is marked physical.
+for inst in block.getInsts():
+    master = inst.getMaster()
+    if master.isBlock():
+        continue
+    logic = any(mterm.getSigType() not in ("POWER", "GROUND") for mterm in master.getMTerms())
+    bbox = inst.getBBox()
+    lines.append(f"cell\t{inst.getName()}\t{master.getName()}\t{'logic' if logic else 'physical'}\t"
+                 f"{inst.getPlacementStatus()}\t{bbox.xMin()} {bbox.yMin()} {bbox.xMax()} {bbox.yMax()}")
+    lines.extend(supply_pins(inst, "cellpin"))
 
 with open(out_path, "w") as out:
     out.write("\n".join(lines) + "\n")
