@@ -81,8 +81,18 @@ GRD_TOP_ECO_REROUTE  = env ECO_ODB=$(GRD_TOP_ECO_WORK)/inserted.odb ECO_DRC=$(GR
 	  ECO_CLOCK_LAYERS=$(call GRD_TOP_VALUE,MIN_CLK_ROUTING_LAYER)-$(call GRD_TOP_VALUE,MAX_ROUTING_LAYER) \
 	  ECO_THREADS=$(GRD_TOP_ECO_JOBS) \
 	  openroad -exit -no_init -no_splash $(GRD_TOP_FLOW)/eco_reroute.tcl
+# A run that ends with hold or setup misses runs once more on its own output,
+# in second/: in run 25's base top the first run left the vis_ window at
+# -7.02 ps setup (SS) and -10.27 ps hold (FF); a second run on its database,
+# outside the flow, kept 9 swaps and added one delay cell and ended at
+# -0.32 ps setup and +1.76 ps hold.
+GRD_TOP_ECO_SECOND   = mkdir -p $(GRD_TOP_ECO_WORK)/second; \
+	  cp $(GRD_TOP_RESULTS)/5_4_hold_eco.odb $(GRD_TOP_ECO_WORK)/second/first.odb; \
+	  $(GRD_TOP_HOLD_ECO) --input $(GRD_TOP_ECO_WORK)/second/first.odb --work $(GRD_TOP_ECO_WORK)/second \
+	    > $(GRD_TOP_ECO_WORK)/second/hold_eco.log 2>&1
 # The folder whose extraction matches 5_4_hold_eco.odb
 GRD_TOP_ECO_SPEF     = dir=$(GRD_TOP_ECO_WORK); test -d $$dir/retry && dir=$$dir/retry; \
+	  test -d $(GRD_TOP_ECO_WORK)/second && dir=$(GRD_TOP_ECO_WORK)/second; \
 	  spef=$$dir/inserted.spef; test -f $$spef || spef=$$dir/input.spef
 
 $(GRD_TOP_STAGES)/eco.done: $(GRD_TOP_STAGES)/route.done $(GRD_TOP_STAGES)/eco.hash
@@ -99,6 +109,10 @@ $(GRD_TOP_STAGES)/eco.done: $(GRD_TOP_STAGES)/route.done $(GRD_TOP_STAGES)/eco.h
 	  $(GRD_TOP_HOLD_ECO) --input $(GRD_TOP_ECO_WORK)/rerouted.odb --work $(GRD_TOP_ECO_WORK)/retry \
 	    > $(GRD_TOP_ECO_WORK)/retry/hold_eco.log 2>&1; \
 	  status=$$?; log=$(GRD_TOP_ECO_WORK)/retry/hold_eco.log; tail -n 1 $$log; \
+	fi; \
+	if [ $$status -ne 0 ] && tail -n 1 $$log | grep -Eq '^ECO FAIL (hold|setup) -?[0-9.]+ ps in '; then \
+	  $(GRD_TOP_ECO_SECOND); \
+	  status=$$?; log=$(GRD_TOP_ECO_WORK)/second/hold_eco.log; tail -n 1 $$log; \
 	fi; \
 	if [ $$status -ne 0 ] && ! tail -n 1 $$log | grep -Eq '^ECO FAIL (hold|setup) -?[0-9.]+ ps in '; then \
 	  echo "gyantse_grd: hold ECO failed, log $$log" >&2; exit 1; \
