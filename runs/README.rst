@@ -21,7 +21,10 @@ its delay-cell route; its narrowed row is the detailed route stopped with 3 viol
 of the flow after it. Run 23's rows are that run's whole sign-off runs: the kernel's figures are run 22's, and
 both tops met timing and routed clean but failed the sign-off command on slew (both) and clock slew (narrowed). Run
 24's rows are the tops' whole sign-off runs on the new top flow: the base top stood open on the two tool rows
-alone; the narrowed top failed on slew (two pins) and clock slew (one pclk leaf).
+alone; the narrowed top failed on slew (two pins) and clock slew (one pclk leaf). Run 25's rows are the tops'
+whole sign-off runs in one ``make signoff`` from an empty build folder, which signed off all four partitions: the
+base top failed on its ``vis_`` pin registers (setup, hold and port skew), the narrowed top stood open on the two
+tool rows.
 
 ===  =============================  =============  =========  ========  ====  =========  ===  ===========
 Run  Level and change               Stage reached  WNS        TNS       Hold  Overflow   DRC  Area (um2)
@@ -78,4 +81,6 @@ Run  Level and change               Stage reached  WNS        TNS       Hold  Ov
 23   top, narrowed, same            GDS, sign-off  +5.1 ps    0         +1.3  0 GRT      0    die 121,601
 24   top, detour chain, pin drive   GDS, sign-off  +2.4 ps    0         +2.2  0 GRT      0    die 126,719
 24   top, narrowed, ECO reroute     GDS, sign-off  +6.0 ps    0         +1.2  0 GRT      0    die 121,601
+25   top, TABLES_HELD, scan_en      GDS, sign-off  -7.0 ps    -11.7 ps  -10   0 GRT      0    die 126,719
+25   top, narrowed, same            GDS, sign-off  +6.0 ps    0         +3.3  0 GRT      0    die 121,601
 ===  =============================  =============  =========  ========  ====  =========  ===  ===========
