@@ -80,7 +80,11 @@ c13542a). It was run by hand on this run's final databases and power tables::
 
 The narrowed top reads 0.845% (VDD) and 1.398% at ``input184`` (VSS), ``MACRO IR FAIL``. The worst cells are the
 ``vis_`` input buffers at the west end of the centre channel, on M1 rails at y 135.3 to 139.6 um that reach the
-grid only from x = 5.7 um: no via stack joins them to the strap at x = 0.3 um. The sign-off command's own
+grid only from x = 5.7 um. The VSS strap at x = 0.3 um (M5) carries via stacks on the other rails but not on
+these seven, and each of them lies within a via's reach of a ``vis_`` pin's M4 shape (x 0 to 0.3 um; for example
+``vis_data[3]`` at y 135.264 um beside the rail at 135.27 um). The VDD strap at x = 0.49 um, clear of the pins,
+has a stack on every rail. That the pins kept the grid step from placing the stacks is read from these positions,
+not from its log. The sign-off command's own
 ``ir/VSS.voltage.csv`` reads 7.43 mV (1.06%) at ``input4122`` and 8.24 mV (1.18%) at ``input184``. The earlier
 check, which ``make signoff`` ran in this run, read 0.75% at the FIFO macro in both revisions, since the top's
 cells drew no current in it. ``signoff/pending`` now lists the VSS items as misses and keeps only VDD as a

@@ -214,8 +214,10 @@ Open:
   leaves are not mended.
 - Drop at the top's own cells, both revisions: 1.20% (base) and 1.40% (narrowed) on VSS at the `vis_` input
   buffers at the west end of the centre channel, against 1%, by `scripts/check_macro_ir.py` with every source at
-  once (the sign-off command reads 1.06% and 1.18% there). Their M1 rails at y 135.3 to 139.6 um reach the grid
-  only from x = 5.7 um, with no via stack at the strap at x = 0.3 um. The VSS drop items are plain pending rows;
+  once (the sign-off command reads 1.06% and 1.18% there). The VSS strap at x = 0.3 um has no via stack on the
+  rails at y 135.3 to 139.6 um where a `vis_` pin's M4 shape (x 0 to 0.3 um) lies within a via's reach, so those
+  rails reach the grid only from x = 5.7 um (that the pins kept the grid step from placing the stacks is read
+  from their positions, not from its log). The VSS drop items are plain pending rows;
   the VDD items stay `tool:` rows for the command's one-node partition model (2.25% and 2.35% at `u_lane2`),
   where the own check reads the top's cells at 0.61% and 0.85%.
 - Wells: the command reads 3,056 and 3,060 n-wells inside the partitions untapped in the merged GDS while the
