@@ -25,6 +25,7 @@ base top, synthesis to final       19:29 to 20:53  tree 19:42, global route 19:5
 narrowed top                       19:40 to 20:39  route 20:21, ECO 20:36 (``ECO PASS``)
 sign-off runs and own checks       20:59 to 22:05  ``make signoff``, exit 1 on the base top's verdict
 hand-off views and documents       21:57 to 22:12  ``make handoff``, both revisions, then ``make handoff-docs``
+second sign-off run                22:07 to 23:16  ``scripts/signoff.sh`` at a0bb487, the same build
 =================================  ==============  ==============================================================
 
 Results
@@ -71,7 +72,8 @@ Drop at the top's own cells
 ---------------------------
 
 ``scripts/check_macro_ir.py`` now solves one network a net over the whole top with every source at once (commit
-c13542a). It was run by hand on this run's final databases and power tables::
+c13542a). It ran in a second whole sign-off run on this run's build (below), with the same figures as when it
+was first run by hand on the final databases and power tables::
 
   VDD cells  worst   4.290 mV  0.613%, within 1.00%, at grd_skew_buf_4810381 (BUFx12f_ASAP7_75t_R)
   VSS cells  worst   8.385 mV  1.198%, over 1.00%, at input4122 (BUFx6f_ASAP7_75t_R) M1 (0.378, 135.810)
@@ -100,6 +102,16 @@ SLVT share
 24.2%, kernel 13.3%, top 0%, block 17.8% (narrowed 23.1%, 13.2%, 0%, 17.3%), ``FIGURES DONE``. On a copy of the
 lane's placed database with 3,504 RVT cells swapped for SLVT it ended ``FIGURES FAIL grd_lane SLVT 45.2% over
 28%, block SLVT 45.2% over 28%``.
+
+Second sign-off run
+===================
+
+After the drop check and the pending rows changed, ``SIGNOFF_RECORD=1 scripts/signoff.sh`` ran again on the same
+clone, fast-forwarded to a0bb487, and the same build folder (22:07 to 23:16 UTC): the sign-off command whole at
+every level of both revisions and every own check, no build step. Every level read the same verdict and figures
+as in ``make signoff``; the narrowed top is ``SIGNOFF OPEN`` with its VSS drop item on a plain pending row. The
+drop check ended ``MACRO IR FAIL worst 1.20% at input4122 VSS`` (base) and ``1.40% at input184`` (narrowed); the
+others read as below.
 
 Other own checks
 ================

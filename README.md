@@ -95,9 +95,11 @@ them. The run carries the table-write fix (a table-class write is accepted while
 timed in `shift` at every level, the SLVT share judged by `scripts/figures.sh`, and the top flow's slew and
 pclk-leaf steps. Its recorded figures were not kept: `runs/signoff.csv` still holds release 1.0's.
 
-Later commits change no build input of run 25 but one: c13542a and a0bb487 change an own check and the pending
-rows, whose results below are from running them by hand on run 25's data; c3d14bf adds a second routed-ECO run to
-the top's ECO stage, which has not run in the flow.
+A second whole sign-off run, `SIGNOFF_RECORD=1 scripts/signoff.sh` on the same clone and build folder at a0bb487
+(22:07 to 23:16 UTC), ran the present drop check (c13542a) and pending rows (a0bb487): every level read the same
+verdict, and the drop check failed as below. Of the commits after a1023f7 only c3d14bf changes a build input: it
+adds a second routed-ECO run to the top's ECO stage, which has not run in the flow. `make ci` (`.ci/run`) on a
+clean clone of a053e19, empty HOME: 18 passed, 0 failed, 861 s.
 
 | level | base revision | narrowed revision |
 |---|---|---|
@@ -117,7 +119,7 @@ the top's ECO stage, which has not run in the flow.
   fails in both revisions at the `vis_` input buffers at the west end of the centre channel: 1.20% (base) and
   1.40% (narrowed) on VSS, against 1%, on M1 rails that reach the grid from one side only. The sign-off command
   reads 1.06% and 1.18% there. VDD passes (0.61%, 0.85%), as do the macro pins (0.75%). `make signoff` in run 25
-  ran the earlier check, which read 0.75%.
+  ran the earlier check, which read 0.75%; the second sign-off run ran the present one.
 - Own checks otherwise pass: scan shift at every level, wells, four-state, pin comparison, figures (SLVT lane
   24.2%, kernel 13.3%, top 0%, block 17.8%; narrowed 23.1%, 13.2%, 0%, 17.3%).
 
