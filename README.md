@@ -99,7 +99,8 @@ A second whole sign-off run, `SIGNOFF_RECORD=1 scripts/signoff.sh` on the same c
 (22:07 to 23:16 UTC), ran the present drop check (c13542a) and pending rows (a0bb487): every level read the same
 verdict, and the drop check failed as below. Of the commits after a1023f7 only c3d14bf changes a build input: it
 adds a second routed-ECO run to the top's ECO stage, which has not run in the flow. `make ci` (`.ci/run`) on a
-clean clone of a053e19, empty HOME: 18 passed, 0 failed, 861 s.
+clean clone of a053e19, empty HOME: 18 passed, 0 failed, 861 s; on a clean clone of 662e656, 18 passed, 0
+failed, 616 s (later commits change only this README).
 
 | level | base revision | narrowed revision |
 |---|---|---|
