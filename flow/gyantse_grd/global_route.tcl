@@ -82,6 +82,10 @@ grd_vis_long_nets_type CLOCK
 # hold repair put a BUFx2 (hold7806, 35.5 ps) between the narrowed top's
 # window delay cell grd_vis_delay_vis_data_13 and its pin register, which
 # the window cannot take out, and left that pin at -30.6 ps of setup.
+# A net with one kept load among others stops it too: in run 26's narrowed
+# top the stock design repair buffered net5061, whose 43 loads include the
+# kept pin_valid gate _26617_, and stopped with RSZ-3006 (ODB-1211: load pin
+# dont_touch). Such a net is kept for the stock repairs as well.
 proc grd_guard_kept_loads {} {
   set ::grd_guarded_nets {}
   set into 0
@@ -90,7 +94,7 @@ proc grd_guard_kept_loads {} {
     if {[$net isSpecial] || [$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"} continue
     if {[llength [$net getBTerms]]} continue
     set loads 0
-    set kept 1
+    set kept 0
     set driven 0
     foreach term [$net getITerms] {
       if {[$term isOutputSignal]} {
@@ -99,8 +103,8 @@ proc grd_guard_kept_loads {} {
       }
       if {![$term isInputSignal]} continue
       incr loads
-      if {![[$term getInst] isDoNotTouch]} {
-        set kept 0
+      if {[[$term getInst] isDoNotTouch]} {
+        set kept 1
       }
     }
     if {$loads == 0} continue
@@ -114,7 +118,7 @@ proc grd_guard_kept_loads {} {
     $net setDoNotTouch 1
     lappend ::grd_guarded_nets [$net getName]
   }
-  puts "GRD: [llength $::grd_guarded_nets] nets kept for the stock repairs: $into into kept cells only, $from from a kept cell"
+  puts "GRD: [llength $::grd_guarded_nets] nets kept for the stock repairs: $into into a kept cell, $from from a kept cell"
 }
 grd_guard_kept_loads
 
