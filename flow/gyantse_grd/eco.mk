@@ -25,11 +25,16 @@ GRD_TOP_ECO_INSERT   ?=
 GRD_TOP_ECO_SETUP    ?= --setup --setup-bound local --launch-swaps --setup-retry --resize-delay
 # Threads of the ECO's timing sessions and of its detailed route
 GRD_TOP_ECO_JOBS     ?= 4
+# Signal pins over this slew (ps, SS, func) on the routed top get a stronger
+# driver (slew_eco.tcl): sign-off's limit is 320 ps, and the 20 ps between
+# them are left for the driver's move and its nets' new route.
+GRD_TOP_SLEW_ECO_LIMIT ?= 300
 
 GRD_TOP_ECO_KEY      = margin=$(GRD_TOP_ECO_MARGIN) rounds=$(GRD_TOP_ECO_ROUNDS) \
-                       insert=$(GRD_TOP_ECO_INSERT) setup=$(GRD_TOP_ECO_SETUP) jobs=$(GRD_TOP_ECO_JOBS)
+                       insert=$(GRD_TOP_ECO_INSERT) setup=$(GRD_TOP_ECO_SETUP) jobs=$(GRD_TOP_ECO_JOBS) \
+                       slew=$(GRD_TOP_SLEW_ECO_LIMIT)
 GRD_TOP_ECO_INPUTS   = $(GRD_TOP_STAGES)/route.hash $(GRD_TOP_FLOW)/eco.mk $(GRD_TOP_SIGNOFF) \
-                       $(GRD_TOP_FLOW)/clock_eco.tcl $(GRD_TOP_FLOW)/eco_reroute.tcl \
+                       $(GRD_TOP_FLOW)/clock_eco.tcl $(GRD_TOP_FLOW)/eco_reroute.tcl $(GRD_TOP_FLOW)/slew_eco.tcl \
                        $(addprefix $(GRD_TOP_ROOT)/flow/lib/,hold_eco.py hold_eco.tcl) \
                        $(wildcard $(GRD_TOP_ROOT)/constraints/gyantse_grd_*.sdc)
 
@@ -52,6 +57,12 @@ $(GRD_TOP_STAGES)/eco.hash: grd-top-force | $(GRD_TOP_STAGES)/route.done
 # - clock_eco.tcl: faster buffers on a clock gate's own clock path where hold
 #   misses at FF end on its registers (proposed at FF, checked at SS), on the
 #   same extraction; 5_route.odb out.
+# - slew_eco.tcl: signal pins over GRD_TOP_SLEW_ECO_LIMIT at SS get a
+#   stronger driver, on the same extraction. When it changes any, hold_eco.tcl
+#   (step insert, no delay cell) legalises the drivers and routes their nets
+#   again, hold_eco.py times that database in every mode and corner (and
+#   swaps, should it miss; report 5_5_slew_eco.rpt) into 5_route.odb, and
+#   slew_eco.tcl counts the pins over the limit on its extraction.
 GRD_TOP_ECO_WORK     = $(GRD_TOP_WORK)/eco/$(GRD_TOP_VARIANT)
 GRD_TOP_FUNC_SDC     = $(GRD_TOP_ROOT)/constraints/gyantse_grd_func.sdc $(GRD_TOP_ROOT)/constraints/gyantse_grd_func_scan.sdc
 # The clock ECO times the extraction of the last database with new wires:
@@ -90,6 +101,9 @@ GRD_TOP_ECO_SECOND   = mkdir -p $(GRD_TOP_ECO_WORK)/second; \
 	  cp $(GRD_TOP_RESULTS)/5_4_hold_eco.odb $(GRD_TOP_ECO_WORK)/second/first.odb; \
 	  $(GRD_TOP_HOLD_ECO) --input $(GRD_TOP_ECO_WORK)/second/first.odb --work $(GRD_TOP_ECO_WORK)/second \
 	    > $(GRD_TOP_ECO_WORK)/second/hold_eco.log 2>&1
+# The slew ECO's sessions: the slow corner's libraries and the func SDC
+GRD_TOP_SLEW_ECO     = env SLEW_ECO_LIBS=$(GRD_TOP_ECO_WORK)/libraries_slow.txt SLEW_ECO_SDC="$(GRD_TOP_FUNC_SDC)" \
+	  SLEW_ECO_LIMIT=$(GRD_TOP_SLEW_ECO_LIMIT)
 # The folder whose extraction matches 5_4_hold_eco.odb
 GRD_TOP_ECO_SPEF     = dir=$(GRD_TOP_ECO_WORK); test -d $$dir/retry && dir=$$dir/retry; \
 	  test -d $(GRD_TOP_ECO_WORK)/second && dir=$(GRD_TOP_ECO_WORK)/second; \
@@ -127,4 +141,39 @@ $(GRD_TOP_STAGES)/eco.done: $(GRD_TOP_STAGES)/route.done $(GRD_TOP_STAGES)/eco.h
 	  CLOCK_ECO_LIBS=$(GRD_TOP_ECO_WORK)/libraries_slow.txt \
 	  openroad -exit -no_init -no_splash -threads 1 $(GRD_TOP_FLOW)/clock_eco.tcl > $(GRD_TOP_ECO_WORK)/clock_eco_check.log 2>&1
 	grep '^CLOCK ECO' $(GRD_TOP_ECO_WORK)/clock_eco_check.log
+	mkdir -p $(GRD_TOP_ECO_WORK)/slew
+	$(GRD_TOP_ECO_SPEF); \
+	$(GRD_TOP_SLEW_ECO) SLEW_ECO_STEP=propose SLEW_ECO_ODB=$(GRD_TOP_RESULTS)/5_route.odb SLEW_ECO_SPEF=$$spef \
+	  SLEW_ECO_OUTPUT=$(GRD_TOP_ECO_WORK)/slew/resized.odb SLEW_ECO_RESIZED=$(GRD_TOP_ECO_WORK)/slew/resized.txt \
+	  openroad -exit -no_init -no_splash -threads 4 $(GRD_TOP_FLOW)/slew_eco.tcl > $(GRD_TOP_ECO_WORK)/slew/propose.log 2>&1 || \
+	  { tail -n 1 $(GRD_TOP_ECO_WORK)/slew/propose.log; echo "gyantse_grd: slew ECO failed" >&2; exit 1; }
+	grep '^SLEW ECO' $(GRD_TOP_ECO_WORK)/slew/propose.log
+	grep -q '^SLEW ECO PASS proposed' $(GRD_TOP_ECO_WORK)/slew/propose.log
+	if [ -s $(GRD_TOP_ECO_WORK)/slew/resized.txt ]; then \
+	  work=$(GRD_TOP_ECO_WORK)/slew; : > $$work/pins.txt; \
+	  env ECO_STEP=insert ECO_LOG=$$work/route.log ECO_ODB=$$work/resized.odb \
+	    ECO_LIBS=$(GRD_TOP_ECO_WORK)/libraries_slow.txt ECO_PINS=$$work/pins.txt ECO_RESIZED=$$work/resized.txt \
+	    ECO_OUTPUT=$$work/rerouted.odb ECO_DELAY_CELL=BUFx2_ASAP7_75t_R \
+	    ECO_SET_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl ECO_ROUTE_REPORT=$$work/route_drc.rpt \
+	    ECO_SIGNAL_LAYERS=$(call GRD_TOP_VALUE,MIN_ROUTING_LAYER)-$(call GRD_TOP_VALUE,MAX_ROUTING_LAYER) \
+	    ECO_CLOCK_LAYERS=$(call GRD_TOP_VALUE,MIN_CLK_ROUTING_LAYER)-$(call GRD_TOP_VALUE,MAX_ROUTING_LAYER) \
+	    ECO_THREADS=$(GRD_TOP_ECO_JOBS) \
+	    openroad -exit -no_init -no_splash -threads 1 $(GRD_TOP_ROOT)/flow/lib/hold_eco.tcl > $$work/route.log 2>&1 || \
+	    { tail -n 1 $$work/route.log; echo "gyantse_grd: slew ECO route failed, log $$work/route.log" >&2; exit 1; }; \
+	  grep '^ECO INSERT' $$work/route.log; \
+	  left=$$(grep -o 'Number of violations = [0-9]*' $$work/route.log | tail -n 1 | grep -o '[0-9]*$$'); \
+	  [ "$$left" = 0 ] || { echo "gyantse_grd: slew ECO route left '$$left' violations, log $$work/route.log" >&2; exit 1; }; \
+	  mkdir -p $$work/check; \
+	  $(GRD_TOP_HOLD_ECO) --input $$work/rerouted.odb --work $$work/check --output $(GRD_TOP_RESULTS)/5_route.odb \
+	    --report $(GRD_TOP_REPORTS)/5_5_slew_eco.rpt > $$work/check/hold_eco.log 2>&1; \
+	  status=$$?; tail -n 1 $$work/check/hold_eco.log; \
+	  if [ $$status -ne 0 ] && ! tail -n 1 $$work/check/hold_eco.log | grep -Eq '^ECO FAIL (hold|setup) -?[0-9.]+ ps in '; then \
+	    echo "gyantse_grd: timing after the slew ECO failed, log $$work/check/hold_eco.log" >&2; exit 1; \
+	  fi; \
+	  spef=$$work/check/inserted.spef; test -f $$spef || spef=$$work/check/input.spef; \
+	  $(GRD_TOP_SLEW_ECO) SLEW_ECO_STEP=check SLEW_ECO_ODB=$(GRD_TOP_RESULTS)/5_route.odb SLEW_ECO_SPEF=$$spef \
+	    openroad -exit -no_init -no_splash -threads 4 $(GRD_TOP_FLOW)/slew_eco.tcl > $$work/check.log 2>&1 || \
+	    { tail -n 1 $$work/check.log; echo "gyantse_grd: slew check failed" >&2; exit 1; }; \
+	  grep -E '^SLEW ECO (PASS|FAIL)' $$work/check.log || { echo "gyantse_grd: slew check gave no verdict" >&2; exit 1; }; \
+	fi
 	touch $@
