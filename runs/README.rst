@@ -24,7 +24,10 @@ both tops met timing and routed clean but failed the sign-off command on slew (b
 alone; the narrowed top failed on slew (two pins) and clock slew (one pclk leaf). Run 25's rows are the tops'
 whole sign-off runs in one ``make signoff`` from an empty build folder, which signed off all four partitions: the
 base top failed on its ``vis_`` pin registers (setup, hold and port skew), the narrowed top stood open on the two
-tool rows.
+tool rows. Run 26's rows are the tops' whole sign-off runs in one ``make signoff`` from an empty build
+folder, which signed off all four partitions again: the base top stood open on the ir and lvs rows, the narrowed
+top failed one slew pin. Run 27's rows are the tops' whole sign-off runs after the ECO stage's slew step, on run
+26's build.
 
 ===  =============================  =============  =========  ========  ====  =========  ===  ===========
 Run  Level and change               Stage reached  WNS        TNS       Hold  Overflow   DRC  Area (um2)
@@ -83,4 +86,8 @@ Run  Level and change               Stage reached  WNS        TNS       Hold  Ov
 24   top, narrowed, ECO reroute     GDS, sign-off  +6.0 ps    0         +1.2  0 GRT      0    die 121,601
 25   top, TABLES_HELD, scan_en      GDS, sign-off  -7.0 ps    -11.7 ps  -10   0 GRT      0    die 126,719
 25   top, narrowed, same            GDS, sign-off  +6.0 ps    0         +3.3  0 GRT      0    die 121,601
+26   top, ``vis_`` leaves branched  GDS, sign-off  +5.5 ps    0         +2.4  0 GRT      0    die 126,719
+26   top, narrowed, same            GDS, sign-off  +5.7 ps    0         +2.8  0 GRT      0    die 121,601
+27   top, routed slew step          GDS, sign-off  +5.4 ps    0         +2.4  0 GRT      0    die 126,719
+27   top, narrowed, same            GDS, sign-off  +6.3 ps    0         +2.8  0 GRT      0    die 121,601
 ===  =============================  =============  =========  ========  ====  =========  ===  ===========
