@@ -72,11 +72,13 @@ proc grd_tracks {layer_name edge low high} {
   # A pin's route leaves it along the layer's direction, so a track that runs
   # into a strap of the same layer has no way out: run 14 left M7 pins of the
   # APB group and M6 pins of vis_ against the straps, 20 of its last
-  # detailed-routing violations. Tracks within clearance of a strap are left out.
+  # detailed-routing violations. Tracks within clearance of a strap are left out,
+  # and so are tracks beside a rail's via stack (grd_rail_hazards).
   set core   [[ord::get_db_block] getCoreArea]
   set origin [expr {($edge in {west east} ? [$core yMin] : [$core xMin]) / double($dbu)}]
   set clearance [expr {[$layer getSpacing] / double($dbu) + [$layer getWidth] / 2.0 / $dbu + 0.1}]
   set spans [grd_strap_spans $layer_name $origin $low $high]
+  set rails [grd_rail_hazards $layer_name $edge $low $high]
   set found {}
   foreach value $coordinates {
     set um [expr {$value / double($dbu)}]
@@ -89,11 +91,93 @@ proc grd_tracks {layer_name edge low high} {
         break
       }
     }
+    foreach span $rails {
+      lassign $span span_low span_high
+      if {$um > $span_low && $um < $span_high} {
+        set clear 0
+        break
+      }
+    }
     if {$clear} {
       lappend found $um
     }
   }
   return $found
+}
+
+# Rails reach the M5 straps through via stacks whose M3 and M4 pads span the
+# strap. The grid step leaves out a stack whose pad would come within spacing
+# of a pin, and that rail then reaches the grid from one side only, so that
+# the cells at its far end see the larger drop. Pins on M3 or M4 at the west
+# or east edge therefore keep off the rails of the M5 straps within their
+# reach. Returns the spans (um, across the edge) that such a pin's track must
+# avoid, taking a pad as two widths of the layer across the rail (pdngen's
+# pads on M4 are 34 and 46 nm here).
+proc grd_rail_hazards {layer_name edge low high} {
+  if {$layer_name ni {M3 M4} || $edge ni {west east} || ![dict exists $::grd_straps M5]} {
+    return {}
+  }
+  set block [ord::get_db_block]
+  set dbu   [grd_dbu]
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set width   [expr {[$layer getWidth] / double($dbu)}]
+  set spacing [expr {[$layer getSpacing] / double($dbu)}]
+  set die     [$block getDieArea]
+  set core    [$block getCoreArea]
+  if {$edge eq "west"} {
+    set pin_low  [expr {[$die xMin] / double($dbu)}]
+    set pin_high [expr {$pin_low + $::grd_pin_depth}]
+  } else {
+    set pin_high [expr {[$die xMax] / double($dbu)}]
+    set pin_low  [expr {$pin_high - $::grd_pin_depth}]
+  }
+  # Straps within reach, VSS and VDD in turn (straps.tcl: VSS first).
+  set nets {}
+  set index 0
+  foreach span [grd_strap_spans M5 [expr {[$core xMin] / double($dbu)}] \
+                  [expr {$pin_low - 1.0}] [expr {$pin_high + 1.0}]] {
+    lassign $span span_low span_high
+    if {$span_low < $pin_high + $spacing && $span_high > $pin_low - $spacing} {
+      lappend nets [expr {$index % 2 == 0 ? "VSS" : "VDD"}]
+    }
+    incr index
+  }
+  if {$nets eq ""} {
+    return {}
+  }
+  # Which rail of a row is VSS: read from a core cell's VSS pin in R0.
+  set vss_bottom ""
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {![$master isCore]} continue
+      set site [$master getSite]
+      if {$site eq "NULL" || [$site getName] ne $::env(PLACE_SITE)} continue
+      set mterm [$master findMTerm VSS]
+      if {$mterm eq "NULL"} continue
+      set box [$mterm getBBox]
+      set vss_bottom [expr {([$box yMin] + [$box yMax]) / 2 < [$master getHeight] / 2}]
+      break
+    }
+    if {$vss_bottom ne ""} break
+  }
+  if {$vss_bottom eq ""} {
+    error "GRD: no core cell with a VSS pin on site $::env(PLACE_SITE)"
+  }
+  set half [expr {$width + $spacing + $width / 2.0}]
+  set hazards {}
+  foreach row [$block getRows] {
+    set box    [$row getBBox]
+    set bottom [expr {[$box yMin] / double($dbu)}]
+    set top    [expr {[$box yMax] / double($dbu)}]
+    set flipped [expr {[$row getOrient] in {MX R180}}]
+    set vss_at_bottom [expr {$vss_bottom != $flipped}]
+    foreach net $nets {
+      set y [expr {($net eq "VSS") == $vss_at_bottom ? $bottom : $top}]
+      if {$y < $low - $half || $y > $high + $half} continue
+      lappend hazards [list [expr {$y - $half}] [expr {$y + $half}]]
+    }
+  }
+  return $hazards
 }
 
 # Spreads the ports evenly over the window, alternating layers, each pin on
