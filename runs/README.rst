@@ -27,7 +27,9 @@ base top failed on its ``vis_`` pin registers (setup, hold and port skew), the n
 tool rows. Run 26's rows are the tops' whole sign-off runs in one ``make signoff`` from an empty build
 folder, which signed off all four partitions again: the base top stood open on the ir and lvs rows, the narrowed
 top failed one slew pin. Run 27's rows are the tops' whole sign-off runs after the ECO stage's slew step, on run
-26's build.
+26's build. Run 28's rows are the tops' whole sign-off runs in one ``make signoff`` on a clean
+clone with run 27's build folder, in which the tops were built again from the floorplan with the pins kept off
+the rails' via stacks and the partitions were up to date.
 
 ===  =============================  =============  =========  ========  ====  =========  ===  ===========
 Run  Level and change               Stage reached  WNS        TNS       Hold  Overflow   DRC  Area (um2)
@@ -90,4 +92,6 @@ Run  Level and change               Stage reached  WNS        TNS       Hold  Ov
 26   top, narrowed, same            GDS, sign-off  +5.7 ps    0         +2.8  0 GRT      0    die 121,601
 27   top, routed slew step          GDS, sign-off  +5.4 ps    0         +2.4  0 GRT      0    die 126,719
 27   top, narrowed, same            GDS, sign-off  +6.3 ps    0         +2.8  0 GRT      0    die 121,601
+28   top, pins off rail stacks      GDS, sign-off  +5.1 ps    0         +0.8  0 GRT      0    die 126,719
+28   top, narrowed, same            GDS, sign-off  +5.6 ps    0         +1.0  0 GRT      0    die 121,601
 ===  =============================  =============  =========  ========  ====  =========  ===  ===========

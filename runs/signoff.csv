@@ -62,32 +62,32 @@ grd_lane-narrowed,wire_length_um,239735
 gyantse_grd,bench_cycles_per_vis,8
 gyantse_grd,bench_cycles_per_vis_random_order,23.28
 gyantse_grd,bench_cycles_per_vis_tile_sorted,32.14
-gyantse_grd,cell_area_um2,3116.2
+gyantse_grd,cell_area_um2,3187.13
 gyantse_grd,core_area_um2,126475
 gyantse_grd,die_area_um2,126719
 gyantse_grd,excepted_endpoints,8502
 gyantse_grd,exceptions,17
-gyantse_grd,hold_slack_ns,0.002369
+gyantse_grd,hold_slack_ns,0.000803
 gyantse_grd,max_delays_ns,10.943
 gyantse_grd,period_ns,0.943
-gyantse_grd,power_mw,383.127
-gyantse_grd,setup_slack_ns,0.005434
+gyantse_grd,power_mw,383.258
+gyantse_grd,setup_slack_ns,0.005074
 gyantse_grd,synth_cells,16024
 gyantse_grd,timed_endpoints,22454
-gyantse_grd,wire_length_um,351311
+gyantse_grd,wire_length_um,384030
 gyantse_grd-narrowed,bench_cycles_per_vis,8
 gyantse_grd-narrowed,bench_cycles_per_vis_random_order,23.28
 gyantse_grd-narrowed,bench_cycles_per_vis_tile_sorted,32.14
-gyantse_grd-narrowed,cell_area_um2,3139.54
+gyantse_grd-narrowed,cell_area_um2,3190.4
 gyantse_grd-narrowed,core_area_um2,121358
 gyantse_grd-narrowed,die_area_um2,121601
 gyantse_grd-narrowed,excepted_endpoints,8502
 gyantse_grd-narrowed,exceptions,17
-gyantse_grd-narrowed,hold_slack_ns,0.002783
+gyantse_grd-narrowed,hold_slack_ns,0.000988
 gyantse_grd-narrowed,max_delays_ns,10.943
 gyantse_grd-narrowed,period_ns,0.943
-gyantse_grd-narrowed,power_mw,383.641
-gyantse_grd-narrowed,setup_slack_ns,0.006332
-gyantse_grd-narrowed,synth_cells,17050
+gyantse_grd-narrowed,power_mw,383.851
+gyantse_grd-narrowed,setup_slack_ns,0.005632
+gyantse_grd-narrowed,synth_cells,17049
 gyantse_grd-narrowed,timed_endpoints,22454
-gyantse_grd-narrowed,wire_length_um,381171
+gyantse_grd-narrowed,wire_length_um,383516
