@@ -890,7 +890,8 @@ Run               Covers
 ``random_order``  Interleaved stream with tile changes in random lane order, several lanes draining together. Prints
                   ``FIGURE cycles_per_vis_random_order``.
 ``tile_sorted``   Stream sorted by tile alone. Prints ``FIGURE cycles_per_vis_tile_sorted``.
-``misses``        Bin misses with every way still referenced, victim choice, builds back to back.
+``misses``        Bin misses with every way still referenced, victim choice, builds back to back, and a least recently
+                  used way passed over while a word waiting behind a stalled drain still refers to it.
 ``backpressure``  Drains under random ``tile_tready``, drain credits as the grant moves between lanes.
 ``footprints``    Overlapping consecutive footprints, footprints at the tile edge (``u0``, ``v0`` = 24) and beyond it
                   (25 to 31, dropped and counted).
@@ -921,6 +922,8 @@ Op  Name       Action
 08  RESET      Pulse ``rst_n`` (1), ``presetn`` (2) or both (3) at minimum length. Tiles expected before it are dropped
                from the expectations, and beats arriving before it are not checked.
 09  MARK       Start (0) or end (1) the throughput window.
+0A  STALL      Hold ``tile_tready`` low (1) until a STALL record that releases it (0). No WAIT_IDLE, DRAIN or END
+               may come between them.
 ==  =========  =========================================================================================================
 
 ``tiles.hex`` holds 256-bit lines. Line 0 holds the number of tiles. Each tile then takes 257 lines: a header
@@ -946,10 +949,14 @@ outline and floorplan  Aspect about 1.6 : 1, channels at most 12 um, start utili
                        revision), pin edges, macro orientations, routing layers.
 SLVT share             At most 28% of cells.
 pin comparison         The west, east and south pins of the narrowed revision have the base coordinates.
+listed faults          Each one-line RTL fault in ``tests/faults.txt``, applied to a copy of the RTL, ends its named
+                       testbench run in ``BENCH FAIL``.
 =====================  =================================================================================================
 
-The floorplan target check (``scripts/check_floorplan.tcl``) and the four-state simulation
-(``scripts/check_four_state.sh``) run in continuous integration, each also on a bad input that must fail it. The
+The floorplan target check (``scripts/check_floorplan.tcl``), the four-state simulation
+(``scripts/check_four_state.sh``) and the listed faults (``scripts/check_faults.sh``) run in continuous
+integration, each also on a bad input that must fail it (for the faults, a change of one space that no run can
+see). The
 scan shift simulation (``scripts/check_scan_shift.py``), flat timing (``scripts/flat_timing.sh``) and the figures
 the sign-off command does not measure (``scripts/figures.sh``: utilization, channels, clock latency and skew,
 SLVT share, cell counts) read the final netlists, parasitics and databases; ``make signoff`` runs them after the

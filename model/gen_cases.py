@@ -31,6 +31,7 @@ OP_DRAIN     = 0x06
 OP_GAP       = 0x07
 OP_RESET     = 0x08
 OP_MARK      = 0x09
+OP_STALL     = 0x0A
 
 RESET_CORE = 1
 RESET_APB  = 2
@@ -64,6 +65,7 @@ class Program:
         self.visibilities = 0
         self.tables_held  = False
         self.waiting      = []
+        self.stalled      = False
 
     def _record(self, opcode, argument=0, payload=0):
         self.records.append(opcode << 72 | argument << 64 | payload)
@@ -103,9 +105,11 @@ class Program:
         self._record(OP_READ, 0, address << 32 | expected)
 
     def wait_idle(self):
+        assert not self.stalled, "idle wait while tile_tready is held low"
         self._record(OP_WAIT_IDLE)
 
     def drain(self):
+        assert not self.stalled, "drain command while tile_tready is held low"
         self.model.drain_command()
         self._record(OP_DRAIN)
 
@@ -122,7 +126,13 @@ class Program:
     def mark(self, which):
         self._record(OP_MARK, which)
 
+    def stall(self, held):
+        """Holds tile_tready low from this record until a record that releases it."""
+        self.stalled = bool(held)
+        self._record(OP_STALL, int(bool(held)))
+
     def end(self):
+        assert not self.stalled, "tile_tready left held low at END"
         assert all(tile is None for tile in self.model.open_tiles()), "tile left open at END"
         assert not self.waiting, "visibility left waiting at END"
         self._record(OP_END)
@@ -430,7 +440,7 @@ def case_tile_sorted(rng):
 
 def case_misses(rng):
     program = Program("misses")
-    start(program, rng)
+    tables = start(program, rng)
     bins = rng.sample(range(256), 7)
     new_tile = fresh_tiles(rng)
     tiles = [new_tile(lane) for lane in range(4)]
@@ -461,6 +471,31 @@ def case_misses(rng):
             for lane in range(4):
                 final = s == len(segments) - 1 and n == 13
                 program.vis(random_vis(rng, tiles[lane], bins[shift + lane], last=final))
+
+    # A least recently used way that an accepted word still refers to is passed
+    # over. Lane 0 takes a word of bin A that must first drain the lane's open
+    # tile, and tile_tready is held low, so the word waits in the lane's queue.
+    # Hits on B, C and D from the other lanes then leave A least recently used,
+    # and the miss on E must evict the least recently used of B, C and D. Had it
+    # evicted A, the held word would read E's taps, which give other sums.
+    program.wait_idle()
+    held = rng.sample(sorted(set(range(256)) - set(bins) - set(probe)), 5)
+    tiles = [new_tile(lane) for lane in range(4)]
+    for lane in range(4):
+        program.vis(random_vis(rng, tiles[lane], held[lane]))
+        program.wait_idle()
+    program.stall(True)
+    word = random_vis(rng, new_tile(0), held[0])
+    assert footprint_sums(tables, word) != footprint_sums(tables, word ^ (held[0] ^ held[4]) << 46)
+    program.vis(word)
+    program.gap(200)
+    for lane in range(1, 4):
+        program.vis(random_vis(rng, tiles[lane], held[lane]))
+    program.gap(200)
+    program.vis(random_vis(rng, tiles[1], held[4]))
+    program.gap(3000)
+    program.stall(False)
+    close_open_tiles(program, rng, held[4])
     program.end()
     return program
 

@@ -59,6 +59,19 @@ grep -q "four_state: FAIL" "$out/four_state_skip.log" && [ $skipped -ne 0 ]
 record four_state_fails_without_reset $?
 
 # ----------------------------------------------------------------------------
+# One-line RTL faults that a testbench run must catch, and the check's failure
+# on a fault that changes nothing
+# ----------------------------------------------------------------------------
+scripts/check_faults.sh --out build/faults > "$out/faults.log" 2>&1
+record faults $?
+
+scripts/check_faults.sh --out build/faults_equivalent \
+  --fault 'rtl/grd_top_cache.v|212|if (!rst_q) begin|if (!rst_q)  begin|misses' > "$out/faults_equivalent.log" 2>&1
+equivalent=$?
+grep -q "^SURVIVED" "$out/faults_equivalent.log" && grep -q "faults: FAIL" "$out/faults_equivalent.log" && [ $equivalent -ne 0 ]
+record faults_check_fails_on_equivalent_fault $?
+
+# ----------------------------------------------------------------------------
 # Placement and floorplan targets of the lane
 # ----------------------------------------------------------------------------
 until [ -f "$out/place_grd_lane.status" ]; do

@@ -48,6 +48,7 @@ module gyantse_grd_tb;
   localparam logic [7:0]  OP_GAP        = 8'h07;
   localparam logic [7:0]  OP_RESET      = 8'h08;
   localparam logic [7:0]  OP_MARK       = 8'h09;
+  localparam logic [7:0]  OP_STALL      = 8'h0A;
 
   // A word sent without credit: lane 0, tile 0, in range, last. It must be
   // dropped; if it were taken it would show as an unexpected tile.
@@ -180,6 +181,7 @@ module gyantse_grd_tb;
   int          ready_low_pct    = 3;
   bit          heavy_backpressure = 1'b0;
   int          stall_burst      = 0;
+  bit          ready_stalled    = 1'b0;
 
   // Program flow
   bit          in_window        = 1'b0;
@@ -385,7 +387,7 @@ module gyantse_grd_tb;
           end
           segment_epoch[segment] = epoch;
         end
-        OP_WRITE_ERR, OP_READ, OP_WAIT_IDLE, OP_GAP, OP_MARK: begin
+        OP_WRITE_ERR, OP_READ, OP_WAIT_IDLE, OP_GAP, OP_MARK, OP_STALL: begin
         end
         default: begin
           fail($sformatf("program record %0d has unknown opcode 0x%02h", pc, record[79:72]));
@@ -475,6 +477,9 @@ module gyantse_grd_tb;
   // Core clock: outputs sampled and inputs driven at the falling edge
   // ==========================================================================
   function automatic bit next_ready();
+    if (ready_stalled) begin
+      return 1'b0;
+    end
     if (stall_burst > 0) begin
       stall_burst--;
       return 1'b0;
@@ -1368,9 +1373,15 @@ module gyantse_grd_tb;
           apb_expect(1'b0, payload[43:32], '0, 1'b0, 1'b1, value, $sformatf("program record %0d", pc));
         end
         OP_WAIT_IDLE: begin
+          if (ready_stalled) begin
+            fail($sformatf("WAIT_IDLE record %0d while tile_tready is held low", pc));
+          end
           wait_idle($sformatf("WAIT_IDLE record %0d", pc));
         end
         OP_DRAIN: begin
+          if (ready_stalled) begin
+            fail($sformatf("DRAIN record %0d while tile_tready is held low", pc));
+          end
 
           // From an idle core every open tile requests its drain in the same cycle
           if (pc > 0 && program_memory[pc-1][79:72] == OP_WAIT_IDLE) begin
@@ -1405,6 +1416,12 @@ module gyantse_grd_tb;
         OP_MARK: begin
           program_mark(argument);
         end
+
+        // tile_tready is held low from a record with argument 1 until one with 0
+        OP_STALL: begin
+          ready_stalled = argument[0];
+          note($sformatf("STALL record %0d: tile_tready %s", pc, ready_stalled ? "held low" : "released"));
+        end
         default: begin
         end
       endcase
@@ -1416,6 +1433,9 @@ module gyantse_grd_tb;
     logic [31:0] value;
     bit          error;
     wait (!apb_reset_active);
+    if (ready_stalled) begin
+      fail("END with tile_tready held low");
+    end
     wait_idle("END");
     for (int lane = 0; lane < 4; lane++) begin
       if (lane_queue[lane].size() != 0) begin
