@@ -94,4 +94,5 @@ Run  Level and change               Stage reached  WNS        TNS       Hold  Ov
 27   top, narrowed, same            GDS, sign-off  +6.3 ps    0         +2.8  0 GRT      0    die 121,601
 28   top, pins off rail stacks      GDS, sign-off  +5.1 ps    0         +0.8  0 GRT      0    die 126,719
 28   top, narrowed, same            GDS, sign-off  +5.6 ps    0         +1.0  0 GRT      0    die 121,601
+29   every level, refcount fault    RTL testbench
 ===  =============================  =============  =========  ========  ====  =========  ===  ===========

@@ -27,8 +27,10 @@ of runs 26 and 27: every stage is keyed on the content of its inputs, so the par
 (no input of theirs differs from run 26's) and both tops were built again from the floorplan to GDS, ECO stage
 included; then the sign-off command ran whole, with `--record`, at every level of both revisions, with every own
 check (08:43 to 12:58 UTC). The design carries the table-write repair (a table-class write is accepted while
-`TABLES_HELD` is 1) and `scan_en` timed in `shift` at every level. Later commits change only documents and run
-records. `make ci` (`.ci/run`) on a clean clone of 572202b with an empty HOME: 18 passed, 0 failed (678 s).
+`TABLES_HELD` is 1) and `scan_en` timed in `shift` at every level. Later commits change no RTL, constraint or
+flow file: d5e2bfc extends the testbench's `misses` case and adds the listed-fault check (run 29,
+`runs/29_reference_count_fault.rst`), and the rest change documents and run records. `make ci` (`.ci/run`) on a
+clean clone of 572202b with an empty HOME: 18 passed, 0 failed (678 s); on d5e2bfc: 20 passed, 0 failed (560 s).
 
 **The design is not signed off.** All four partitions are `SIGNOFF PASS`. Both tops are `SIGNOFF OPEN`: every
 timing, electrical, clock, routing, DRC-deck and function item passes, and two sections stay open. In ir, both
@@ -52,11 +54,12 @@ buffer at the west end of the rows east of the FIFO macro, a plain pending row).
 | SLVT share | at most 28% of cells | lane 24.2%, kernel 13.3%, top 0%, block 17.8% | lane 23.1%, kernel 13.2%, top 0%, block 17.2% |
 | IR drop | at most 3% per rail, shared: 2% a partition, 1% the top | lane 1.66%, kernel 0.18%; top: own check VDD 0.98%, VSS 0.69%, macro pins 0.75%; the command's one-node partition model 2.25% and 2.60% | lane 1.56%, kernel 0.17%; top: own check VDD 1.04% (miss), VSS 0.96%, macro pins 0.75%; the command's 2.35% and 2.71% |
 | DRC, LVS | clean | lane and kernel clean; top: DRC deck and routing pass (0 violations), LVS connectivity passes, wells read untapped inside the partitions (`tool:` row) | the same |
-| testbench, coverage, mutants | 90% lines and branches; 85% and 70% of mutants caught | pass at every level: lines 100% (lane), 99.5% (kernel), 99.8% (top); mutants 100 and 90% (lane), 96.7 and 90% (kernel, control logic 18/20), 100 and 90% (top) | the same RTL |
+| testbench, coverage, mutants | 90% lines and branches; 85% and 70% of mutants caught | pass at every level: lines 100% (lane), 99.5% (kernel), 99.8% (top); mutants 100 and 90% (lane), 96.7 and 90% (kernel, control logic 18/20), 100 and 90% (top); the same on d5e2bfc's testbench (run 29), which also catches the reference-count fault | the same RTL |
 
 The partitions' rows, the outline and the channels are unchanged from run 26; the testbench, coverage and mutant
 row comes from the sign-off runs' bench, coverage and mutants items at every level (the kernel's surviving
-control-logic mutants are argued in run 06).
+control-logic mutants are argued in run 06), and in run 29 from the same items on d5e2bfc's testbench, run on
+the RTL alone.
 
 Sign-off by level (run 28):
 
@@ -117,12 +120,13 @@ so the base must be placed first. Its sign-off configurations are `signoff/LEVEL
 Required tools: the machine's `signoff` command (the project's sign-off), OpenROAD and OpenSTA, Yosys with
 `read_slang`, Verilator 5, Icarus Verilog, KLayout, Python 3 with NumPy.
 
-Own checks, each shown to fail on a bad input (runs 09 to 11, 13, 25, 27 and 28); each takes `--revision` where it reads a revision's results. The top's ECO stage counts the pins over 300 ps of slew on its output (`flow/gyantse_grd/slew_eco.tcl`, step `check`; it failed at 320 ps on run 26's narrowed top, run 27):
+Own checks, each shown to fail on a bad input (runs 09 to 11, 13, 25, 27 to 29); each takes `--revision` where it reads a revision's results. The top's ECO stage counts the pins over 300 ps of slew on its output (`flow/gyantse_grd/slew_eco.tcl`, step `check`; it failed at 320 ps on run 26's narrowed top, run 27):
 
 | script | checks | state |
 |---|---|---|
 | `scripts/check_scan_shift.py --level LEVEL` | traces every chain of the final netlist and shifts longest + 64 random bits through all of them | pass on the final netlists of every level, both revisions (run 28; 24 chains at the top, 1,426 shift cycles); fails on a broken chain (run 10) |
 | `scripts/check_four_state.sh` | Icarus run of the RTL with X kept; no control output unknown after reset | pass, in CI with its failure when reset is skipped |
+| `scripts/check_faults.sh` | each one-line RTL fault in `tests/faults.txt`, applied to a copy of the RTL, ends its named testbench run in `BENCH FAIL` | pass in CI (1 of 1 caught: the reference counts held at zero after reset, `misses`), with its failure on the same line with one space added, which no run can see (run 29) |
 | `scripts/check_floorplan.tcl` | placement and floorplan targets of a level: utilization against the revision's rule, macro orientation, pin edges and windows, and at the top five partitions with four channels of at most 12.00 um | pass on the lane's placement and the top's floorplan in CI; fails on a macro turned R90 and on a channel of 12.01 um (CI) |
 | `scripts/flat_timing.sh` | the assembled design, each level's netlist and SPEF, both modes at WC and BC, inter-partition paths, `iss_hold` and each partition interface; port budgets from the top's own registers, ranked by the middle of their early and late arrival as sign-off ranks them; ICG libraries read with the enable condition of their falling-only arc dropped, so that gated registers are clocked in `shift` (the copy fails on a library whose ICG cells lack it) | run 28: base setup +4.5 ps and hold +1.5 ps, narrowed +4.1 ps and +1.0 ps, both modes at WC and BC; every path into, out of and between partitions passes, the worst setup +4.5 ps (out of `u_lane1`) and hold +8.4 ps (base), +4.1 ps and +29.2 ps (narrowed) |
 | `scripts/figures.sh` | start utilization against the revision's rule, channels, SLVT share of each level and of the block against 28%, clock arrival by sink class, hold cells per level, cell counts | pass on run 28's final databases, both revisions: start utilization 49.87% and 49.90% (base), channels 11.88 um, SLVT lane 24.2%, kernel 13.3%, top 0%, block 17.8% (narrowed 23.1%, 13.2%, 0%, 17.2%); fails on a lane database with 3,504 cells swapped to SLVT (45.2%, run 25) |
@@ -130,10 +134,11 @@ Own checks, each shown to fail on a bad input (runs 09 to 11, 13, 25, 27 and 28)
 | `scripts/check_partition_wells.py` | every n-well of the partitions and the top, in the merged GDS, reaches a tap cell | pass on run 28's merged GDS, both revisions; fails when a cell's taps are deleted (runs 09, 11) |
 | `scripts/compare_pins.py` | the west, east and south pins of the two revisions' tops keep name, layer and shape, the north pins their order | PINS PASS on run 28's final databases (66 west, 268 east, 51 south the same, 83 north in order); fails on a moved pin (run 13) |
 
-`make ci` (about 10 minutes on a clean clone, 18 checks) runs `signoff run --only lock,design,bench,coverage,mutants`
+`make ci` (about 10 minutes on a clean clone, 20 checks) runs `signoff run --only lock,design,bench,coverage,mutants`
 at every level (coverage stays in CI), the reference model's tests, the four-state check and its failure without
-reset, the lane through global placement with its placement checks, the floorplan target check and its failure
-on a database with a macro turned R90, the top's floorplan with its check and the check's failure on a channel
+reset, the listed faults and the check's failure on a fault that changes nothing, the lane through global
+placement with its placement checks, the floorplan target check and its failure on a database with a macro
+turned R90, the top's floorplan with its check and the check's failure on a channel
 of 12.01 um, and `signoff run --early` on the lane's and kernel's stitched placements and on the top's netlist.
 It ends with a count of passed and failed checks.
 
@@ -159,6 +164,10 @@ Closed:
 - Testbench, coverage and mutant bars pass at every level. The two kernel survivors on `running` were shown
   reachable and are now caught by the `tables` case (run 06); the eight survivors left are argued unreachable
   there.
+- Reference counts held at zero after reset (`rtl/grd_top_cache.v` line 212, `if (!rst_q)` inverted) fail the
+  `misses` run at the `tile_` ports (tile 160 of lane 0, beat 13): the run holds `tile_tready` low while a word
+  waits behind its drain with its bin's way least recently used, so the fault rebuilds that way under it. The
+  unchanged RTL passes all twelve runs (run 29), and `scripts/check_faults.sh` applies the fault in CI.
 - Scan: 24 chains stitched by location (4 per lane, 4 in the kernel, 3 top core, 1 top APB), synchronizer first
   stages left out. The shift simulation passes through all 24 chains of the final netlists, both revisions.
 - `grd_lane` and `grd_kernel`, both revisions: `SIGNOFF PASS` in runs 20, 25, 26 and 28.
@@ -208,4 +217,6 @@ Open:
   at global route, -38.0 ps routed before the ECO) was not read.
 - `make signoff` runs up to four builds side by side (`SIGNOFF_JOBS`, default 4); in run 20 the four partitions'
   detailed routes together used 46.2 of 48.3 GB. A machine with less memory needs `SIGNOFF_JOBS=2`.
+- The `misses` case of d5e2bfc has run on the RTL only. A whole sign-off run, which also runs every case on the
+  synthesized and final netlists, has not run since; run 28's netlist runs used the earlier case.
 - No limit was found to misstate the requirements.
